@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time by reading the plan and the
+requirements alone. Each row gives a failing case found that way, the fix made
+in the plan or the reason for none, and the test or run that covers it. Bench
+runs are those of tb/chirripo_pae_tb.sv (``+test=NAME``). The last column says
+whether the covering test has been run and what it gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - R1
+     - high
+     - Read words of different partitions reach the shared NCO a different
+       number of cycles after the reference word. At a 38.4 MHz tone the NCO
+       turns 120 degrees a cycle, so channels of two partitions settle 120 and
+       240 degrees apart while every measured phase reads zero.
+     - The read chain turns at ``u_quad0``: each partition takes its request
+       on the northbound leg and returns its word through one stage fewer, so
+       every word arrives after the same number of cycles, and the reference
+       word is delayed to match.
+     - ``align``: one tone at one phase into all 16 channels and the
+       reference at NCO steps for 38.4 and 1.2 MHz, all phases equal; then
+       known offsets in all four partitions. ``measure``: phases bit for bit
+       against the model.
+     - see runs/
+   * - R2
+     - high
+     - The sense in which a divider step turns the captured samples was
+       undefined. With the opposite sense, a loop gain of 1/2 never settles
+       for 315 of 360 start phases.
+     - CONFIG bit ``sense`` gives it, and the loop gain is the shift in
+       CONFIG. Both are defined in the interface specification.
+     - ``sense``: LO models of both senses, from each of the 8 coarse offsets
+       plus 10 degrees and with a drifting channel.
+     - see runs/
+   * - R3
+     - high
+     - A missing or weak tone gives a zero correlation. The CORDIC returns
+       an arbitrary angle for (0, 0), and the loop walks the LO divider on
+       every update.
+     - A channel is held when C, R or the correlation is zero or its exponent
+       E lies below FLOOR. A held channel keeps its correction and
+       coefficients and is reported in UPDATE_DONE.
+     - ``floor``: reference at zero, one channel at zero, a tone 40 dB down,
+       a channel of noise only.
+     - see runs/
+   * - R4
+     - medium
+     - LO steps and the apply strobe reached the combiner on different
+       samples, and the next capture could start before an LO step reached
+       the samples.
+     - One LO command for all 16 dividers, the apply after a settling count
+       of 0 to 255, and no trigger taken before the apply has reached the east
+       edge (busy until *P* + 6).
+     - ``settle255`` and ``workload``: LO latencies of 40 and 255 cycles,
+       back-to-back triggers, ``FIGURE update_cycles``.
+     - see runs/
+   * - R5
+     - medium
+     - A correction settled near a 45-degree step boundary toggles the
+       divider on about half the updates.
+     - Hysteresis h of up to 11.25 degrees on the split.
+     - ``hyst``: the measured angle alternating between 22.4 and 22.6
+       degrees for 10 updates.
+     - see runs/
+   * - R6
+     - medium
+     - cos 0 = 2^(W-1) cannot be coded in a signed W-bit coefficient and
+       wraps to a 180-degree turn.
+     - The cosine saturates at 2^(W-1) - 1, and the specification states the
+       gain error.
+     - ``coef``: outputs bit for bit from model vectors at W = 12; the
+       partition's unit bench at W = 10 and 14.
+     - see runs/
+   * - R7
+     - medium
+     - The LO dividers keep their phase through a reset while the block
+       returns to phase 0, so the first update after reset misaligns every
+       channel by its old divider phase.
+     - After reset, before ``cmd_ready`` rises, the block sends one LO
+       command with every phase at zero.
+     - ``reset``: converge with nonzero divider phases, reset during an
+       update, one all-zero LO command, one update back within tolerance.
+     - see runs/
+   * - R8
+     - medium
+     - With the reset pipelined to the partitions and taken through D, the
+       handshake outputs fell one edge late and samples kept leaving.
+     - No transfer at an edge that samples ``rst_n`` low. ``cmd_ready``,
+       ``sts_valid`` and ``lo_valid`` take the pin into their D logic. The
+       specification gives the cycles of ``out_i`` and ``out_q``.
+     - ``reset``; the four-state reset simulation on RTL and netlist.
+     - see runs/
+   * - R9
+     - medium
+     - 52% utilization counted standard cells only, while the floorplan and
+       the sign-off report count SRAMs too.
+     - Utilization is standard cells and SRAMs over the core area.
+     - The floorplan check in CI prints the figure of the placed partition.
+     - see runs/
+   * - R10
+     - medium
+     - SRAM setup and hold were quoted from the wrong pins. Hold on
+       ``A_ADDR`` reaches 1.0 to 1.2 ns at the slow corner.
+     - Figures corrected per pin, and hold delay budgeted on address and data.
+     - Hold at slow and fast to every ``A_ADDR``, ``A_DIN`` and ``A_WEN`` pin
+       in the partition, top and flat runs, with the hold-buffer area.
+     - open: needs the routed levels
+   * - R11
+     - not a fault
+     - Port registers were planned within 0.3 ns of their mean arrival
+       against a bar of 3% of the period (0.26 ns) or 500 ps.
+     - Sign-off applies the larger bar with macros. The plan target is 0.25
+       ns all the same.
+     - ``signoff run --only timing`` at both levels and the flat script.
+     - open: needs the routed levels
+   * - S1
+     - high
+     - The magnitude floor cannot reject weak channels when it is compared
+       after normalization: a healthy channel near 2^36 and a channel of
+       noise near 2^12 enter the CORDIC at the same scale.
+     - The floor is compared with E, the exponent of the correlation before
+       normalization, taken from the shifts of both normalizations.
+     - ``floor``: a channel of noise only is held at the reset FLOOR while a
+       tone 40 dB down is accepted.
+     - see runs/
+   * - S2
+     - high
+     - A trigger soon after reset captured samples while the LO dividers were
+       still settling from the reset LO command.
+     - ``cmd_ready`` stays low for 262 cycles after the reset LO command,
+       the largest settling count plus the sample path and one cycle.
+     - ``lodelay``: a trigger as soon as ``cmd_ready`` allows, old divider
+       phases nonzero, LO latency 200 cycles.
+     - see runs/
+   * - S3
+     - medium
+     - No rule said whether a stalled status stream delays the update or
+       loses reports.
+     - Held channels set flags that UPDATE_DONE carries. The loop never waits
+       for the status unit, and ``cmd_ready`` is low while any message waits.
+     - ``backpressure``: ``sts_ready`` low for over 10,000 cycles from a
+       trigger.
+     - see runs/

@@ -1,0 +1,279 @@
+Chirripo-PAE implementation plan
+================================
+
+Chirripo-PAE is the LO phase-alignment engine of a 16-channel beamforming
+receiver in IHP SG13G2, clocked at 115.2 MHz. What is seen at its ports is
+given in the interface specification (doc/interface.rst). This document gives
+how it is built: levels, units, clocking, reset, floorplan and power.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - top
+     - ``chirripo_pae``
+     - 1
+     - reset pipeline, sample port registers, reference capture and its SRAM,
+       measurement engine, tracking loop, coefficient generator and staging
+       registers, trigger and apply registers, command decoder, register file,
+       status unit, read chain
+   * - partition
+     - ``pae_quad``
+     - ``u_quad0`` (south) to ``u_quad3`` (north)
+     - four channels with input registers, rotators, output registers,
+       capture SRAMs and their controllers, read path and coefficient
+       registers
+
+``u_quadK`` serves channels 4K to 4K+3. The partition is hardened once and
+placed four times. Its parameter ``COEF_WIDTH`` is 14: the first synthesis
+gave 10,744, 12,651 and 14,242 cells per partition at widths 10, 12 and 14,
+and 14 comes nearest the estimate of 17,000 (runs/synthesis.rst).
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - edge
+     - driven by or driving
+   * - ``smp_clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1 each
+     - west
+     - clock trunk, reset pipeline, scan enable tree
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 48 each
+     - west
+     - the top's sample port registers (stage 1)
+   * - ``coef_cos``, ``coef_sin``
+     - in
+     - 4 x COEF_WIDTH each
+     - west
+     - the top's staging registers, channel j of the partition in bits
+       W*j+W-1:W*j
+   * - ``coef_apply``, ``cap_trigger``
+     - in
+     - 1 each
+     - west
+     - the top's apply and trigger registers
+   * - ``meas_en``, ``meas_channel``, ``meas_addr``
+     - in
+     - 1, 2, 9
+     - west
+     - the read chain's stage beside the partition
+   * - ``meas_data``
+     - out
+     - 24
+     - west
+     - the read chain's return stage, {q, i}
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - west
+     - block scan chains
+   * - ``out_i``, ``out_q``
+     - out
+     - 48 each
+     - east
+     - block outputs
+
+Every path across the partition boundary runs from a register to a register,
+with only wire and buffers between them. ``coef_apply`` drives the enables of
+the coefficient registers directly, and ``cap_trigger`` is taken by a register
+at the west edge.
+
+Partition timing rules:
+
+- ``smp_i`` and ``smp_q`` are taken into the stage-2 input registers at every
+  edge.
+- The coefficient registers of all four channels load ``coef_cos`` and
+  ``coef_sin`` at the edge that samples ``coef_apply`` high. ``coef_apply`` is
+  high for the one cycle after edge *P*, so they load at *P* + 1 and the
+  stage-3 products of edge *P* + 2, which come from the sample of edge *P*, use
+  them.
+- ``cap_trigger`` is high for the one cycle after edge *T*. The SRAM of every
+  channel is written at edges *T* + 7 + *a* for address *a* = 0 to 511, with
+  the stage-6 output register's value as data, which is the sample of edge
+  *T* + 1 + *a*. The word is {8'b0, q, i}.
+- A read request sampled at edge *r* (``meas_en`` high) returns the word of
+  channel ``meas_channel`` at address ``meas_addr`` on ``meas_data`` after edge
+  *r* + 5. After a request with ``meas_en`` low, ``meas_data`` is zero. The
+  stages are the west request register (*r*), the SRAM control register beside
+  the macro (*r* + 1), the macro itself (*r* + 2), the output register at the
+  macro's pins (*r* + 3), the channel select register (*r* + 4) and the
+  west-edge output register (*r* + 5).
+- The partition's reset register samples ``rst_n`` at every edge, and the
+  partition's logic takes its output as a synchronous reset.
+
+Sample path
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - level
+     - placed
+   * - 1
+     - sample port register
+     - top
+     - at the west pins, beside the partition that it feeds
+   * - 2
+     - input register
+     - partition
+     - at the partition's west edge
+   * - 3
+     - rotator products
+     - partition
+     - west part
+   * - 4
+     - rotator sums
+     - partition
+     - middle
+   * - 5
+     - rounded and saturated result
+     - partition
+     - middle band
+   * - 6
+     - output register
+     - partition
+     - at the east edge, driving ``out_i`` and ``out_q``
+
+Stage 1 and the sample registers have no reset. Stages 2 to 6 are cleared by
+reset, which gives the zero output of the reset sequence.
+
+Reset
+-----
+
+``rst_n`` is registered at the south pins (``rst_pipe[0]``), passed through two
+more top registers (``rst_pipe[1]``, ``rst_pipe[2]``, the last at mid-height)
+and sent to all four partitions, each of which registers it once more at its
+west edge. The top's own logic takes ``rst_pipe[0]`` as its synchronous reset.
+The registers behind ``cmd_ready``, ``sts_valid`` and ``lo_valid`` also take
+the ``rst_n`` pin into their D logic, so these outputs fall after the first
+edge that samples ``rst_n`` low. A counter started by the reset's release sends
+the reset LO command and holds ``cmd_ready`` low for the cycles that the
+interface specification gives. In shift mode the reset register outputs are
+ordinary chain flops, and ``scan_en`` is not combined with the reset.
+
+Capture and measurement
+-----------------------
+
+One trigger register in the top drives all four partitions and the reference
+capture controller. The reference buffer is written from the reference's
+stage-1 register at edges *T* + 2 + *a*, five cycles before the channel
+buffers, so address *a* of all 17 buffers holds samples that crossed the west
+edge at the same edge *T* + 1 + *a*.
+
+The measurement engine issues one read a cycle, 512 for each channel, with 8
+idle cycles between passes. A request leaves the engine's request register and
+runs south along the spine through one stage beside each partition, from
+``u_quad3`` down to ``u_quad0``, and then north again through one stage beside
+each partition. Each partition takes its request from the northbound stage
+beside it, so ``u_quad0`` sees it first. The words return north through one
+OR stage beside each partition. A partition further north sees its request
+later by one stage and returns its word through one stage fewer, so every
+partition's word reaches the engine after the same number of cycles. The
+reference buffer is read from the same request register, and its word is
+delayed to arrive in the same cycle. Words of equal address therefore always
+meet the same NCO phase, which the measurement depends on, because at a
+38.4 MHz tone the NCO turns 120 degrees a cycle.
+
+Two demodulators share the NCO, and their sums are the channel and reference
+phasors. At the end of a pass the phasors are normalized, multiplied, normalized
+again and passed to a vectoring CORDIC, while the next pass is read. The loop
+step, the divider split and the rotating CORDIC for the coefficients follow,
+and the coefficients are written into the channel's staging registers over a
+narrow write bus. After the 16th channel the LO command is sent, the settling
+count runs, and the apply register is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (*T* is the edge that sets the trigger register)
+     - cycles
+     - done by
+   * - trigger to first write
+     - 2 (reference), 7 (channels)
+     - *T* + 7
+   * - capture, 17 buffers at once
+     - 512
+     - *T* + 518
+   * - 16 passes, channel and reference read together
+     - 16 x (512 + 8)
+     - *T* + 8,842
+   * - last correlation, CORDIC, loop and coefficients
+     - up to 120
+     - *T* + 8,962
+   * - one LO command for all 16 dividers
+     - 1
+     - *T* + 8,963
+   * - settling count N (0 to 255), then the apply register
+     - N + 1
+     - *T* + 9,219 at N = 255
+   * - limit
+     -
+     - *T* + 9,600
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - case analysis
+   * - ``func``
+     - ``smp_clk``
+     - port ``smp_clk``
+     - 8.680 ns
+     - 0.26 / 0.05 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - ``scan_clk``
+     - port ``smp_clk``
+     - 40.0 ns
+     - 0.26 / 0.05 ns
+     - ``scan_en`` = 1
+
+There is one clock domain and no crossing. Setup is signed off at the slow
+corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV on
+cells and nets.
+
+Memories
+--------
+
+All 17 memories are RM_IHPSG13_1P_512x32_c2_bm_bist behind the wrapper
+``pae_sram_512x32``, which ties ``A_DLY`` high, the bit mask to all ones and the
+BIST inputs inactive. ``A_DOUT`` drives only a register at the macro's pins.
+Capture and reads never meet in one buffer, because the passes start after the
+capture ends.
+
+Clock gating and scan
+---------------------
+
+Clock gates are the wrapper ``pae_clock_gate`` around sg13g2_slgcp_1, with
+``scan_en`` on its test enable. They serve enable-loaded banks: coefficient
+staging and active registers, tracking state, configuration registers, capture
+counters and the measurement accumulators. The stage 1 to 6 sample registers
+run every cycle and are not gated.
+
+Every flip-flop is a scan flip-flop. The partition has 2 chains and the block
+8, each passing through at most one partition chain. Flip-flops are swapped
+after the floorplan and stitched by location after global placement.

@@ -1,0 +1,136 @@
+module pae_channel #(
+  parameter int COEF_WIDTH = 12
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+  input  logic [11:0]           smp_i,
+  input  logic [11:0]           smp_q,
+  input  logic [COEF_WIDTH-1:0] coef_cos,
+  input  logic [COEF_WIDTH-1:0] coef_sin,
+  input  logic                  coef_apply,
+  input  logic                  capture_trigger,
+  input  logic                  read_request,
+  input  logic [8:0]            read_address,
+  output logic [11:0]           out_i,
+  output logic [11:0]           out_q,
+  output logic [23:0]           read_word
+);
+
+  localparam logic [COEF_WIDTH-1:0] COS_RESET = {1'b0, {(COEF_WIDTH-1){1'b1}}};
+
+  logic signed [11:0]           stage2_i;
+  logic signed [11:0]           stage2_q;
+  logic signed [11:0]           stage5_i;
+  logic signed [11:0]           stage5_q;
+  logic signed [COEF_WIDTH-1:0] cosine;
+  logic signed [COEF_WIDTH-1:0] sine;
+  logic                         coef_enable;
+  logic                         coef_clk;
+  logic                         capture_write;
+  logic [8:0]                   capture_address;
+  logic                         sram_enable;
+  logic                         sram_write;
+  logic [8:0]                   sram_address;
+  logic [31:0]                  sram_rdata;
+
+  // stage 2: input register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage2_i <= '0;
+      stage2_q <= '0;
+    end else begin
+      stage2_i <= smp_i;
+      stage2_q <= smp_q;
+    end
+  end
+
+  // coefficient registers
+  // the gate also opens during reset, because the reset value is loaded through D
+  assign coef_enable = coef_apply | !reset_n;
+
+  pae_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (coef_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    if (!reset_n) begin
+      cosine <= COS_RESET;
+      sine <= '0;
+    end else if (coef_apply) begin
+      cosine <= coef_cos;
+      sine <= coef_sin;
+    end
+  end
+
+  // stages 3 to 5
+  pae_rotator #(
+    .COEF_WIDTH (COEF_WIDTH)
+  ) u_rotator (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .sample_i (stage2_i),
+    .sample_q (stage2_q),
+    .cosine   (cosine),
+    .sine     (sine),
+    .result_i (stage5_i),
+    .result_q (stage5_q)
+  );
+
+  // stage 6: output register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= stage5_i;
+      out_q <= stage5_q;
+    end
+  end
+
+  // capture control
+  pae_capture u_capture (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .scan_en (scan_en),
+    .trigger (capture_trigger),
+    .write   (capture_write),
+    .address (capture_address)
+  );
+
+  // sram control register, capture before reads
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+    end else begin
+      sram_enable <= capture_write | read_request;
+      sram_write <= capture_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_write)
+      sram_address <= capture_address;
+    else
+      sram_address <= read_address;
+  end
+
+  pae_sram_512x32 u_sram (
+    .clk    (clk),
+    .enable (sram_enable),
+    .write  (sram_write),
+    .addr   (sram_address),
+    .wdata  ({8'b0, out_q, out_i}),
+    .rdata  (sram_rdata)
+  );
+
+  // read register at the macro pins
+  always_ff @(posedge clk) begin
+    read_word <= sram_rdata[23:0];
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Build the testbench with Verilator and run the named runs (default: all).
+set -u
+cd "$(dirname "$0")/.."
+
+runs_all="workload settle255 align sense floor hyst coef reset backpressure latency measure lodelay"
+runs="${*:-$runs_all}"
+out=build/bench
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+mkdir -p "$out"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps +define+FUNCTIONAL \
+  --top-module chirripo_pae_tb --Mdir "$out/obj" -o chirripo_pae_tb \
+  -f rtl/files.f \
+  tb/models/sg13g2_slgcp_1.v \
+  "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  tb/pae_tb_math.sv tb/chirripo_pae_tb.sv > "$out/build.log" 2>&1 || {
+  tail -40 "$out/build.log"
+  echo "build failed, see $out/build.log"
+  exit 1
+}
+
+passed=0
+failed=0
+for run in $runs; do
+  log=$out/$run.log
+  start=$(date +%s.%N)
+  "$out/obj/chirripo_pae_tb" +test=$run +period_ns=8.68 > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(sed -n '/^- .*Verilog \$finish/q;p' "$log" | grep -v '^$' | tail -1)
+  if [ "$verdict" = "BENCH PASS" ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    grep -m 5 '^ERROR' "$log"
+  fi
+  printf '%-13s %-10s %6.2f s\n' "$run" "${verdict:-no verdict}" "$seconds"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

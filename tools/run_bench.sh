@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the testbench with Verilator and run the named runs (default: all).
+# Build the testbench with the simulator and run the named runs (default: all).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,7 +9,7 @@ out=build/bench
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+poppy verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps +define+FUNCTIONAL \
   --top-module chirripo_pae_tb --Mdir "$out/obj" -o chirripo_pae_tb \
   -f rtl/files.f \

@@ -72,7 +72,8 @@
   "spec": "doc/interface.rst",
   "model": "model/pae_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "pae_quad"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

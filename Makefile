@@ -1,0 +1,31 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include tools/chirripo_pae.mk
+include flow/pae_quad/pae_quad.mk
+include flow/chirripo_pae/chirripo_pae.mk
+
+.PHONY: all model cases bench ci signoff clean
+
+all: pae_quad-place chirripo_pae-place
+
+# reference model and its vectors
+model:
+	python3 model/test_pae_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# top-level testbench
+bench:
+	$(run_bench)
+
+ci:
+	bash scripts/ci.sh
+
+signoff:
+	bash scripts/signoff_all.sh
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,133 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDefUnits])}
+}
+
+proc dbu {value} {
+  expr {round($value * [[ord::get_db_block] getDefUnits])}
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found [list [$inst getName] $inst] }
+  }
+  lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
+}
+
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# partitions
+# u_quad0 lies at the south and u_quad3 at the north, all against the output
+# buffer strip at the east core edge. Rounding the core to whole rows only
+# widens the channels.
+set quads [instances_of pae_quad]
+set quad_count [llength $quads]
+set quad_master [[lindex $quads 0] getMaster]
+set quad_width [$quad_master getWidth]
+set quad_height [$quad_master getHeight]
+set channel [expr {([$core dy] - $quad_count * $quad_height) / ($quad_count - 1)}]
+set quad_x [expr {[$core xMax] - [dbu $::env(OUTPUT_STRIP_WIDTH)] - $quad_width}]
+set quad_y [$core yMin]
+foreach quad $quads {
+  place_fixed $quad $quad_x $quad_y R0
+  set quad_y [expr {$quad_y + $quad_height + $channel}]
+}
+puts [format "partitions at x %.2f um, channels %.2f um" [um $quad_x] [um $channel]]
+
+# reference SRAM at the north end of the spine, pins facing south
+set sram [lindex [instances_of RM_IHPSG13_1P_512x32_c2_bm_bist] 0]
+place_fixed $sram [$core xMin] [expr {[$core yMax] - [[$sram getMaster] getHeight]}] R0
+
+# The rows keep a narrow halo beside the partitions, so that the output
+# buffer strip stays, and the least row width removes the sliver between the
+# SRAM and u_quad3.
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $::env(ROW_MIN_WIDTH)
+
+# pins
+proc ports {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName] }
+  }
+  lsort -dictionary $found
+}
+
+proc bit_of {name} {
+  if {[regexp {\[(\d+)\]$} $name -> bit]} { return $bit }
+  return 0
+}
+
+proc pin_center_y {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { return "" }
+  set box [$iterm getBBox]
+  expr {([$box yMin] + [$box yMax]) / 2}
+}
+
+# channel n is in bits 12n+11:12n, and partition k serves channels 4k to
+# 4k+3, so bit b meets bit b mod 48 of partition b / 48
+proc place_beside_partition {quads pattern layer x} {
+  foreach name [ports $pattern] {
+    set bit [bit_of $name]
+    set quad [lindex $quads [expr {$bit / 48}]]
+    set base [regsub {\[\d+\]$} $name ""]
+    set y [pin_center_y $quad "$base\[[expr {$bit % 48}]\]"]
+    place_pin -pin_name $name -layer $layer -location [list $x [um $y]] -force_to_die_boundary
+  }
+}
+
+proc spread {names layer side low high} {
+  set count [llength $names]
+  set step [expr {($high - $low) / double($count)}]
+  set index 0
+  foreach name $names {
+    set position [expr {$low + ($index + 0.5) * $step}]
+    switch $side {
+      west  { set location [list 0 $position] }
+      south { set location [list $position 0] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+set horizontal_layer Metal3
+set vertical_layer Metal2
+
+# clock at mid-height of the west edge
+place_pin -pin_name smp_clk -layer $horizontal_layer -location [list 0 [expr {[um [$die dy]] / 2}]] -force_to_die_boundary
+
+# samples in at the west edge and out at the east edge, level with the
+# partition pins that they meet
+place_beside_partition $quads {smp_[iq]\[*} $horizontal_layer 0
+place_beside_partition $quads {out_[iq]\[*} $horizontal_layer [um [$die xMax]]
+
+# reference samples at the north end, beside the reference SRAM
+set reference [concat [ports {ref_i\[*}] [ports {ref_q\[*}]]
+spread $reference $horizontal_layer west [expr {[um [[$sram getBBox] yMin]] + 10}] [expr {[um [$core yMax]] - 10}]
+
+# streams, LO command and scan along the south edge of the spine
+set south {}
+foreach pattern {rst_n cmd_data* cmd_valid cmd_ready sts_data* sts_valid sts_ready lo_valid lo_phase* scan_en scan_in* scan_out*} {
+  set south [concat $south [ports $pattern]]
+}
+spread $south $vertical_layer south [expr {[um [$core xMin]] + 10}] [expr {[um [$core xMin]] + $::env(SPINE_WIDTH) - 20}]
+
+# every signal port has its place
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {![llength [$bterm getBPins]]} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} {
+  utl::error FLW 501 "pins without a place: [lrange $unplaced 0 9]"
+}

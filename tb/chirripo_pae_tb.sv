@@ -1138,18 +1138,25 @@ module chirripo_pae_tb;
   task automatic run_align();
     logic [15:0] value;
     int first;
-    edge_limit = 34000;
+    edge_limit = 46000;
     for (int k = 0; k < CH; k++) src_phase[k] = 30.0;
     ref_phase = 30.0;
     reset_block();
     lo_latency = 40;
     write_reg(6'h02, 16'h007F);
-    for (int pass = 0; pass < 3; pass++) begin
+    for (int pass = 0; pass < 4; pass++) begin
       if (pass == 1) begin
         write_reg(6'h04, 16'd683);
         set_tone_step(683);
       end
+
+      // at a step of 64 the table index moves by one a word, so the capture reads every table entry
       if (pass == 2) begin
+        write_reg(6'h04, 16'd64);
+        set_tone_step(64);
+        for (int k = 0; k < CH; k++) src_phase[k] = 30.0 + 140.0 - 19.3 * k;
+      end
+      if (pass == 3) begin
         write_reg(6'h04, 16'h5555);
         tone_inc = 64'd1431655765;
         for (int k = 0; k < CH; k++) src_phase[k] = 30.0 - 170.0 + 22.7 * k;
@@ -1169,8 +1176,9 @@ module chirripo_pae_tb;
             fail($sformatf("pass %0d: PHASE[%0d] = %.3f deg for equal phases", pass, k, angle_deg(int'($signed(value)))));
         end else begin
           if (fabs(angle_diff(angle_deg(int'($signed(value))), truth_at_capture[k])) > 0.2)
-            fail($sformatf("PHASE[%0d] = %.3f deg, offset applied %.3f deg", k, angle_deg(int'($signed(value))), truth_at_capture[k]));
+            fail($sformatf("pass %0d: PHASE[%0d] = %.3f deg, offset applied %.3f deg", pass, k, angle_deg(int'($signed(value))), truth_at_capture[k]));
         end
+        if (pass == 2) read_reg(6'h30 + k, value);
       end
       if (last_held !== 16'hFFFF) fail($sformatf("UPDATE_DONE held mask 0x%04h with the floor at 127", last_held));
     end
@@ -1239,8 +1247,10 @@ module chirripo_pae_tb;
     check_residual(0.5, "strong tones");
     if (lo_field(last_lo, 3) == 0 || lo_field(last_lo, 6) == 0) fail("channels 3 and 6 should have a divider step for this run");
 
-    // channel 3 silent, channel 6 noise only, channel 9 at -40 dBFS and turned by 12 degrees
+    // channels 3 and 11 silent, channel 6 noise only, channel 9 at -40 dBFS and turned by 12 degrees
+    // held channel 11 ahead of measured channel 15 shows that each mask bit takes its own channel's result
     src_amp[3] = 0.0;
+    src_amp[11] = 0.0;
     src_amp[6] = 0.0;
     src_noise[6] = 1;
     src_amp[9] = 20.47;
@@ -1250,11 +1260,14 @@ module chirripo_pae_tb;
     note_truth();
     trigger();
     wait_update_end();
-    if (last_held !== 16'h0048) fail($sformatf("UPDATE_DONE held mask 0x%04h, expected 0x0048", last_held));
-    if (lo_field(last_lo, 3) != lo_field(lo_before, 3) || lo_field(last_lo, 6) != lo_field(lo_before, 6))
+    if (last_held !== 16'h0848) fail($sformatf("UPDATE_DONE held mask 0x%04h, expected 0x0848", last_held));
+    if (lo_field(last_lo, 3) != lo_field(lo_before, 3) || lo_field(last_lo, 6) != lo_field(lo_before, 6) ||
+        lo_field(last_lo, 11) != lo_field(lo_before, 11))
       fail("held channel changed its divider phase");
     read_reg(6'h33, value);
     if (value !== 16'h8000) fail($sformatf("MAG[3] 0x%04h for a silent channel", value));
+    read_reg(6'h3B, value);
+    if (value !== 16'h8000) fail($sformatf("MAG[11] 0x%04h for a silent channel", value));
     read_reg(6'h36, value);
     if (value[15] !== 1'b1 || value[6:0] >= 7'd48) fail($sformatf("MAG[6] 0x%04h for a noise-only channel", value));
     read_reg(6'h39, value);

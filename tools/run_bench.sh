@@ -26,9 +26,9 @@ passed=0
 failed=0
 for run in $runs; do
   log=$out/$run.log
-  start=$(date +%s.%N)
+  start=$(date +%s%N)
   "$out/obj/chirripo_pae_tb" +test=$run +period_ns=8.68 > "$log" 2>&1
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  milliseconds=$((($(date +%s%N) - start) / 1000000))
   verdict=$(sed -n '/^- .*Verilog \$finish/q;p' "$log" | grep -v '^$' | tail -1)
   if [ "$verdict" = "BENCH PASS" ]; then
     passed=$((passed + 1))
@@ -36,7 +36,7 @@ for run in $runs; do
     failed=$((failed + 1))
     grep -m 5 '^ERROR' "$log"
   fi
-  printf '%-13s %-10s %6.2f s\n' "$run" "${verdict:-no verdict}" "$seconds"
+  printf '%-13s %-10s %4d.%03d s\n' "$run" "${verdict:-no verdict}" $((milliseconds / 1000)) $((milliseconds % 1000))
 done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -59,3 +59,37 @@ endef
 define run_bench
 	$(PINNED) bash tools/run_bench.sh $(RUNS)
 endef
+
+# Equivalence of a netlist with the RTL: $(1) folder, $(2) libraries, $(3)
+# netlist, $(4) ports left out of the reference, $(5) clocks, $(6) inputs held
+# constant. The checker refuses a path through a link and inputs in its
+# working folder, so $(1) is a real path and the inputs lie one folder below.
+EQUIVALENCE_BUDGET_S = 1800
+comma := ,
+quoted_list = [$(subst ' ','$(comma) ',$(foreach item,$(1),'$(item)'))]
+define prove_netlist
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(PINNED) $(SYNTHESIS) ref --top $(LEVEL) $(addprefix --lib ,$(2)) $(addprefix --remove-port ,$(4)) \
+	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
+	  || (tail -20 $(1)/reference.log; false)
+	cp $(3) $(1)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	printf '%s\n' "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(LEVEL)'" \
+	  "verilog_design2_top: '$(LEVEL)'" \
+	  "liberty_files: $(call quoted_list,$(2))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: $(call quoted_list,$(5))" \
+	  "constants: {$(6)}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: $(EQUIVALENCE_BUDGET_S)" \
+	  "threads: $(THREADS)" \
+	  "report_json: 'report.json'" > $(1)/job.yaml
+	cd $(1) && $(PROVE_EQUAL) job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -m1 'Verdict' eqcheck.log || tail -5 eqcheck.log; exit $$status
+endef

@@ -42,6 +42,7 @@ export IO_PLACER_V = Metal4
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/pae_quad_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 
 # clock tree
@@ -52,7 +53,9 @@ export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -max_skew 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export PAE_QUAD_FUNC_SDC = $(PROJECT_DIR)/constraints/pae_quad_func.sdc
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pae_quad_post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Sign-off timed hold into the memories' data pins at the fast corner about
+# 80 ps below the flow's own figure, so repair aims 0.15 ns above zero.
+export HOLD_SLACK_MARGIN = 0.15
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

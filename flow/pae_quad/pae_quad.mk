@@ -8,7 +8,8 @@ PAE_QUAD_FINAL_DEF = build/pae_quad/pae_quad_final.def
 PAE_QUAD_GDS = build/pae_quad/pae_quad.gds
 PAE_QUAD_IMAGE = doc/images/pae_quad_placed.png
 PAE_QUAD_VIEWS = build/pae_quad/pae_quad.lef build/pae_quad/pae_quad_slow.lib build/pae_quad/pae_quad_typ.lib build/pae_quad/pae_quad_fast.lib
-PAE_QUAD_SCRIPTS = $(wildcard flow/scripts/pae_quad_*.tcl) flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl
+PAE_QUAD_SCRIPTS = $(filter-out %_netlist.tcl %_port_timing.tcl,$(wildcard flow/scripts/pae_quad_*.tcl)) \
+                   flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl
 PAE_QUAD_SDC = constraints/pae_quad_func.sdc constraints/pae_quad_ports.sdc
 
 build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): LEVEL = pae_quad
@@ -18,6 +19,7 @@ build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): RTL_FILES = $(PAE_QUAD_RTL)
 build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): MACRO_NAMES = RM_IHPSG13_1P_512x32_c2_bm_bist
 
 .PHONY: pae_quad-synth pae_quad-place pae_quad-route pae_quad-image pae_quad-views pae_quad-early
+.PHONY: pae_quad-checks pae_quad-checks-faults pae_quad-eqcheck pae_quad-port-timing
 pae_quad-synth: $(PAE_QUAD_NETLIST)
 pae_quad-place: $(PAE_QUAD_PLACED_DEF)
 pae_quad-route: $(PAE_QUAD_FINAL_DEF) $(PAE_QUAD_GDS)
@@ -51,14 +53,71 @@ $(PAE_QUAD_IMAGE): $(PAE_QUAD_PLACED_DEF) flow/scripts/layout_image.tcl
 	DESIGN_DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl
 
-# abstract and timing views for the top, from the placed partition until it is routed
-build/pae_quad/pae_quad_%.lib: $(PAE_QUAD_PLACED_ODB) flow/scripts/partition_views.tcl
-	DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) VIEW_CORNER=$* CLOCK_TREE_BUILT=0 LIB_OUT=$@ \
+# abstract and timing views for the top, from the routed partition, each in a session of its own
+build/pae_quad/pae_quad_%.lib: $(PAE_QUAD_FINAL_ODB) flow/scripts/partition_views.tcl $(PAE_QUAD_SDC)
+	DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) VIEW_CORNER=$* LIB_OUT=$@ \
 	  $(LAYOUT_SCRIPT) flow/scripts/partition_views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$*.log; false)
 
-build/pae_quad/pae_quad.lef: $(PAE_QUAD_PLACED_ODB) flow/scripts/partition_views.tcl
-	DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) VIEW_CORNER=slow CLOCK_TREE_BUILT=0 LIB_OUT=$(BUILD_DIR)/views_lef_slow.lib LEF_OUT=$@ \
+build/pae_quad/pae_quad.lef: $(PAE_QUAD_FINAL_ODB) flow/scripts/partition_views.tcl
+	DESIGN_ODB=$< LEF_OUT=$@ \
 	  $(LAYOUT_SCRIPT) flow/scripts/partition_views.tcl > $(BUILD_DIR)/views_lef.log 2>&1 || (tail -20 $(BUILD_DIR)/views_lef.log; false)
 
 pae_quad-early: $(PAE_QUAD_PLACED_DEF)
 	signoff run signoff/pae_quad.toml --early $(PAE_QUAD_PLACED_DEF) --out build/signoff_early_quad
+
+# checks of the placed partition: the flow's constraints, macros and supplies
+# in each mode, then the floorplan and scan targets, also on the routed
+# partition once it exists
+PAE_QUAD_LOGS = build/pae_quad/orfs/logs/ihp-sg13g2/pae_quad/base
+PAE_QUAD_FAULTS = tests/cases/pae_quad_faults
+
+define check_placed_flow
+	DESIGN_ODB=$(1) MODE_NAME=$(2) MODE_SDC="$(3)" FLOW_LOGS="$(4)" MACRO_NAMES="$(MACRO_NAMES)" \
+	  $(LAYOUT_SCRIPT) scripts/check_placed_flow.tcl
+endef
+
+define check_floorplan
+	DESIGN_ODB=$(1) LAYOUT_CONFIG=$(2) $(LAYOUT_SCRIPT) scripts/check_floorplan.tcl
+endef
+
+pae_quad-checks: $(PAE_QUAD_PLACED_DEF)
+	$(call check_placed_flow,$(PAE_QUAD_PLACED_ODB),func,$(FUNC_SDC) constraints/pae_quad_budget.sdc,\
+	  $(wildcard $(PAE_QUAD_LOGS)/[123]_*.log) $(BUILD_DIR)/placed_report.txt)
+	$(call check_placed_flow,$(PAE_QUAD_PLACED_ODB),shift,constraints/pae_quad_shift.sdc,)
+	$(call check_floorplan,$(PAE_QUAD_PLACED_ODB),$(LAYOUT_CONFIG))
+	$(if $(wildcard $(PAE_QUAD_FINAL_ODB)),$(call check_floorplan,$(PAE_QUAD_FINAL_ODB),$(LAYOUT_CONFIG)))
+
+# the same checks on planted faults, which pass only if each check reports them
+pae_quad-checks-faults: $(PAE_QUAD_PLACED_ODB)
+	mkdir -p $(BUILD_DIR)/checks
+	DESIGN_ODB=$< FAULTS_ODB=$(BUILD_DIR)/checks/faults.odb \
+	  $(LAYOUT_SCRIPT) $(PAE_QUAD_FAULTS)/plant.tcl > $(BUILD_DIR)/checks/plant.log 2>&1
+	! $(call check_placed_flow,$(BUILD_DIR)/checks/faults.odb,func,$(PAE_QUAD_FAULTS)/func.sdc,) > $(BUILD_DIR)/checks/placed_flow.log 2>&1
+	sed -n '/^placed flow check/,$$p' $(BUILD_DIR)/checks/placed_flow.log
+	grep -q '^FAIL: unmatched names in the SDC, check_setup warnings, illegal macros, supply pins on no net, supply nets cut apart$$' \
+	  $(BUILD_DIR)/checks/placed_flow.log
+	! $(call check_floorplan,$(BUILD_DIR)/checks/faults.odb,$(PAE_QUAD_FAULTS)/config.mk) > $(BUILD_DIR)/checks/floorplan.log 2>&1
+	sed -n '/^utilization/,$$p' $(BUILD_DIR)/checks/floorplan.log
+	grep -q '^FAIL: utilization, halos, memories, pin sides, scan chains, routing layers$$' $(BUILD_DIR)/checks/floorplan.log
+
+# the netlist after global placement and scan stitching, against the RTL
+PAE_QUAD_PLACED_NETLIST = build/pae_quad/pae_quad_placed.v
+PAE_QUAD_FUNCTIONAL_NETLIST = build/pae_quad/pae_quad_placed_functional.v
+PAE_QUAD_EQCHECK_DIR = $(shell realpath -m build)/pae_quad/eqcheck
+PAE_QUAD_SLOW_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+$(PAE_QUAD_PLACED_NETLIST): $(PAE_QUAD_PLACED_ODB) flow/scripts/pae_quad_netlist.tcl
+	DESIGN_ODB=$< NETLIST_OUT=$@ CHECKED_NETLIST_OUT=$(PAE_QUAD_FUNCTIONAL_NETLIST) REMOVED_PORTS=scan_out \
+	  $(LAYOUT_SCRIPT) flow/scripts/pae_quad_netlist.tcl > $(BUILD_DIR)/netlist.log 2>&1 || (tail -20 $(BUILD_DIR)/netlist.log; false)
+
+pae_quad-eqcheck: $(PAE_QUAD_PLACED_NETLIST)
+	$(call prove_netlist,$(PAE_QUAD_EQCHECK_DIR),$(PAE_QUAD_SLOW_LIBS),$(PAE_QUAD_FUNCTIONAL_NETLIST),scan_out,smp_clk,scan_en: 0)
+
+# port register places and port path slacks of the routed partition
+pae_quad-port-timing: $(PAE_QUAD_FINAL_ODB)
+	for corner in slow fast; do \
+	  DESIGN_ODB=$< DESIGN_SDC="$(FUNC_SDC) constraints/pae_quad_budget.sdc" TIMING_CORNER=$$corner \
+	    $(LAYOUT_SCRIPT) flow/scripts/pae_quad_port_timing.tcl > $(BUILD_DIR)/port_timing_$$corner.log 2>&1 || exit 1; \
+	  sed -n '/^group/,$$p' $(BUILD_DIR)/port_timing_$$corner.log; \
+	done

@@ -163,6 +163,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan chain $chain: [llength $order] flops in $stripes stripes, from [[lindex $order 0 0] getName] to [$last getName]"
 }
 
+# the buffers, latches and ties above join the supplies
+global_connect
+
 # every test enable traces back to scan_en through buffers and inverter pairs
 set scan_enable [[$block findBTerm scan_en] getNet]
 set stray {}

@@ -3,8 +3,10 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/chirripo_pae.mk
+include tools/checks.mk
 include flow/pae_quad/pae_quad.mk
 include flow/chirripo_pae/chirripo_pae.mk
+include flow/checks.mk
 
 .PHONY: all model cases bench ci signoff clean
 

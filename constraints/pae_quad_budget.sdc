@@ -1,8 +1,9 @@
 # source latency of smp_clk from the block's clock pin to this partition's
-# clock pin, by corner; the figures are placeholders until the flat run
+# clock pin, by corner, from the flat timing of the routed block; the typical
+# figure lies between the two and is not timed flat
 set budget_role slow
 if {[info exists ::SIGNOFF_ROLE]} {
   set budget_role $::SIGNOFF_ROLE
 }
-set source_latency [dict create slow 1.30 typical 0.95 fast 0.70]
+set source_latency [dict create slow 0.75 typical 0.52 fast 0.33]
 set_clock_latency -source [dict get $source_latency $budget_role] [get_clocks smp_clk]

@@ -34,6 +34,9 @@ module reset_xcheck_tb;
   int misses = 0;
   int taken = -1;
   logic [7:0] reply [$];
+  bit take_command = 1'b0;
+  bit take_status = 1'b0;
+  logic [7:0] status_byte;
 
   task automatic known(string name, logic [191:0] value, int edge_n);
     if ($isunknown(value)) begin
@@ -56,11 +59,17 @@ module reset_xcheck_tb;
       misses++;
       $display("MISS out_i and lo_phase are known before the first edge, so the run did not start from X");
     end
+
+    // Outputs are sampled between edges, where they are steady, so each
+    // transfer is known before the edge that makes it.
     for (int edge_n = 0; edge_n <= reset_f + EDGES_AFTER; edge_n++) begin
       @(posedge smp_clk);
-      if (rst_n && cmd_valid && cmd_ready === 1'b1 && taken < 0) taken = edge_n;
-      if (rst_n && sts_ready && sts_valid === 1'b1) reply.push_back(sts_data);
       @(negedge smp_clk);
+      if (take_command) begin
+        taken = edge_n;
+        cmd_valid = 1'b0;
+      end
+      if (take_status) reply.push_back(status_byte);
       known("cmd_ready", cmd_ready, edge_n);
       known("sts_valid", sts_valid, edge_n);
       known("lo_valid", lo_valid, edge_n);
@@ -73,7 +82,9 @@ module reset_xcheck_tb;
         known("out_q", out_q, edge_n);
       end
       if (edge_n == reset_f - 1) rst_n = 1'b1;
-      if (taken >= 0) cmd_valid = 1'b0;
+      take_command = rst_n && cmd_valid && cmd_ready === 1'b1;
+      take_status = rst_n && sts_ready && sts_valid === 1'b1;
+      status_byte = sts_data;
     end
 
     if (taken < 0) begin
@@ -81,15 +92,18 @@ module reset_xcheck_tb;
       misses++;
     end else begin
       $display("command byte taken at edge F + %0d", taken - reset_f);
-      if (taken != reset_f + 268) misses++;
+      if (taken != reset_f + 268) begin
+        $display("MISS the command byte was not taken at edge F + 268");
+        misses++;
+      end
     end
     $display("status bytes after reset: %p", reply);
     if (reply.size() != 3 || reply[0] !== 8'h01 || reply[1] !== 8'hff || reply[2] !== 8'h00) begin
       $display("MISS the read of SETTLE was not answered with READ_DATA 0x00ff");
       misses++;
     end
-    if (misses > 0) $error("RESET XCHECK FAIL: %0d misses", misses);
-    else $display("RESET XCHECK PASS");
+    if (misses > 0) $error("FAIL reset_xcheck: %0d misses", misses);
+    else $display("PASS reset_xcheck");
     $finish;
   end
 

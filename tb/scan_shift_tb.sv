@@ -54,7 +54,7 @@ module scan_shift_tb;
     bit failed;
 
     if (!$value$plusargs("flops=%d", flops) || flops < CHAINS) begin
-      $error("SCAN FAIL: no flop count given (+flops=N)");
+      $error("FAIL scan_shift: no flop count given (+flops=N)");
       $finish;
     end
     longest = 2 * flops / CHAINS;
@@ -106,8 +106,8 @@ module scan_shift_tb;
       end
     end
 
-    if (failed) $error("SCAN FAIL");
-    else $display("SCAN PASS");
+    if (failed) $error("FAIL scan_shift");
+    else $display("PASS scan_shift");
     $finish;
   end
 

@@ -19,7 +19,7 @@ build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): RTL_FILES = $(PAE_QUAD_RTL)
 build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): MACRO_NAMES = RM_IHPSG13_1P_512x32_c2_bm_bist
 
 .PHONY: pae_quad-synth pae_quad-place pae_quad-route pae_quad-image pae_quad-views pae_quad-early
-.PHONY: pae_quad-checks pae_quad-checks-faults pae_quad-eqcheck pae_quad-port-timing
+.PHONY: pae_quad-checks pae_quad-checks-faults pae_quad-equivalence pae_quad-port-timing
 pae_quad-synth: $(PAE_QUAD_NETLIST)
 pae_quad-place: $(PAE_QUAD_PLACED_DEF)
 pae_quad-route: $(PAE_QUAD_FINAL_DEF) $(PAE_QUAD_GDS)
@@ -103,7 +103,7 @@ pae_quad-checks-faults: $(PAE_QUAD_PLACED_ODB)
 # the netlist after global placement and scan stitching, against the RTL
 PAE_QUAD_PLACED_NETLIST = build/pae_quad/pae_quad_placed.v
 PAE_QUAD_FUNCTIONAL_NETLIST = build/pae_quad/pae_quad_placed_functional.v
-PAE_QUAD_EQCHECK_DIR = $(shell realpath -m build)/pae_quad/eqcheck
+PAE_QUAD_EQUIVALENCE_DIR = $(shell realpath -m build)/pae_quad/equivalence
 PAE_QUAD_SLOW_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
@@ -111,8 +111,8 @@ $(PAE_QUAD_PLACED_NETLIST): $(PAE_QUAD_PLACED_ODB) flow/scripts/pae_quad_netlist
 	DESIGN_ODB=$< NETLIST_OUT=$@ CHECKED_NETLIST_OUT=$(PAE_QUAD_FUNCTIONAL_NETLIST) REMOVED_PORTS=scan_out \
 	  $(LAYOUT_SCRIPT) flow/scripts/pae_quad_netlist.tcl > $(BUILD_DIR)/netlist.log 2>&1 || (tail -20 $(BUILD_DIR)/netlist.log; false)
 
-pae_quad-eqcheck: $(PAE_QUAD_PLACED_NETLIST)
-	$(call prove_netlist,$(PAE_QUAD_EQCHECK_DIR),$(PAE_QUAD_SLOW_LIBS),$(PAE_QUAD_FUNCTIONAL_NETLIST),scan_out,smp_clk,scan_en: 0)
+pae_quad-equivalence: $(PAE_QUAD_PLACED_NETLIST)
+	$(call prove_netlist,$(PAE_QUAD_EQUIVALENCE_DIR),$(PAE_QUAD_SLOW_LIBS),$(PAE_QUAD_FUNCTIONAL_NETLIST),scan_out,smp_clk,scan_en: 0)
 
 # port register places and port path slacks of the routed partition
 pae_quad-port-timing: $(PAE_QUAD_FINAL_ODB)

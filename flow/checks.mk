@@ -1,0 +1,109 @@
+# Checks of the targets that the sign-off command does not measure, on the
+# final files of both levels. Netlists and parasitics are those that the
+# sign-off runs write; layouts are the flow's final DEFs.
+CHECK_DIR = build/checks
+CHECK_TOP_OUT ?= build/signoff/chirripo_pae
+CHECK_QUAD_OUT ?= build/signoff/pae_quad
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_OUT)/layout/final.v
+CHECK_QUAD_NETLIST ?= $(CHECK_QUAD_OUT)/layout/final.v
+CHECK_TOP_SPEF_DIR ?= $(CHECK_TOP_OUT)/parasitics
+CHECK_QUAD_SPEF_DIR ?= $(CHECK_QUAD_OUT)/parasitics
+CHECK_TOP_DEF ?= build/chirripo_pae/chirripo_pae_final.def
+CHECK_QUAD_DEF ?= build/pae_quad/pae_quad_final.def
+CHECK_TOP_PLACED_DEF ?= build/chirripo_pae/chirripo_pae_placed.def
+CHECK_QUAD_PLACED_DEF ?= build/pae_quad/pae_quad_placed.def
+CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_LEFS = $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+             $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+             $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+             build/pae_quad/pae_quad.lef
+CHECK_CASES = tests/cases/checks
+CHECK_TIMEOUT = 1800
+
+.PHONY: checks checks-flat checks-hold checks-utilization checks-scan checks-reset checks-reset-rtl checks-reset-netlist
+.PHONY: checks-bad checks-flat-bad checks-hold-bad checks-utilization-bad checks-scan-bad checks-reset-bad
+
+checks: checks-flat checks-hold checks-utilization checks-scan checks-reset
+
+# flat timing, one session for each mode and corner
+define flat_timing
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_SPEF_DIR=$(3) \
+	  FLAT_QUAD_NETLIST=$(CHECK_QUAD_NETLIST) FLAT_QUAD_SPEF_DIR=$(CHECK_QUAD_SPEF_DIR) \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT_SCRIPT) scripts/flat_timing.tcl > $(4) 2>&1
+endef
+FLAT_LINES = '^(parasitics|slack|insertion|skew|  |latency|port registers|MISS|PASS|FAIL|Error|\[ERROR)'
+
+checks-flat:
+	mkdir -p $(CHECK_DIR)/flat
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  log=$(CHECK_DIR)/flat/$${mode}_$${corner}.log; \
+	  $(call flat_timing,$$mode,$$corner,$(CHECK_TOP_SPEF_DIR),$$log) || status=1; \
+	  grep -E $(FLAT_LINES) $$log; \
+	done; done; \
+	exit $$status
+
+checks-hold:
+	python3 scripts/hold_buffers.py --level pae_quad --def $(CHECK_QUAD_DEF) --before $(CHECK_QUAD_PLACED_DEF) --lef $(CHECK_LEFS)
+	python3 scripts/hold_buffers.py --level chirripo_pae --def $(CHECK_TOP_DEF) --before $(CHECK_TOP_PLACED_DEF) --lef $(CHECK_LEFS)
+
+checks-utilization:
+	python3 scripts/utilization.py --partition-def $(CHECK_QUAD_DEF) --top-def $(CHECK_TOP_DEF) --lef $(CHECK_LEFS)
+
+checks-scan:
+	python3 scripts/scan_shift.py --simulator "$(SIMULATE_CELLS)" --timeout $(CHECK_TIMEOUT) \
+	  --top-netlist $(CHECK_TOP_NETLIST) --quad-netlist $(CHECK_QUAD_NETLIST) --out $(CHECK_DIR)/scan
+
+checks-reset: checks-reset-rtl checks-reset-netlist
+
+checks-reset-rtl:
+	python3 scripts/reset_xcheck.py --simulator "$(SIMULATE_CHECK)" --rtl --out $(CHECK_DIR)/reset_rtl
+
+checks-reset-netlist:
+	python3 scripts/reset_xcheck.py --simulator "$(SIMULATE_CELLS)" --timeout $(CHECK_TIMEOUT) \
+	  --top-netlist $(CHECK_TOP_NETLIST) --quad-netlist $(CHECK_QUAD_NETLIST) --out $(CHECK_DIR)/reset_netlist
+
+# Each check must fail on a bad input: these run them on planted faults and
+# pass only when the check reports the fault.
+checks-bad: checks-flat-bad checks-hold-bad checks-utilization-bad checks-scan-bad checks-reset-bad
+
+checks-flat-bad:
+	mkdir -p $(CHECK_DIR)/bad/parasitics
+	lines=$$(wc -l < $(CHECK_TOP_SPEF_DIR)/slow_1p08V_125C.spef) && \
+	  head -n $$((lines / 2)) $(CHECK_TOP_SPEF_DIR)/slow_1p08V_125C.spef > $(CHECK_DIR)/bad/parasitics/slow_1p08V_125C.spef
+	! $(call flat_timing,func,slow,$(CHECK_DIR)/bad/parasitics,$(CHECK_DIR)/bad/flat_parasitics.log)
+	grep -E $(FLAT_LINES) $(CHECK_DIR)/bad/flat_parasitics.log
+	grep -q 'flat_timing.tcl' $(CHECK_DIR)/bad/flat_parasitics.log
+	cp constraints/pae_quad_budget.sdc $(CHECK_DIR)/bad/pae_quad_budget.sdc
+	echo 'set_clock_latency -source [expr {[dict get $$source_latency $$budget_role] + 0.5}] [get_clocks smp_clk]' \
+	  >> $(CHECK_DIR)/bad/pae_quad_budget.sdc
+	! FLAT_BUDGET_SDC=$(CHECK_DIR)/bad/pae_quad_budget.sdc $(call flat_timing,func,slow,$(CHECK_TOP_SPEF_DIR),$(CHECK_DIR)/bad/flat_budget.log)
+	grep -E '^(latency|MISS latency|FAIL)' $(CHECK_DIR)/bad/flat_budget.log
+	grep -q '^MISS latency u_quad0 func slow' $(CHECK_DIR)/bad/flat_budget.log
+
+checks-hold-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! (set -o pipefail; python3 scripts/hold_buffers.py --level pae_quad --def $(CHECK_CASES)/pae_quad_bad.def \
+	  --before $(CHECK_CASES)/chirripo_pae_bad.def --lef $(CHECK_LEFS) | tee $(CHECK_DIR)/bad/hold.log)
+	grep -q '^FAIL hold_buffers pae_quad: ' $(CHECK_DIR)/bad/hold.log
+
+checks-utilization-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! (set -o pipefail; python3 scripts/utilization.py --partition-def $(CHECK_CASES)/pae_quad_bad.def \
+	  --top-def $(CHECK_CASES)/chirripo_pae_bad.def --lef $(CHECK_LEFS) | tee $(CHECK_DIR)/bad/utilization.log)
+	grep -q '^MISS utilization' $(CHECK_DIR)/bad/utilization.log
+	grep -q '^MISS channel' $(CHECK_DIR)/bad/utilization.log
+
+checks-scan-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! (set -o pipefail; python3 scripts/scan_shift.py --simulator "$(SIMULATE_CELLS)" --timeout $(CHECK_TIMEOUT) --break-chain \
+	  --top-netlist $(CHECK_TOP_NETLIST) --quad-netlist $(CHECK_QUAD_NETLIST) --out $(CHECK_DIR)/bad/scan \
+	  | tee $(CHECK_DIR)/bad/scan.log)
+	grep -q '^MISS chain' $(CHECK_DIR)/bad/scan.log
+
+checks-reset-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! (set -o pipefail; python3 scripts/reset_xcheck.py --simulator "$(SIMULATE_CELLS)" --timeout $(CHECK_TIMEOUT) --plant-unknown \
+	  --top-netlist $(CHECK_TOP_NETLIST) --quad-netlist $(CHECK_QUAD_NETLIST) --out $(CHECK_DIR)/bad/reset \
+	  | tee $(CHECK_DIR)/bad/reset.log)
+	grep -q '^MISS cmd_ready unknown' $(CHECK_DIR)/bad/reset.log

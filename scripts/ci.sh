@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# continuous integration: function checks of both levels, the partition's
+# flow through global placement with its own checks and equivalence, and the
+# early constraint checks of both levels
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+
+# signoff needs its own time, so the function checks run beside the flow
+signoff lock
+
+python3 model/test_pae_model.py > "$out/model.log" 2>&1 || {
+  cat "$out/model.log"
+  exit 1
+}
+tail -1 "$out/model.log"
+
+function_checks() {
+  taskset -c 8-14 signoff run signoff/chirripo_pae.toml \
+    --only lock,design,bench,mutants --out "$out/chirripo_pae_function"
+  taskset -c 8-14 signoff run signoff/pae_quad.toml \
+    --only lock,design,bench --out "$out/pae_quad_function"
+}
+function_checks > "$out/function.log" 2>&1 &
+function_pid=$!
+
+layout_status=0
+make THREADS=8 CPUS=0-7 pae_quad-place pae_quad-checks pae_quad-equivalence pae_quad-early \
+  chirripo_pae-early > "$out/layout.log" 2>&1 || layout_status=$?
+
+function_status=0
+wait "$function_pid" || function_status=$?
+
+grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures)|^ +(fail|note)' "$out/function.log" || true
+grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures|CHECK|utilization|wns|tns)|^ +fail|Error|error:' "$out/layout.log" || true
+
+if [ "$function_status" -ne 0 ] || [ "$layout_status" -ne 0 ]; then
+  echo "ci: function checks exit $function_status, layout checks exit $layout_status"
+  tail -30 "$out/layout.log"
+  exit 1
+fi
+echo "ci: every check passed"

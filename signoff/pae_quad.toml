@@ -6,6 +6,11 @@ synth = "build/pae_quad/synth/pae_quad.v"
 def = "build/pae_quad/pae_quad_final.def"
 gds = "build/pae_quad/pae_quad.gds"
 
+[decks]
+# as at a release of over 10,000 cells; the extra rules took over 20 minutes
+# on one core each at this size
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pae_quad_func.sdc", "constraints/pae_quad_budget.sdc"]

@@ -1,12 +1,24 @@
-# chirripo_pae top: synthesis with the partition as a black box, floorplan,
-# grid and global placement against the partition's abstract
+# chirripo_pae top: synthesis with the partition as a black box, then
+# placement, clock tree, routing and the merged layout, each stage starting
+# from the database that the stage before it saved
 CHIRRIPO_PAE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHIRRIPO_PAE_NETLIST = build/chirripo_pae/synth/chirripo_pae.v
 CHIRRIPO_PAE_ORFS_RESULTS = build/chirripo_pae/orfs/results/ihp-sg13g2/chirripo_pae/base
-CHIRRIPO_PAE_PLACED_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/3_3_place_gp.odb
+CHIRRIPO_PAE_PLACED_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/3_place.odb
+CHIRRIPO_PAE_CTS_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/4_cts.odb
+CHIRRIPO_PAE_ROUTED_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/5_route.odb
+CHIRRIPO_PAE_FINAL_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/6_final.odb
 CHIRRIPO_PAE_PLACED_DEF = build/chirripo_pae/chirripo_pae_placed.def
+CHIRRIPO_PAE_FINAL_DEF = build/chirripo_pae/chirripo_pae_final.def
+CHIRRIPO_PAE_GDS = build/chirripo_pae/chirripo_pae.gds
 CHIRRIPO_PAE_IMAGE = doc/images/chirripo_pae_placed.png
-CHIRRIPO_PAE_SCRIPTS = $(filter-out %_image.tcl %_report.tcl,$(wildcard flow/scripts/chirripo_pae_*.tcl)) flow/scripts/scan_replace.tcl
+CHIRRIPO_PAE_PLACE_SCRIPTS = flow/scripts/chirripo_pae_die.tcl flow/scripts/chirripo_pae_floorplan.tcl \
+  flow/scripts/chirripo_pae_pdn.tcl flow/scripts/chirripo_pae_regions.tcl flow/scripts/chirripo_pae_resize_pre.tcl \
+  flow/scripts/chirripo_pae_scan.tcl \
+  flow/scripts/scan_replace.tcl
+CHIRRIPO_PAE_CTS_SCRIPTS = flow/scripts/chirripo_pae_clock_pre.tcl flow/scripts/chirripo_pae_clock_trunk.tcl
+CHIRRIPO_PAE_ROUTE_SCRIPTS = flow/scripts/chirripo_pae_antenna.tcl flow/scripts/chirripo_pae_route_check.tcl \
+  flow/scripts/chirripo_pae_fastroute.tcl
 CHIRRIPO_PAE_SDC = constraints/chirripo_pae_func.sdc constraints/chirripo_pae_shift.sdc
 QUAD_DIR ?= $(abspath build/pae_quad)
 QUAD_ABSTRACT = $(QUAD_DIR)/pae_quad.lef $(QUAD_DIR)/pae_quad_slow.lib $(QUAD_DIR)/pae_quad_fast.lib
@@ -17,18 +29,30 @@ build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): FUNC_SDC = constraint
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): RTL_FILES = $(CHIRRIPO_PAE_BLACKBOXES) $(CHIRRIPO_PAE_RTL)
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): MACRO_NAMES = RM_IHPSG13_1P_512x32_c2_bm_bist
 
+# a stage of the layout flow, with the saved stage before it taken as given
+define chirripo_pae_stage
+	rm -f $(foreach stage,$(3),$(CHIRRIPO_PAE_ORFS_RESULTS)/$(stage)_*)
+	$(ORFS_MAKE) $(foreach file,$(1),-o $(abspath $(CHIRRIPO_PAE_ORFS_RESULTS)/$(file))) $(2) \
+	  > $(BUILD_DIR)/$(4).log 2>&1 || (tail -30 $(BUILD_DIR)/$(4).log; false)
+endef
+
 .PHONY: chirripo_pae-synth chirripo_pae-place chirripo_pae-image chirripo_pae-early
+.PHONY: chirripo_pae-cts chirripo_pae-route chirripo_pae-final
 chirripo_pae-synth: $(CHIRRIPO_PAE_NETLIST)
 chirripo_pae-place: $(CHIRRIPO_PAE_PLACED_DEF)
 chirripo_pae-image: $(CHIRRIPO_PAE_IMAGE)
+chirripo_pae-cts: $(CHIRRIPO_PAE_CTS_ODB)
+chirripo_pae-route: $(CHIRRIPO_PAE_ROUTED_ODB)
+chirripo_pae-final: $(CHIRRIPO_PAE_FINAL_DEF) $(CHIRRIPO_PAE_GDS) build/chirripo_pae/clock_report.txt
 
 $(CHIRRIPO_PAE_NETLIST): $(CHIRRIPO_PAE_RTL) tools/synth.tcl $(CHIRRIPO_PAE_SDC)
 	$(run_synthesis)
 
-$(CHIRRIPO_PAE_PLACED_ODB): $(CHIRRIPO_PAE_NETLIST) $(QUAD_ABSTRACT) flow/chirripo_pae/config.mk $(CHIRRIPO_PAE_SCRIPTS) $(CHIRRIPO_PAE_SDC)
+# floorplan, grid, regions, scan and placement
+$(CHIRRIPO_PAE_PLACED_ODB): $(CHIRRIPO_PAE_NETLIST) $(QUAD_ABSTRACT) flow/chirripo_pae/config.mk $(CHIRRIPO_PAE_PLACE_SCRIPTS) $(CHIRRIPO_PAE_SDC)
 	rm -rf $(ORFS_DIR)
 	$(seed_layout)
-	$(ORFS_MAKE) $(abspath $@) > $(BUILD_DIR)/place.log 2>&1 || (tail -30 $(BUILD_DIR)/place.log; false)
+	$(ORFS_MAKE) place > $(BUILD_DIR)/place.log 2>&1 || (tail -30 $(BUILD_DIR)/place.log; false)
 
 $(CHIRRIPO_PAE_PLACED_DEF): $(CHIRRIPO_PAE_PLACED_ODB) flow/scripts/chirripo_pae_report.tcl
 	DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) QUAD_LIB=$(QUAD_DIR)/pae_quad_slow.lib DEF_OUT=$@ \
@@ -40,6 +64,39 @@ $(CHIRRIPO_PAE_IMAGE): $(CHIRRIPO_PAE_PLACED_DEF) flow/scripts/chirripo_pae_imag
 	mkdir -p $(dir $@)
 	DESIGN_DEF=$< QUAD_LEF=$(QUAD_DIR)/pae_quad.lef IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/scripts/chirripo_pae_image.tcl
+
+# clock trunk and tree, on the placed database
+$(CHIRRIPO_PAE_CTS_ODB): $(CHIRRIPO_PAE_PLACED_ODB) $(CHIRRIPO_PAE_CTS_SCRIPTS) $(QUAD_ABSTRACT)
+	$(call chirripo_pae_stage,3_place.odb 3_place.sdc,cts,4 5 6,cts)
+	grep -E '^(trunk|partition|registers|delay)' $(BUILD_DIR)/cts.log
+
+# antenna cells, global and detailed routing, on the database with the tree
+$(CHIRRIPO_PAE_ROUTED_ODB): $(CHIRRIPO_PAE_CTS_ODB) $(CHIRRIPO_PAE_ROUTE_SCRIPTS)
+	$(call chirripo_pae_stage,4_cts.odb 4_cts.sdc,route,5 6,route)
+	grep -E '^(antenna|global route)' $(BUILD_DIR)/route.log
+
+# fill, reports and the layout merged with the partition and memory layouts
+$(CHIRRIPO_PAE_FINAL_ODB): $(CHIRRIPO_PAE_ROUTED_ODB)
+	$(call chirripo_pae_stage,5_route.odb 5_route.sdc,finish,6,final)
+
+$(CHIRRIPO_PAE_FINAL_DEF): $(CHIRRIPO_PAE_FINAL_ODB)
+	$(call write_layout_def,$<,$@)
+
+# The partition's layout carries its pins on the drawing datatype as well as
+# on the pin datatype, so the top's wires meet them without a copy.
+$(CHIRRIPO_PAE_GDS): $(CHIRRIPO_PAE_FINAL_ODB)
+	cp $(CHIRRIPO_PAE_ORFS_RESULTS)/6_final.gds $@
+
+# partition pin arrivals, register spread and slack, one corner a session
+build/chirripo_pae/clock_report.txt: $(CHIRRIPO_PAE_FINAL_ODB) flow/scripts/chirripo_pae_clock_report.tcl
+	rm -f $@
+	for corner in slow fast; do \
+	  REPORT_CORNER=$$corner QUAD_DIR=$(QUAD_DIR) DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) \
+	    DESIGN_SPEF=$(CHIRRIPO_PAE_ORFS_RESULTS)/6_final.spef \
+	    $(LAYOUT_SCRIPT) flow/scripts/chirripo_pae_clock_report.tcl 2>&1 \
+	    | grep -E '^(partition|registers|flat|slack)' >> $@ || exit 1; \
+	done
+	cat $@
 
 chirripo_pae-early: $(CHIRRIPO_PAE_PLACED_DEF)
 	signoff run signoff/chirripo_pae.toml --early $(CHIRRIPO_PAE_PLACED_DEF) --out build/signoff_early_top

@@ -33,11 +33,42 @@ export PRE_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_pdn.tcl
 
 # placement
+export PORT_COLUMN_WIDTH = 110
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_regions.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_resize_pre.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_scan.tcl
 
+# clock tree
+# The tree builder builds the spine's register tree alone. The partitions'
+# clock pins get a matched trunk afterwards, and the register tree a chain of
+# delay buffers that brings it level with the partitions' registers. Liberty's
+# fanout limit of 8 binds the tree's leaves.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_clock_pre.tcl
+export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -max_skew 0.3
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_clock_trunk.tcl
+export CHIRRIPO_PAE_FUNC_SDC = $(PROJECT_ROOT)/constraints/chirripo_pae_func.sdc
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_LEAF_CELL = sg13g2_buf_8
+export CLOCK_DELAY_CELL = sg13g2_buf_4
+export CLOCK_TRUNK_OFFSET = 30
+# A delay stage adds about 0.2 ns at the slow corner, so a gap under 0.15 ns
+# is left alone: a stage would only move the error to the other side.
+export CLOCK_DELAY_TOLERANCE = 0.15
+export CLOCK_DELAY_LIMIT = 40
+export HOLD_SLACK_MARGIN = 0.1
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_fastroute.tcl
+export ANTENNA_CELL = sg13g2_antennanp
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_route_check.tcl
+export ROUTE_SETUP_ALLOWANCE = 0.1
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

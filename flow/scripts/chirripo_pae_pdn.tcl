@@ -9,7 +9,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The TopMetal1 straps go in close pairs, and one pair falls into the output
-# buffer strip east of the partitions, whose rails have no other way up.
+# buffer strip east of the partitions, whose rails have no other way up. The
+# pair starts 6 um into the strip, because a strap nearer the partition is
+# cut back beside it, and the rows that it leaves without supply are removed.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set quad_east 0
@@ -21,7 +23,7 @@ foreach inst [$block getInsts] {
 set core_west [[$block getCoreArea] xMin]
 set strip_start [expr {($quad_east - $core_west) / double($dbu) + [lindex $::env(MACRO_PLACE_HALO) 0]}]
 set top_pitch 75.6
-set top_offset [expr {fmod($strip_start + 2.0, $top_pitch)}]
+set top_offset [expr {fmod($strip_start + 6.0, $top_pitch)}]
 
 # core grid
 # Metal1 rails and the Metal5 and TopMetal1 straps serve the spine, since the

@@ -1,0 +1,51 @@
+# The regions guide global placement only. Repair and clock tree buffers join
+# no region, so the regions are removed before them.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# East output buffers
+# The placer starts every cell at the middle of the die and cannot spread the
+# port buffers along the narrow strip east of the partitions, so each buffer
+# of out_i and out_q is put level with its own pin, and the legalizer takes
+# it from there.
+set strip_x [expr {[[$block getCoreArea] xMax] - round(12 * [$block getDefUnits])}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match {out_[iq]*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [$iterm getInst]
+    $buffer setLocation $strip_x [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "port buffers placed level with their pins: $moved"
+
+# Port buffers
+# Timing-driven placement rebuffers some inputs and hangs logic straight on
+# the port, which the port check forbids. Such an input gets a buffer of its
+# own again, and every port net is then held through the timing repairs.
+set rebuffered 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name eq "smp_clk"} continue
+  set loads [[$block findNet $name] getITerms]
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first getName]]} continue
+  insert_buffer -net $name -buffer_cell sg13g2_buf_2 -buffer_name port_buffer -net_name port_net
+  incr rebuffered
+}
+puts "inputs given a port buffer again: $rebuffered"
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name eq "smp_clk"} continue
+  set_dont_touch [get_nets $name]
+}

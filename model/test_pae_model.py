@@ -208,7 +208,7 @@ def test_measure_cases():
     window = lines[32:32 + model.CAPTURE_LENGTH]
     samples = [[(signed(word, 24 * k, 12), signed(word, 24 * k + 12, 12))
                 for word in window] for k in range(model.CHANNELS + 1)]
-    block = model.Block(12)
+    block = model.Block(14)
     block.update(samples[:model.CHANNELS], samples[model.CHANNELS])
 
     expected = read_hex("measure_out.hex")

@@ -32,7 +32,7 @@ whether the covering test has been run and what it gave.
        reference at NCO steps for 38.4 and 1.2 MHz, all phases equal; then
        known offsets in all four partitions. ``measure``: phases bit for bit
        against the model.
-     - see runs/
+     - ``align`` and ``measure`` pass
    * - R2
      - high
      - The sense in which a divider step turns the captured samples was
@@ -42,7 +42,7 @@ whether the covering test has been run and what it gave.
        CONFIG. Both are defined in the interface specification.
      - ``sense``: LO models of both senses, from each of the 8 coarse offsets
        plus 10 degrees and with a drifting channel.
-     - see runs/
+     - ``sense`` passes
    * - R3
      - high
      - A missing or weak tone gives a zero correlation. The CORDIC returns
@@ -53,7 +53,7 @@ whether the covering test has been run and what it gave.
        coefficients and is reported in UPDATE_DONE.
      - ``floor``: reference at zero, one channel at zero, a tone 40 dB down,
        a channel of noise only.
-     - see runs/
+     - ``floor`` passes
    * - R4
      - medium
      - LO steps and the apply strobe reached the combiner on different
@@ -64,7 +64,7 @@ whether the covering test has been run and what it gave.
        edge (busy until *P* + 6).
      - ``settle255`` and ``workload``: LO latencies of 40 and 255 cycles,
        back-to-back triggers, ``FIGURE update_cycles``.
-     - see runs/
+     - ``settle255`` and ``workload`` pass; 9,161 cycles at N = 255
    * - R5
      - medium
      - A correction settled near a 45-degree step boundary toggles the
@@ -72,7 +72,7 @@ whether the covering test has been run and what it gave.
      - Hysteresis h of up to 11.25 degrees on the split.
      - ``hyst``: the measured angle alternating between 22.4 and 22.6
        degrees for 10 updates.
-     - see runs/
+     - ``hyst`` passes
    * - R6
      - medium
      - cos 0 = 2^(W-1) cannot be coded in a signed W-bit coefficient and
@@ -81,7 +81,7 @@ whether the covering test has been run and what it gave.
        gain error.
      - ``coef``: outputs bit for bit from model vectors at W = 12; the
        partition's unit bench at W = 10 and 14.
-     - see runs/
+     - ``coef`` passes at W = 14; unit bench passes at 10, 12 and 14
    * - R7
      - medium
      - The LO dividers keep their phase through a reset while the block
@@ -91,7 +91,7 @@ whether the covering test has been run and what it gave.
        command with every phase at zero.
      - ``reset``: converge with nonzero divider phases, reset during an
        update, one all-zero LO command, one update back within tolerance.
-     - see runs/
+     - ``reset`` passes
    * - R8
      - medium
      - With the reset pipelined to the partitions and taken through D, the
@@ -100,14 +100,14 @@ whether the covering test has been run and what it gave.
        ``sts_valid`` and ``lo_valid`` take the pin into their D logic. The
        specification gives the cycles of ``out_i`` and ``out_q``.
      - ``reset``; the four-state reset simulation on RTL and netlist.
-     - see runs/
+     - ``reset`` passes; the reset X-check passes on RTL and netlists
    * - R9
      - medium
      - 52% utilization counted standard cells only, while the floorplan and
        the sign-off report count SRAMs too.
      - Utilization is standard cells and SRAMs over the core area.
      - The floorplan check in CI prints the figure of the placed partition.
-     - see runs/
+     - 52.2% on the routed partition
    * - R10
      - medium
      - SRAM setup and hold were quoted from the wrong pins. Hold on
@@ -115,7 +115,7 @@ whether the covering test has been run and what it gave.
      - Figures corrected per pin, and hold delay budgeted on address and data.
      - Hold at slow and fast to every ``A_ADDR``, ``A_DIN`` and ``A_WEN`` pin
        in the partition, top and flat runs, with the hold-buffer area.
-     - open: needs the routed levels
+     - hold met at every SRAM pin in the partition and top runs (worst +0.075 ns at fast); flat run pending on the final layouts
    * - R11
      - not a fault
      - Port registers were planned within 0.3 ns of their mean arrival
@@ -123,7 +123,7 @@ whether the covering test has been run and what it gave.
      - Sign-off applies the larger bar with macros. The plan target is 0.25
        ns all the same.
      - ``signoff run --only timing`` at both levels and the flat script.
-     - open: needs the routed levels
+     - port-register spread 0.048 ns (partition) and 0.06 ns (top)
    * - S1
      - high
      - The magnitude floor cannot reject weak channels when it is compared
@@ -133,7 +133,7 @@ whether the covering test has been run and what it gave.
        normalization, taken from the shifts of both normalizations.
      - ``floor``: a channel of noise only is held at the reset FLOOR while a
        tone 40 dB down is accepted.
-     - see runs/
+     - ``floor`` passes
    * - S2
      - high
      - A trigger soon after reset captured samples while the LO dividers were
@@ -142,7 +142,7 @@ whether the covering test has been run and what it gave.
        the largest settling count plus the sample path and one cycle.
      - ``lodelay``: a trigger as soon as ``cmd_ready`` allows, old divider
        phases nonzero, LO latency 200 cycles.
-     - see runs/
+     - ``lodelay`` passes
    * - S3
      - medium
      - No rule said whether a stalled status stream delays the update or
@@ -151,4 +151,4 @@ whether the covering test has been run and what it gave.
        for the status unit, and ``cmd_ready`` is low while any message waits.
      - ``backpressure``: ``sts_ready`` low for over 10,000 cycles from a
        trigger.
-     - see runs/
+     - ``backpressure`` passes

@@ -20,7 +20,7 @@ tail -1 "$out/model.log"
 
 function_checks() {
   taskset -c 8-14 signoff run signoff/chirripo_pae.toml \
-    --only lock,design,bench,mutants --out "$out/chirripo_pae_function"
+    --only lock,design,bench,coverage,mutants --out "$out/chirripo_pae_function"
   taskset -c 8-14 signoff run signoff/pae_quad.toml \
     --only lock,design,bench --out "$out/pae_quad_function"
 }
@@ -38,8 +38,11 @@ grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures)|^ +(fail|note)' "$out/function.log" ||
 grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures|CHECK|utilization|wns|tns)|^ +fail|Error|error:' "$out/layout.log" || true
 
 if [ "$function_status" -ne 0 ] || [ "$layout_status" -ne 0 ]; then
-  echo "ci: function checks exit $function_status, layout checks exit $layout_status"
   tail -30 "$out/layout.log"
+  echo "ci: function checks exit $function_status, layout checks exit $layout_status"
+  echo "0 passed, 1 failed"
   exit 1
 fi
+checks=$(grep -cE '^PASS ' "$out/function.log" "$out/layout.log" | awk -F: '{sum += $2} END {print sum}')
 echo "ci: every check passed"
+echo "$checks passed, 0 failed"

@@ -1,0 +1,105 @@
+Runs
+====
+
+Each row is one layout run that decided something. Slack figures are from the
+sign-off command's timing groups (extracted parasitics, 5% OCV, the
+specification's uncertainty) unless the stage column says otherwise; setup is
+at the slow corner and hold at the worst corner. Area is standard cells
+without fill, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, widths 10, 12, 14
+     - pae_quad
+     - synthesis
+     - met (estimate)
+     - 0
+     -
+     -
+     -
+     - 144,303 to 179,484
+     - first_synthesis.rst
+   * - first placement, width 12
+     - pae_quad
+     - global placement (ideal clock)
+     - +0.973
+     - 0
+     -
+     -
+     -
+     - 192,227
+     -
+   * - first placement, width 12
+     - chirripo_pae
+     - global placement (ideal clock)
+     - +0.90
+     - 0
+     - -0.54 before repair
+     -
+     -
+     -
+     -
+   * - free placement of the port registers
+     - pae_quad
+     - routed
+     - +1.536
+     - 0
+     - +0.044
+     - 0
+     - 0 (router)
+     -
+     - partition_port_registers.rst
+   * - port registers held to strips
+     - pae_quad
+     - routed
+     - +1.137
+     - 0
+     - +0.018
+     - 0
+     - 0 (router)
+     -
+     - partition_port_registers.rst
+   * - strips and hold margin 0.15 ns
+     - pae_quad
+     - routed, whole sign-off
+     - +1.124
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 221,670
+     - signoff_partition.rst
+   * - first routed top
+     - chirripo_pae and flat
+     - routed, flat timing
+     - +0.686 (flat)
+     - 0
+     - +0.001 (flat)
+     - 0
+     - 0 (router)
+     -
+     - flat_timing.rst
+   * - matched trunk, final partition views
+     - chirripo_pae
+     - routed
+     - +1.255
+     - 0
+     - +0.075
+     - 0
+     - 0 (router)
+     -
+     - top_clock_and_route.rst
+
+``signoff.csv`` holds the figures of the last recorded sign-off run of each
+level, which the sign-off command's record check compares against.

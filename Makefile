@@ -7,6 +7,7 @@ include tools/checks.mk
 include flow/pae_quad/pae_quad.mk
 include flow/chirripo_pae/chirripo_pae.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 .PHONY: all model cases bench ci signoff clean
 

@@ -277,3 +277,164 @@ run every cycle and are not gated.
 Every flip-flop is a scan flip-flop. The partition has 2 chains and the block
 8, each passing through at most one partition chain. Flip-flops are swapped
 after the floorplan and stitched by location after global placement.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells (without fill) and SRAMs over the
+core area, the figure that the floorplan and the sign-off report use.
+
+The partition's core holds the four SRAMs (4 x 79,720 = 318,880 um2) and the
+standard cells at 52%. Synthesis gives 181,500 um2 of cells at COEF_WIDTH 14,
+and scan flops, the clock tree and repair bring them to 1.21 times that in the
+routed partition, about 219,600 um2. (318,880 + 219,600) / 0.52 = 1,035,500
+um2, which is 190 rows of 3.78 um by 3,004 sites of 0.48 um: a core of
+1,441.92 x 718.20 um (2.0:1) in a die of 1,451.52 x 725.76 um. The routed
+partition reads 52.2%.
+
+Two SRAMs sit on the north edge (R0, pins facing south) and two on the south
+edge (MX, pins facing north), all four flush with the east core edge, with a
+halo of 20 um across and 10 um along. Channels 0 and 1 use the south pair. The
+band between the pairs holds the later rotator stages, the output registers
+and the read registers at the SRAM pins. Rows are cut around the SRAMs with
+their halo and a minimum row width, so that no sliver rows remain. The west
+boundary registers (input, coefficient, request and ``meas_data`` registers)
+are held to a 48 um strip at the west edge, and the output registers to a
+48 um strip at the east edge inside the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - ``smp_clk`` (middle), ``rst_n``, ``scan_en``, ``smp_i``, ``smp_q``,
+       ``coef_cos``, ``coef_sin``, ``coef_apply``, ``cap_trigger``,
+       ``meas_en``, ``meas_channel``, ``meas_addr``, ``meas_data``,
+       ``scan_in``, ``scan_out``
+     - west, spread over the height
+   * - ``out_i``, ``out_q``
+     - east, in the band between the SRAM pairs
+
+The block stacks ``u_quad0`` (south) to ``u_quad3`` (north) in one column at
+the east side with 10.08 um plain channels between them. The spine, 440 um
+wide, runs the full height on the west side. A 24 um strip of rows east of the
+partitions holds the buffers of ``out_i`` and ``out_q``, because every block
+port that switches needs a buffer of the top's own. With 10 um margins the die
+is 1,928.64 x 2,940.84 um, 1.5 times as tall as wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spine region
+     - contents
+   * - north end
+     - reference SRAM (R0, flush with the north and west core edges), reference
+       port registers and capture control, measurement engine
+   * - beside each partition
+     - that partition's sample port registers at the west pins, its
+       coefficient staging registers, its stages of the read chain
+   * - mid-height
+     - trigger and apply registers, last reset stage, clock entry
+   * - south end
+     - command decoder, register file, status, tracking loop, LO command
+       registers
+
+Partition budgets
+-----------------
+
+The partition is timed alone against budgets at its ports, counted from the
+mean clock arrival at its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (func)
+     - derivation
+   * - ``smp_i``, ``smp_q``, ``coef_cos``, ``coef_sin``, ``meas_*``,
+       ``scan_in`` (inputs)
+     - 1.6 ns input delay
+     - the driving top register lies beside the partition: 0.55 ns clock to
+       output and about 500 um of buffered wire across the spine (0.4 ns),
+       1.0 ns with derate, and 0.6 ns for top placement and skew
+   * - ``cap_trigger``, ``coef_apply``, ``rst_n``
+     - 2.6 ns input delay
+     - one register at mid-height drives all four partitions over up to
+       1,600 um, about 1.8 ns with derate
+   * - ``meas_data``
+     - 1.6 ns output delay
+     - to the read chain's register beside the partition
+   * - ``out_i``, ``out_q``
+     - 3.9 ns output delay
+     - the block's own output budget
+   * - every port (shift)
+     - 10 ns in and out
+     - the block's scan budget
+
+The partition's budget also gives ``smp_clk`` a source latency for each
+corner, the arrival at the partition's clock pin in the flat timing of the
+block: 0.75 ns at slow, 0.52 ns at typical and 0.33 ns at fast.
+
+Clock tree
+----------
+
+``smp_clk`` enters at mid-height on the west edge. A trunk of identical
+buffers, placed by hand, delivers it to the four partition clock pins, each at
+the middle of its partition's west edge, and the tree builder builds the
+spine's register tree below the trunk. The four partition pins see the same
+arrival within 5 ps at slow and 3 ps at fast. Inside the partition the tree
+builder works with clusters of 8 (the Liberty fanout limit) and a skew bound
+of 0.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner)
+     - measured
+     - limit
+   * - top, clock pin to each partition clock pin
+     - 0.69 ns
+     - within 0.15 ns of the partition budget's latency (0.75 ns)
+   * - partition, clock pin to flops and SRAM clock pins
+     - 0.45 to 0.83 ns
+     -
+   * - insertion, flat, every flop and SRAM clock pin
+     - 1.68 ns (first routed block)
+     - 5.1 ns
+   * - skew, flat over both levels
+     - 0.42 ns (first routed block)
+     - 0.7 ns
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - Metal1
+     - Metal5
+     - TopMetal1
+     - TopMetal2
+     - pins
+     - IR drop share
+   * - partition
+     - rails
+     - horizontal straps of 1.2 um at a 52.92 um pitch, and a grid at a 25 um
+       pitch across the SRAMs' Metal4 supply pins
+     - vertical straps
+     - none
+     - TopMetal1
+     - 1.5%
+   * - top
+     - rails in the spine
+     - straps in the spine
+     - straps in the spine
+     - horizontal straps over the whole die
+     - TopMetal2, at both die edges
+     - 1.5%
+
+The Metal5 straps lie midway between rails, because a strap over a rail
+blocks the rail's via stack to TopMetal1. The drops of the two levels add, so
+each level has half of the 3% limit. Signals route on Metal1 to Metal5 at both
+levels.

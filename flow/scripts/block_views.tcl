@@ -1,0 +1,40 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set memory RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# abstract
+if {[info exists ::env(LEF_OUT)]} {
+  read_db $::env(DESIGN_ODB)
+  write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
+  exit
+}
+
+set corner $::env(VIEW_CORNER)
+set stdcell_lib [dict get {
+  slow sg13g2_stdcell_slow_1p08V_125C
+  typ sg13g2_stdcell_typ_1p20V_25C
+  fast sg13g2_stdcell_fast_1p32V_m40C
+} $corner]
+set memory_lib [dict get {
+  slow slow_1p08V_125C
+  typ typ_1p20V_25C
+  fast fast_1p32V_m55C
+} $corner]
+
+# one corner a session; the partitions come in by their own view of that corner
+read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
+read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_lib.lib
+read_liberty $::env(PARTITION_VIEWS)/pae_quad_$corner.lib
+read_db $::env(DESIGN_ODB)
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# The clock's own driver would count in every arc of the model, so the SDC's
+# set_driving_cell lines are passed over here.
+set ::clock_tree_built 1
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(DESIGN_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name chirripo_pae_$corner $::env(LIB_OUT)

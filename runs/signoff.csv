@@ -1,0 +1,14 @@
+name,figure,value
+pae_quad,bench_update_cycles,8946
+pae_quad,cell_area_um2,221665
+pae_quad,core_area_um2,1.03559e+06
+pae_quad,die_area_um2,1.05346e+06
+pae_quad,excepted_endpoints,2
+pae_quad,exceptions,3
+pae_quad,hold_slack_ns,0.086501
+pae_quad,period_ns,8.68
+pae_quad,power_mw,20.0065
+pae_quad,setup_slack_ns,1.12426
+pae_quad,synth_cells,14444
+pae_quad,timed_endpoints,5314
+pae_quad,wire_length_um,762764

@@ -5,5 +5,5 @@ set budget_role slow
 if {[info exists ::SIGNOFF_ROLE]} {
   set budget_role $::SIGNOFF_ROLE
 }
-set source_latency [dict create slow 0.75 typical 0.52 fast 0.33]
+set source_latency [dict create slow 0.93 typical 0.62 fast 0.41]
 set_clock_latency -source [dict get $source_latency $budget_role] [get_clocks smp_clk]

@@ -373,7 +373,8 @@ mean clock arrival at its registers.
 
 The partition's budget also gives ``smp_clk`` a source latency for each
 corner, the arrival at the partition's clock pin in the flat timing of the
-block: 0.75 ns at slow, 0.52 ns at typical and 0.33 ns at fast.
+block: 0.93 ns at slow, 0.62 ns at typical and 0.41 ns at fast. The typical
+figure lies between the two and is not timed flat.
 
 Clock tree
 ----------
@@ -382,7 +383,9 @@ Clock tree
 buffers, placed by hand, delivers it to the four partition clock pins, each at
 the middle of its partition's west edge, and the tree builder builds the
 spine's register tree below the trunk. The four partition pins see the same
-arrival within 5 ps at slow and 3 ps at fast. Inside the partition the tree
+arrival within 4 ps at slow and at fast. Below the trunk, delay stages bring
+the mean arrival of the partitions' registers to that of the spine's
+registers at the slow corner. Inside the partition the tree
 builder works with clusters of 8 (the Liberty fanout limit) and a skew bound
 of 0.3 ns.
 
@@ -393,8 +396,8 @@ of 0.3 ns.
      - measured
      - limit
    * - top, clock pin to each partition clock pin
-     - 0.69 ns
-     - within 0.15 ns of the partition budget's latency (0.75 ns)
+     - 0.93 ns
+     - within 0.15 ns of the partition budget's latency (0.93 ns)
    * - partition, clock pin to flops and SRAM clock pins
      - 0.45 to 0.83 ns
      -

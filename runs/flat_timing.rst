@@ -45,8 +45,8 @@ plan's first estimate of 1.3 ns at slow, while the matched trunk delivers the
 clock to the partition pins in 0.75 ns. The budget
 (``constraints/pae_quad_budget.sdc``) now carries 0.75 ns at slow and 0.33 ns
 at fast, and 0.52 ns at the typical corner, which lies between them and is
-not timed flat. The later top, with the final partition views, puts the pins
-at 0.69 ns and 0.31 ns, within 0.06 ns of the budget.
+not timed flat. The budget moved again when the scan order of the top changed
+(top_scan_order.rst).
 
 The worst flat hold path at fast, 1 ps, ends at ``A_DIN[22]`` of channel 1's
 SRAM in every partition. The same pin has 44 ps when the partition is timed

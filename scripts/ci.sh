@@ -28,7 +28,7 @@ function_checks > "$out/function.log" 2>&1 &
 function_pid=$!
 
 layout_status=0
-make THREADS=8 CPUS=0-7 pae_quad-place pae_quad-checks pae_quad-equivalence pae_quad-early pae_quad-views \
+make pae_quad-place pae_quad-checks pae_quad-equivalence pae_quad-early pae_quad-views \
   chirripo_pae-early > "$out/layout.log" 2>&1 || layout_status=$?
 
 function_status=0

@@ -10,7 +10,7 @@ out=build/release
 mkdir -p "$out"
 status=0
 
-make THREADS="$threads" CPUS="$cpus" pae_quad-route pae_quad-views pae_quad-checks \
+make pae_quad-route pae_quad-views pae_quad-checks \
   chirripo_pae-final > "$out/layout.log" 2>&1 || {
   tail -30 "$out/layout.log"
   echo "signoff: the layout did not build"

@@ -91,3 +91,10 @@ reason = "the configuration, CORR and measurement gates are enabled by their own
 module = "pae_track_loop"
 text = ["else if (lo_load)"]
 reason = "the LO register's gate is enabled by lo_load or reset, the conditions of this chain, so the hold arm runs only when scan_en opens the gate, and scan_en is 0 in functional operation"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_quad*.scan_in"]
+modes = ["func"]
+reason = "scan_in enters each partition's chain at its first scan flop, which takes it only while scan_en is high; in the functional mode scan_en is held at 0, the port carries no function and has a false path, and it is timed in the shift mode"

@@ -24,6 +24,8 @@ QUAD_DIR ?= $(abspath build/pae_quad)
 QUAD_ABSTRACT = $(QUAD_DIR)/pae_quad.lef $(QUAD_DIR)/pae_quad_slow.lib $(QUAD_DIR)/pae_quad_fast.lib
 
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): LEVEL = chirripo_pae
+# the placer and router repeat exactly only at one thread count
+build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): THREADS = 4
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): LAYOUT_CONFIG = flow/chirripo_pae/config.mk
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): FUNC_SDC = constraints/chirripo_pae_func.sdc
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): RTL_FILES = $(CHIRRIPO_PAE_BLACKBOXES) $(CHIRRIPO_PAE_RTL)

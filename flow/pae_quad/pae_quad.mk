@@ -13,6 +13,8 @@ PAE_QUAD_SCRIPTS = $(filter-out %_netlist.tcl %_port_timing.tcl,$(wildcard flow/
 PAE_QUAD_SDC = constraints/pae_quad_func.sdc constraints/pae_quad_ports.sdc
 
 build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): LEVEL = pae_quad
+# the placer and router repeat exactly only at one thread count
+build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): THREADS = 6
 build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): LAYOUT_CONFIG = flow/pae_quad/config.mk
 build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): FUNC_SDC = constraints/pae_quad_func.sdc
 build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): RTL_FILES = $(PAE_QUAD_RTL)

@@ -1,11 +1,13 @@
 # Eight chains, stitched by place after global placement. Chain j runs from
-# scan_in[j] through one eighth of the top's scan flops, then through chain
-# j mod 2 of partition j / 2, which ends in its own lockup latch, to
-# scan_out[j]. The top's flops are split by height into eight equal groups,
-# the southmost for chain 0, so that each group lies in the spine beside the
-# partition that its chain enters. Each group is walked as a serpentine of
-# horizontal stripes from south to north, ending beside the partition's west
-# edge. The partition chains are equal, so the block chains are too.
+# scan_in[j] through chain j mod 2 of partition j / 2, which ends in its own
+# lockup latch, then through one eighth of the top's scan flops to
+# scan_out[j]. The partition's scan inputs stay wired to the block's ports as
+# in the RTL, so that equivalence sees the partitions' inputs unchanged. The
+# top's flops are split by height into eight equal groups, the southmost for
+# chain 0, so that each group lies in the spine beside the partition that its
+# chain leaves. Each group is walked as a serpentine of horizontal stripes
+# from north to south, starting beside the partition's west edge. The
+# partition chains are equal, so the block chains are too.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
@@ -92,18 +94,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr stripe
   }
 
-  # the scan input now reaches the partition through the top's flops
-  set entry [$quad findITerm "scan_in\[$quad_pin\]"]
-  set previous [$entry getNet]
-  $entry disconnect
-  foreach member $order {
+  # the partition's chain feeds the top's flops
+  set exit [$quad findITerm "scan_out\[$quad_pin\]"]
+  set previous [output_net $block $exit "[$quad getName]_scan_out_$quad_pin"]
+  foreach member [lreverse $order] {
     set inst [lindex $member 0]
     [$inst findITerm SCD] connect $previous
     set previous [output_net $block [$inst findITerm Q] "[$inst getName]_scan_q"]
   }
-  $entry connect $previous
 
-  # the RTL ties scan_out low; the partition's chain takes the port over
+  # the RTL ties scan_out low; the chain's last flop takes the port over
   set port [$block findBTerm "scan_out\[$chain\]"]
   set constant [$port getNet]
   if {$constant ne "NULL"} {
@@ -116,9 +116,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
   $buffer setPlacementStatus PLACED
-  set exit [$quad findITerm "scan_out\[$quad_pin\]"]
-  [$buffer findITerm A] connect [output_net $block $exit "[$quad getName]_scan_out_$quad_pin"]
+  [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $port_net
 
-  puts "scan chain $chain: [llength $order] top flops, then [$quad getName] chain $quad_pin"
+  puts "scan chain $chain: [$quad getName] chain $quad_pin, then [llength $order] top flops"
 }

@@ -1,0 +1,22 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform/sg13g2_tech.lef
+read_lef $platform/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+foreach lef $::env(EXTRA_LEFS) {
+  read_lef $lef
+}
+
+# the router names its generated power vias after rules that the technology
+# LEF lacks, so the reader passes over them
+read_def -continue_on_errors $::env(DESIGN_DEF)
+
+# signal wires, cells and macros, without the power grid
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+  -resolution $::env(RESOLUTION) $::env(IMAGE)

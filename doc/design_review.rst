@@ -115,7 +115,7 @@ whether the covering test has been run and what it gave.
      - Figures corrected per pin, and hold delay budgeted on address and data.
      - Hold at slow and fast to every ``A_ADDR``, ``A_DIN`` and ``A_WEN`` pin
        in the partition, top and flat runs, with the hold-buffer area.
-     - hold met at every SRAM pin in the partition and top runs (worst +0.075 ns at fast); flat run pending on the final layouts
+     - hold met at every SRAM pin in the partition and top sign-off runs (worst +0.087 and +0.073 ns at fast) and flat (worst path of the block +0.007 ns, on ``lo_phase``); hold buffers 2.45% and 0.33% of cell area
    * - R11
      - not a fault
      - Port registers were planned within 0.3 ns of their mean arrival
@@ -123,7 +123,7 @@ whether the covering test has been run and what it gave.
      - Sign-off applies the larger bar with macros. The plan target is 0.25
        ns all the same.
      - ``signoff run --only timing`` at both levels and the flat script.
-     - port-register spread 0.048 ns (partition) and 0.06 ns (top)
+     - port-register spread 0.048 ns (partition) and 0.06 ns (top) in sign-off, 0.162 ns flat at slow
    * - S1
      - high
      - The magnitude floor cannot reject weak channels when it is compared

@@ -37,7 +37,7 @@ corner's own.
 Placement in the chip
 ---------------------
 
-The block is about 1.93 mm wide and 2.94 mm tall. Its west edge takes the 16
+The block is 1.936 mm wide and 2.956 mm tall. Its west edge takes the 16
 channel sample buses, the reference path and ``smp_clk`` at mid-height. Its
 east edge drives ``out_i`` and ``out_q`` towards the beamforming combiner,
 each channel's bits beside the partition that produces them. Reset, the command

@@ -320,7 +320,7 @@ the east side with 10.08 um plain channels between them. The spine, 440 um
 wide, runs the full height on the west side. A 24 um strip of rows east of the
 partitions holds the buffers of ``out_i`` and ``out_q``, because every block
 port that switches needs a buffer of the top's own. With 10 um margins the die
-is 1,928.64 x 2,940.84 um, 1.5 times as tall as wide.
+is 1,935.84 x 2,955.96 um, 1.53 times as tall as wide.
 
 .. list-table::
    :header-rows: 1
@@ -396,16 +396,16 @@ of 0.3 ns.
      - measured
      - limit
    * - top, clock pin to each partition clock pin
-     - 0.93 ns
+     - 0.97 to 0.98 ns (flat)
      - within 0.15 ns of the partition budget's latency (0.93 ns)
    * - partition, clock pin to flops and SRAM clock pins
      - 0.45 to 0.83 ns
      -
    * - insertion, flat, every flop and SRAM clock pin
-     - 1.68 ns (first routed block)
+     - 1.91 ns
      - 5.1 ns
    * - skew, flat over both levels
-     - 0.42 ns (first routed block)
+     - 0.63 ns
      - 0.7 ns
 
 Power grid

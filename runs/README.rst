@@ -100,6 +100,26 @@ without fill, in um2.
      - 0 (router)
      -
      - top_clock_and_route.rst
+   * - scan chains entering the partitions from the block's ports
+     - chirripo_pae
+     - routed, whole sign-off
+     - +0.921
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 408,010
+     - top_scan_order.rst, signoff_top.rst
+   * - both levels flat
+     - block
+     - routed, flat timing
+     - +0.619
+     - 0
+     - +0.007
+     -
+     -
+     -
+     - flat_timing_final.rst
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command's record check compares against.

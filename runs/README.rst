@@ -121,5 +121,6 @@ without fill, in um2.
      -
      - flat_timing_final.rst
 
+``clean_rebuild.rst`` records ``make signoff`` from a clean checkout.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command's record check compares against.

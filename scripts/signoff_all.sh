@@ -10,8 +10,8 @@ out=build/release
 mkdir -p "$out"
 status=0
 
-make pae_quad-route pae_quad-views pae_quad-checks \
-  chirripo_pae-final > "$out/layout.log" 2>&1 || {
+make pae_quad-place pae_quad-route pae_quad-views pae_quad-checks \
+  chirripo_pae-place chirripo_pae-final > "$out/layout.log" 2>&1 || {
   tail -30 "$out/layout.log"
   echo "signoff: the layout did not build"
   exit 1

@@ -18,8 +18,8 @@ included), and the project's own checks pass on the same layouts: flat timing
 of both levels, hold-buffer area, utilization and channels, the scan shift
 simulation through all 8 chains and the four-state reset simulation. The
 figures below are from those runs (runs/signoff_partition.rst,
-runs/signoff_top.rst, runs/flat_timing_final.rst). `make signoff` repeats
-them from a clean checkout.
+runs/signoff_top.rst, runs/flat_timing_final.rst). `make signoff` repeated
+them from a clean checkout with identical layouts (runs/clean_rebuild.rst).
 
 The RTL is frozen as of this revision. A later RTL change needs a reason from
 a report, a review or a failing test, recorded with the change.

@@ -70,3 +70,7 @@ max = 9600
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 9600
+
+[[goal]]
+figure = "die_area_um2"
+max = 5723000

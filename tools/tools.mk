@@ -2,7 +2,9 @@
 # LAYOUT_CONFIG, FUNC_SDC, RTL_FILES, RTL_PARAMETERS and MACRO_NAMES as
 # target-specific variables; results go to build/$(LEVEL)/.
 THREADS ?= 8
-CPUS ?= 0-$(shell echo $$(($(THREADS) - 1)))
+# the first THREADS cores, or every core of a smaller machine; the thread
+# count itself stays as set, so that the layout repeats exactly
+CPUS ?= 0-$(shell cores=$$(nproc); echo $$(( ($(THREADS) < cores ? $(THREADS) : cores) - 1 )))
 PINNED = taskset -c $(CPUS)
 
 SYNTHESIS = gatesyn

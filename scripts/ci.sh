@@ -18,10 +18,22 @@ python3 model/test_pae_model.py > "$out/model.log" 2>&1 || {
 }
 tail -1 "$out/model.log"
 
+# The layout steps keep their pinned thread count on the first cores; the
+# function checks take the cores after them, or share every core of a
+# machine too small for both.
+cores=$(nproc)
+layout_threads=6
+if [ "$cores" -gt $((layout_threads + 1)) ]; then
+  function_cpus="$layout_threads-$((cores - 1))"
+else
+  function_cpus="0-$((cores - 1))"
+fi
+echo "ci: $cores cores, function checks on $function_cpus"
+
 function_checks() {
-  taskset -c 8-14 signoff run signoff/chirripo_pae.toml \
+  taskset -c "$function_cpus" signoff run signoff/chirripo_pae.toml \
     --only lock,design,bench,coverage,mutants --out "$out/chirripo_pae_function"
-  taskset -c 8-14 signoff run signoff/pae_quad.toml \
+  taskset -c "$function_cpus" signoff run signoff/pae_quad.toml \
     --only lock,design,bench --out "$out/pae_quad_function"
 }
 function_checks > "$out/function.log" 2>&1 &
@@ -29,7 +41,7 @@ function_pid=$!
 
 layout_status=0
 make pae_quad-place pae_quad-checks pae_quad-equivalence pae_quad-early pae_quad-views \
-  chirripo_pae-early > "$out/layout.log" 2>&1 || layout_status=$?
+  chirripo_pae-early chirripo_pae-checks chirripo_pae-checks-faults > "$out/layout.log" 2>&1 || layout_status=$?
 
 function_status=0
 wait "$function_pid" || function_status=$?

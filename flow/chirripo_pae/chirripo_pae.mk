@@ -16,12 +16,13 @@ CHIRRIPO_PAE_PLACE_SCRIPTS = flow/scripts/chirripo_pae_die.tcl flow/scripts/chir
   flow/scripts/chirripo_pae_pdn.tcl flow/scripts/chirripo_pae_regions.tcl flow/scripts/chirripo_pae_resize_pre.tcl \
   flow/scripts/chirripo_pae_scan.tcl \
   flow/scripts/scan_replace.tcl
-CHIRRIPO_PAE_CTS_SCRIPTS = flow/scripts/chirripo_pae_clock_pre.tcl flow/scripts/chirripo_pae_clock_trunk.tcl
+CHIRRIPO_PAE_CTS_SCRIPTS = flow/scripts/chirripo_pae_clock_pre.tcl flow/scripts/chirripo_pae_clock_trunk.tcl flow/chirripo_pae/config.mk
 CHIRRIPO_PAE_ROUTE_SCRIPTS = flow/scripts/chirripo_pae_antenna.tcl flow/scripts/chirripo_pae_route_check.tcl \
   flow/scripts/chirripo_pae_fastroute.tcl
 CHIRRIPO_PAE_SDC = constraints/chirripo_pae_func.sdc constraints/chirripo_pae_shift.sdc
 QUAD_DIR ?= $(abspath build/pae_quad)
 QUAD_ABSTRACT = $(QUAD_DIR)/pae_quad.lef $(QUAD_DIR)/pae_quad_slow.lib $(QUAD_DIR)/pae_quad_fast.lib
+QUAD_CLOCK_REPORT = $(QUAD_DIR)/pae_quad_clock_slow.txt
 
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): LEVEL = chirripo_pae
 # the placer and router repeat exactly only at one thread count
@@ -39,7 +40,7 @@ define chirripo_pae_stage
 endef
 
 .PHONY: chirripo_pae-synth chirripo_pae-place chirripo_pae-image chirripo_pae-early
-.PHONY: chirripo_pae-cts chirripo_pae-route chirripo_pae-final
+.PHONY: chirripo_pae-cts chirripo_pae-route chirripo_pae-final chirripo_pae-checks chirripo_pae-checks-faults
 chirripo_pae-synth: $(CHIRRIPO_PAE_NETLIST)
 chirripo_pae-place: $(CHIRRIPO_PAE_PLACED_DEF)
 chirripo_pae-image: $(CHIRRIPO_PAE_IMAGE)
@@ -68,7 +69,7 @@ $(CHIRRIPO_PAE_IMAGE): $(CHIRRIPO_PAE_PLACED_DEF) flow/scripts/chirripo_pae_imag
 	  openroad -gui -no_init -no_splash -exit flow/scripts/chirripo_pae_image.tcl
 
 # clock trunk and tree, on the placed database
-$(CHIRRIPO_PAE_CTS_ODB): $(CHIRRIPO_PAE_PLACED_ODB) $(CHIRRIPO_PAE_CTS_SCRIPTS) $(QUAD_ABSTRACT)
+$(CHIRRIPO_PAE_CTS_ODB): $(CHIRRIPO_PAE_PLACED_ODB) $(CHIRRIPO_PAE_CTS_SCRIPTS) $(QUAD_ABSTRACT) $(QUAD_CLOCK_REPORT)
 	$(call chirripo_pae_stage,3_place.odb 3_place.sdc,cts,4 5 6,cts)
 	grep -E '^(trunk|partition|registers|delay)' $(BUILD_DIR)/cts.log
 
@@ -102,3 +103,26 @@ build/chirripo_pae/clock_report.txt: $(CHIRRIPO_PAE_FINAL_ODB) flow/scripts/chir
 
 chirripo_pae-early: $(CHIRRIPO_PAE_PLACED_DEF)
 	signoff run signoff/chirripo_pae.toml --early $(CHIRRIPO_PAE_PLACED_DEF) --out build/signoff_early_top
+
+# the south port registers at the south pins, on the placed top and on the
+# final one once it exists
+define check_top_floorplan
+	DESIGN_ODB=$(1) LAYOUT_CONFIG=$(LAYOUT_CONFIG) QUAD_LIB=$(QUAD_DIR)/pae_quad_slow.lib \
+	  $(LAYOUT_SCRIPT) scripts/check_top_floorplan.tcl
+endef
+
+chirripo_pae-checks: $(CHIRRIPO_PAE_PLACED_DEF)
+	$(call check_top_floorplan,$(CHIRRIPO_PAE_PLACED_ODB)) > $(BUILD_DIR)/check_floorplan.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/check_floorplan.log; false)
+	grep -E '^(south|    outside|MISS|PASS|FAIL)' $(BUILD_DIR)/check_floorplan.log
+	$(if $(wildcard $(CHIRRIPO_PAE_FINAL_ODB)),$(call check_top_floorplan,$(CHIRRIPO_PAE_FINAL_ODB)) | grep -E '^(south|PASS|FAIL|MISS)')
+
+# the same check on a register moved out of the region, which passes only if
+# the check reports it
+chirripo_pae-checks-faults: $(CHIRRIPO_PAE_PLACED_ODB)
+	mkdir -p $(BUILD_DIR)/checks
+	DESIGN_ODB=$< FAULTS_ODB=$(BUILD_DIR)/checks/faults.odb \
+	  $(LAYOUT_SCRIPT) tests/cases/chirripo_pae_faults/plant.tcl > $(BUILD_DIR)/checks/plant.log 2>&1
+	! $(call check_top_floorplan,$(BUILD_DIR)/checks/faults.odb) > $(BUILD_DIR)/checks/floorplan.log 2>&1
+	grep -E '^(south|    outside|MISS|FAIL)' $(BUILD_DIR)/checks/floorplan.log
+	grep -q '^MISS south port registers: 1 outside' $(BUILD_DIR)/checks/floorplan.log

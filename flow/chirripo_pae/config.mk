@@ -34,6 +34,14 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_pdn.tcl
 
 # placement
 export PORT_COLUMN_WIDTH = 110
+# The stream and LO ports' registers sit within this distance of the south
+# pins, in a region below the south end's.
+export SOUTH_INPUTS = rst_n cmd_data[*] cmd_valid sts_ready
+export SOUTH_OUTPUTS = cmd_ready sts_data[*] sts_valid lo_valid lo_phase[*]
+export SOUTH_PIN_DEPTH = 80
+# The trigger and apply registers take commands too, but stay at mid-height,
+# where they reach all four partitions in one cycle.
+export SOUTH_EXCEPT = u_track_loop.trigger* u_track_loop.apply*
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_regions.tcl
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_resize_pre.tcl
 export PLACE_DENSITY = 0.55
@@ -43,23 +51,30 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_scan.tc
 
 # clock tree
 # The tree builder builds the spine's register tree alone. The partitions'
-# clock pins get a matched trunk afterwards, and the register tree a chain of
-# delay buffers that brings it level with the partitions' registers. Liberty's
+# clock pins get a matched trunk afterwards, the reference memory a branch of
+# its own, and the register tree and the memory chains of delay cells that
+# bring them level with the partitions' registers and memories, whose
+# insertion delays come from the routed partition's clock report. Liberty's
 # fanout limit of 8 binds the tree's leaves.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_clock_pre.tcl
 export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -max_skew 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_clock_trunk.tcl
 export CHIRRIPO_PAE_FUNC_SDC = $(PROJECT_ROOT)/constraints/chirripo_pae_func.sdc
+export PARTITION_CLOCK_REPORT = $(QUAD_DIR)/pae_quad_clock_slow.txt
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CLOCK_LEAF_CELL = sg13g2_buf_8
 export CLOCK_DELAY_CELL = sg13g2_buf_4
 export CLOCK_TRUNK_OFFSET = 30
-# A delay stage adds about 0.2 ns at the slow corner, so a gap under 0.15 ns
-# is left alone: a stage would only move the error to the other side.
-export CLOCK_DELAY_TOLERANCE = 0.15
+# delay cells, longest first, with their delay at the slow corner on a light
+# load; a gap under the tolerance is left alone
+export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.11 sg13g2_buf_1 0.07
+export CLOCK_DELAY_TOLERANCE = 0.03
 export CLOCK_DELAY_LIMIT = 40
-export HOLD_SLACK_MARGIN = 0.1
+# Flat timing read hold at the west sample registers 80 ps below the flow's
+# figure at the fast corner, so repair aims 0.15 ns above zero, as in the
+# partition.
+export HOLD_SLACK_MARGIN = 0.15
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -64,6 +64,14 @@ build/pae_quad/pae_quad.lef: $(PAE_QUAD_FINAL_ODB) flow/scripts/partition_views.
 	DESIGN_ODB=$< LEF_OUT=$@ \
 	  $(LAYOUT_SCRIPT) flow/scripts/partition_views.tcl > $(BUILD_DIR)/views_lef.log 2>&1 || (tail -20 $(BUILD_DIR)/views_lef.log; false)
 
+# clock arrivals of the routed partition from its own clock pin, one corner a
+# session; the top balances its spine against these
+build/pae_quad/pae_quad_clock_%.txt: $(PAE_QUAD_FINAL_ODB) scripts/clock_report.tcl $(PAE_QUAD_SDC)
+	CLOCK_LEVEL=pae_quad CLOCK_CORNER=$* CLOCK_QUAD_ODB=$< \
+	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(BUILD_DIR)/clock_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/clock_$*.log; false)
+	sed -n '/^clock report/,$$p' $(BUILD_DIR)/clock_$*.log > $@
+	grep -E '^(registers|SRAM)' $@
+
 pae_quad-early: $(PAE_QUAD_PLACED_DEF)
 	signoff run signoff/pae_quad.toml --early $(PAE_QUAD_PLACED_DEF) --out build/signoff_early_quad
 

@@ -3,11 +3,14 @@
 # line beside the partitions, which feeds a north and a south buffer halfway
 # to the outer partitions, and each of these feeds the drivers of two
 # partition clock pins. Every branch has the same cells and the same length,
-# so the four pins see one arrival at every corner. The spine's register tree,
-# built before this by the tree builder, hangs off the root behind a chain of
-# buffers that brings its mean arrival to that of the partitions' own
-# registers, the partition pin arrival plus the partition's mean insertion
-# delay from its Liberty view.
+# so the four pins see one arrival at every corner.
+#
+# The spine's register tree, built before this by the tree builder, hangs off
+# the root behind a chain of delay cells that brings its mean arrival to that
+# of the partitions' registers: the partition pin arrival plus the mean
+# insertion delay of the partition's registers, measured on the routed
+# partition. The reference memory hangs off the root on a branch of its own,
+# with a chain that brings it level with the partitions' memories.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -46,23 +49,19 @@ proc clock_buffer {name master x y input} {
   return $output
 }
 
-source [file join [file dirname [info script]] chirripo_pae_insertion.tcl]
-
-# the partition's views among the corner's Liberty files
-proc partition_views {corner} {
-  set files {}
-  foreach key [list [string toupper $corner]_LIB_FILES ADDITIONAL_[string toupper $corner]_LIBS] {
-    if {[info exists ::env($key)]} { lappend files {*}$::env($key) }
+# mean insertion delays of the partition's registers and memories at the
+# slow corner, from the clock report of the routed partition
+proc partition_clock_figure {label} {
+  set channel [open $::env(PARTITION_CLOCK_REPORT)]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^$label +\\d+ pins +min \\S+ +mean (\\S+)" $text -> mean]} {
+    utl::error FLW 521 "no $label figure in $::env(PARTITION_CLOCK_REPORT)"
   }
-  lsearch -all -inline [lsort -unique $files] *pae_quad*
+  return $mean
 }
-
-# The partition's registers are taken to sit, on average, midway between its
-# shortest and longest clock tree paths.
-proc partition_mean_insertion {corner slew} {
-  set views [partition_views $corner]
-  expr {([partition_insertion $views min_clock_tree_path $slew] + [partition_insertion $views max_clock_tree_path $slew]) / 2}
-}
+set partition_register_insertion [partition_clock_figure registers]
+set partition_memory_insertion [partition_clock_figure {SRAM clock pins}]
 
 # partitions, south to north
 set quads {}
@@ -90,10 +89,14 @@ set root_x [expr {[$core xMin] + [dbu 12]}]
 set tree_loads {}
 foreach iterm [$clock_net getITerms] { lappend tree_loads $iterm }
 
+# The register tree gets a driver of its own beside the root, so that the
+# delay cells in front of it each drive one input.
 set root_net [clock_buffer clock_trunk_root $::env(CLOCK_TRUNK_CELL) $root_x $port_y $clock_net]
+set register_net [clock_buffer clock_trunk_registers $::env(CLOCK_TRUNK_CELL) [expr {$root_x + [dbu 12]}] \
+  [expr {$port_y + [dbu 4]}] $root_net]
 foreach iterm $tree_loads {
   $iterm disconnect
-  $iterm connect $root_net
+  $iterm connect $register_net
 }
 set middle_net [clock_buffer clock_trunk_middle $::env(CLOCK_TRUNK_CELL) $trunk_x $middle_y $root_net]
 set branch_nets [list \
@@ -105,18 +108,30 @@ foreach quad $quads pin $quad_pins y $quad_y index {0 1 2 3} {
   $pin connect $net
 }
 
-# delay stages go in front of the given loads, beside the root; the flow
-# sources this file inside a procedure, so the procedure's state is global
+# The reference memory's branch: a driver beside the root, and the delay
+# cells and the memory's own driver beside its clock pin, so that no weak
+# cell drives the long wire north.
+set memory [lindex [lmap inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { set inst } else continue
+}] 0]
+set memory_pin [$memory findITerm A_CLK]
+set memory_box [$memory getBBox]
+set memory_x [expr {([$memory_box xMin] + [$memory_box xMax]) / 2}]
+set memory_y [expr {[$memory_box yMin] - [dbu 20]}]
+set memory_drive [clock_buffer clock_memory_drive $::env(CLOCK_LEAF_CELL) [expr {$root_x + [dbu 6]}] [expr {$port_y - [dbu 4]}] $root_net]
+set memory_net [clock_buffer clock_memory_leaf $::env(CLOCK_DELAY_CELL) $memory_x $memory_y $memory_drive]
+$memory_pin connect $memory_net
+
+# Delay cells go in front of the given input, each a few sites further along
+# a row from the first. The flow sources this file inside a procedure, so
+# the count is global.
 set ::clock_delay_count 0
-set ::clock_delay_origin [list $root_x [expr {$port_y + [dbu 4]}] $root_net]
-proc delay_stage {loads} {
-  lassign $::clock_delay_origin x y root_net
+proc delay_cell {input master x y} {
   set name clock_delay_$::clock_delay_count
-  set net [clock_buffer $name $::env(CLOCK_DELAY_CELL) [expr {$x + [dbu [expr {6 * ($::clock_delay_count + 1)}]]}] $y $root_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  set net [$input getNet]
+  $input disconnect
+  set output [clock_buffer $name $master [expr {$x + [dbu [expr {4 * ($::clock_delay_count % 20)}]]}] $y $net]
+  $input connect $output
   incr ::clock_delay_count
   [[ord::get_db_block] findInst $name] findITerm A
 }
@@ -134,7 +149,7 @@ set_propagated_clock [all_clocks]
 proc register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_property [$pin instance] ref_name] eq "pae_quad"} continue
+    if {[get_property [$pin instance] ref_name] in {pae_quad RM_IHPSG13_1P_512x32_c2_bm_bist}} continue
     lappend pins $pin
   }
   return $pins
@@ -146,40 +161,58 @@ proc mean_late_arrival {pins} {
   expr {$sum / [llength $pins]}
 }
 
-# Balance at the slow corner, late arrivals. The stages go in front of the
-# register tree while it is early, or in front of the trunk's middle buffer
-# while the partitions are, on one side only, until the gap is under the
-# tolerance or changes sign.
+# Balance at the slow corner, late arrivals, one branch at a time. A branch
+# that is early gets the longest delay cell that still fits in the gap; a
+# partition trunk that is early, against the register tree, gets cells in
+# front of its middle buffer. Each round times the result again.
 set register_pins [register_clock_pins]
+set memory_sta_pin [get_pins [$memory getName]/A_CLK]
 set quad_sta_pins [lmap quad $quads { get_pins [$quad getName]/smp_clk }]
-set register_front $tree_loads
-set trunk_front [list [[$block findInst clock_trunk_middle] findITerm A]]
-set side 0
+set delay_cells $::env(CLOCK_DELAY_CELLS)
+set tolerance $::env(CLOCK_DELAY_TOLERANCE)
+proc fitting_cell {gap} {
+  foreach {master delay} $::env(CLOCK_DELAY_CELLS) {
+    if {$delay <= $gap + $::env(CLOCK_DELAY_TOLERANCE) / 2} { return $master }
+  }
+  return ""
+}
+set fronts [dict create \
+  registers [list [[$block findInst clock_trunk_registers] findITerm A] [expr {$root_x + [dbu 20]}] [expr {$port_y + [dbu 8]}]] \
+  memory [list [[$block findInst clock_memory_leaf] findITerm A] [expr {$memory_x - [dbu 40]}] $memory_y] \
+  trunk [list [[$block findInst clock_trunk_middle] findITerm A] $trunk_x [expr {$middle_y + [dbu 8]}]]]
 for {set round 0} {$round < $::env(CLOCK_DELAY_LIMIT)} {incr round} {
   estimate_parasitics -placement
-  set slew [get_property [lindex $quad_sta_pins 0] slew_max]
-  set target [expr {[mean_late_arrival $quad_sta_pins] + 1.05 * [partition_mean_insertion slow $slew]}]
-  set registers [mean_late_arrival $register_pins]
-  set gap [expr {$target - $registers}]
-  puts [format "delay round %d: partition registers %.3f ns, spine registers %.3f ns" $round $target $registers]
-  if {abs($gap) < $::env(CLOCK_DELAY_TOLERANCE)} break
-  if {$side == 0} {
-    set side [expr {$gap > 0 ? 1 : -1}]
-  } elseif {$gap * $side < 0} {
-    break
-  }
-  if {$side > 0} {
-    set register_front [list [delay_stage $register_front]]
+  set pins [mean_late_arrival $quad_sta_pins]
+  set gaps [dict create \
+    registers [expr {$pins + $partition_register_insertion - [mean_late_arrival $register_pins]}] \
+    memory [expr {$pins + $partition_memory_insertion - [get_property $memory_sta_pin arrival_max_rise]}]]
+  puts [format "delay round %d: partition pins %.3f ns, register gap %+.3f ns, memory gap %+.3f ns" \
+    $round $pins [dict get $gaps registers] [dict get $gaps memory]]
+  set branch ""
+  if {[dict get $gaps registers] < -$tolerance} {
+    set branch trunk
+    set gap [expr {-[dict get $gaps registers]}]
   } else {
-    set trunk_front [list [delay_stage $trunk_front]]
+    foreach name {registers memory} {
+      if {[dict get $gaps $name] > $tolerance && [fitting_cell [dict get $gaps $name]] ne ""} {
+        set branch $name
+        set gap [dict get $gaps $name]
+        break
+      }
+    }
   }
+  if {$branch eq ""} break
+  lassign [dict get $fronts $branch] input x y
+  set master [fitting_cell $gap]
+  if {$master eq ""} { set master [lindex $delay_cells end-1] }
+  dict set fronts $branch [list [delay_cell $input $master $x $y] $x $y]
 }
 detailed_placement
 
-# the trunk and the delay chain stay as built
-set trunk_cells [get_cells {clock_trunk_* clock_delay_*}]
+# the trunk, the memory's branch and the delay cells stay as built
+set trunk_cells [get_cells {clock_trunk_* clock_memory_* clock_delay_*}]
 set_dont_touch $trunk_cells
-set_dont_touch [get_nets {clock_trunk_*_out clock_delay_*_out}]
+set_dont_touch [get_nets {clock_trunk_*_out clock_memory_*_out clock_delay_*_out}]
 
 # the SDC again, now that the mean arrival has moved
 read_sdc $::env(CHIRRIPO_PAE_FUNC_SDC)
@@ -198,10 +231,12 @@ foreach scene {slow fast} {
     puts [format "partition %s %s: smp_clk arrival %s to %s ns" [get_full_name $pin] $scene $early $late]
   }
 }
-set slew [get_property [lindex $quad_sta_pins 0] slew_max]
-puts [format "partition insertion slow: %.3f to %.3f ns at a clock slew of %.3f ns" \
-  [partition_insertion [partition_views slow] min_clock_tree_path $slew] \
-  [partition_insertion [partition_views slow] max_clock_tree_path $slew] $slew]
-puts [format "registers: %d clock pins, mean late arrival %.3f ns, %d delay stages" [llength $register_pins] [mean_late_arrival $register_pins] $::clock_delay_count]
+set pins [mean_late_arrival $quad_sta_pins]
+puts [format "partition registers slow: pin %.3f ns and insertion %.3f ns, %.3f ns" $pins $partition_register_insertion \
+  [expr {$pins + $partition_register_insertion}]]
+puts [format "registers: %d clock pins, mean late arrival %.3f ns, %d delay cells" [llength $register_pins] \
+  [mean_late_arrival $register_pins] $::clock_delay_count]
+puts [format "memory: clock pin %.3f ns, partition memories %.3f ns" [get_property $memory_sta_pin arrival_max_rise] \
+  [expr {$pins + $partition_memory_insertion}]]
 report_clock_latency -scene slow
 report_clock_latency -scene fast

@@ -57,6 +57,7 @@ proc add_members {group patterns} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [plain_name $inst]
+    if {[$inst getGroup] ne "NULL"} continue
     foreach pattern $patterns {
       if {[regexp $pattern $name]} {
         $group addInst $inst
@@ -102,8 +103,34 @@ set group [make_region north [list [list $spine_west $north_south $column_west [
 set count [add_members $group {{^u_meas\.(?!u_read_chain\.)} {^u_meas\.u_read_chain\.read_} {^u_port_ref\.}}]
 puts "region north: $count registers"
 
+# At the south pins: the first registers of the stream inputs and reset, and
+# the last registers of the stream and LO outputs, found through the logic
+# between them and the ports.
+proc port_registers {inputs outputs} {
+  set names {}
+  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+    lappend names [get_full_name [$pin instance]]
+  }
+  foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] {
+    lappend names [get_full_name [$pin instance]]
+  }
+  set found {}
+  foreach name [lsort -unique $names] {
+    if {[lsearch -glob $::env(SOUTH_EXCEPT) $name] >= 0} continue
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 530 "port register $name not in the database" }
+    lappend found $inst
+  }
+  return $found
+}
+set south_pin_registers [port_registers $::env(SOUTH_INPUTS) $::env(SOUTH_OUTPUTS)]
+set group [make_region south_pins [list [list $spine_west [$core yMin] $column_west \
+  [expr {[$core yMin] + [dbu $::env(SOUTH_PIN_DEPTH)]}]]]]
+foreach inst $south_pin_registers { $group addInst $inst }
+puts "region south_pins: [llength $south_pin_registers] registers"
+
 # south end, by the stream and LO pins
-set group [make_region south [list [list $spine_west [$core yMin] $column_west $quad1_centre]]]
+set group [make_region south [list [list $spine_west [expr {[$core yMin] + [dbu $::env(SOUTH_PIN_DEPTH)]}] $column_west $quad1_centre]]]
 set count [add_members $group {{^u_cmd_decoder\.} {^u_status\.} {^u_regfile\.} {^u_reset_sequence\.} {^u_reset_pipe\.rst_pipe\[0\]} {^u_track_loop\.(?!(trigger|apply)\$)}}]
 puts "region south: $count registers"
 

@@ -1,11 +1,12 @@
 # The regions guide global placement only. Repair and clock tree buffers join
-# no region, so the regions are removed before them.
+# no region, so the regions are removed before them, all but the one at the
+# south pins, whose registers legalization would otherwise push out of it.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
+  if {[$group getName] ne "south_pins"} { odb::dbGroup_destroy $group }
 }
 foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
+  if {[$region getName] ne "south_pins"} { odb::dbRegion_destroy $region }
 }
 
 # East output buffers

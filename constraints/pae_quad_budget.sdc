@@ -1,9 +1,9 @@
 # source latency of smp_clk from the block's clock pin to this partition's
-# clock pin, by corner, from the flat timing of the routed block; the typical
-# figure lies between the two and is not timed flat
+# clock pin at each corner, all three measured in the flat timing of the
+# routed block
 set budget_role slow
 if {[info exists ::SIGNOFF_ROLE]} {
   set budget_role $::SIGNOFF_ROLE
 }
-set source_latency [dict create slow 0.93 typical 0.62 fast 0.41]
+set source_latency [dict create slow 0.73 typical 0.47 fast 0.32]
 set_clock_latency -source [dict get $source_latency $budget_role] [get_clocks smp_clk]

@@ -336,8 +336,19 @@ is 1,935.84 x 2,955.96 um, 1.53 times as tall as wide.
    * - mid-height
      - trigger and apply registers, last reset stage, clock entry
    * - south end
-     - command decoder, register file, status, tracking loop, LO command
-       registers
+     - command decoder, register file, status, tracking loop
+   * - at the south pins, within 80 um of the core's south edge
+     - the first registers of ``rst_n``, ``cmd_data``, ``cmd_valid`` and
+       ``sts_ready`` and the last registers of ``cmd_ready``, ``sts_data``,
+       ``sts_valid``, ``lo_valid`` and ``lo_phase``, found from the ports
+       through logic (126 registers), but for the trigger and apply registers,
+       which take commands and stay at mid-height
+
+The regions guide global placement. All but the one at the south pins are
+removed before timing repair, since repair and clock buffers join no region;
+the south pins' region stays through legalization, so that its registers
+remain at the pins. The floorplan check holds them there on the placed and
+the final top.
 
 Partition budgets
 -----------------
@@ -373,40 +384,74 @@ mean clock arrival at its registers.
 
 The partition's budget also gives ``smp_clk`` a source latency for each
 corner, the arrival at the partition's clock pin in the flat timing of the
-block: 0.93 ns at slow, 0.62 ns at typical and 0.41 ns at fast. The typical
-figure lies between the two and is not timed flat.
+block: 0.73 ns at slow, 0.47 ns at typical and 0.32 ns at fast, each the mean
+of the four partition pins.
 
 Clock tree
 ----------
 
-``smp_clk`` enters at mid-height on the west edge. A trunk of identical
-buffers, placed by hand, delivers it to the four partition clock pins, each at
-the middle of its partition's west edge, and the tree builder builds the
-spine's register tree below the trunk. The four partition pins see the same
-arrival within 4 ps at slow and at fast. Below the trunk, delay stages bring
-the mean arrival of the partitions' registers to that of the spine's
-registers at the slow corner. Inside the partition the tree
-builder works with clusters of 8 (the Liberty fanout limit) and a skew bound
-of 0.3 ns.
+``smp_clk`` enters at mid-height on the west edge and drives a root buffer
+there. A trunk of identical buffers, placed by hand, takes it from the root
+to the four partition clock pins, each at the middle of its partition's west
+edge, so the four pins see the same arrival within 0.02 ns at every corner.
+The root also drives two branches of the spine:
+
+* the register tree, which the tree builder builds below a driver of its own
+  beside the root, with clusters of 8 (the Liberty fanout limit) and a skew
+  bound of 0.3 ns;
+* the reference memory's clock pin, over a driver beside the root and a leaf
+  buffer below the memory. The memory is kept off the register tree, which
+  would clock it about 0.25 ns before the spine's registers.
+
+Delay cells in front of the register tree's driver bring the mean arrival of
+the spine's registers to that of the partitions' registers at the slow
+corner, and those in front of the memory's leaf bring it to the partitions'
+memories. The partition's figures come from the clock report of the routed
+partition (0.83 ns to its registers and 0.57 ns to its memories, from its
+clock pin, at slow). Where the partitions are the early side, the cells go in
+front of the trunk's middle buffer. Inside the partition the tree builder
+works with clusters of 8 and a skew bound of 0.3 ns, and clocks the SRAMs
+about 0.26 ns before the registers.
+
+With the spine's mean on the partitions', the top's own sign-off and flat
+timing count the port budgets from nearly the same reference arrival (0.016
+ns apart at fast), so the hold slack of a port path is the same in both.
+Hold repair aims 0.15 ns above zero at both levels, which leaves at least
+0.03 ns of flat hold at slow and fast in both modes once the wires are
+extracted: the flow's placement estimate reads hold up to 0.1 ns better
+than the extracted layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (slow corner)
-     - measured
+   * - figure (flat, both levels)
+     - slow
+     - fast
      - limit
    * - top, clock pin to each partition clock pin
-     - 0.97 to 0.98 ns (flat)
-     - within 0.15 ns of the partition budget's latency (0.93 ns)
+     - 0.72 to 0.74 ns
+     - 0.31 to 0.33 ns
+     - within 0.15 ns of the budget
    * - partition, clock pin to flops and SRAM clock pins
-     - 0.45 to 0.83 ns
+     - 0.59 to 0.97 ns
+     - 0.24 to 0.42 ns
      -
-   * - insertion, flat, every flop and SRAM clock pin
-     - 1.91 ns
+   * - spine registers, partition registers, means
+     - 1.556, 1.585 ns
+     - 0.688, 0.723 ns
+     -
+   * - insertion, every flop and SRAM clock pin
+     - 1.662 ns
+     - 0.764 ns
      - 5.1 ns
-   * - skew, flat over both levels
-     - 0.63 ns
+   * - skew over both levels
+     - 0.399 ns
+     - 0.206 ns
      - 0.7 ns
+
+The flat skew is set inside the partition, by its SRAMs against its latest
+register; the spine's registers and memory lie within that range. The
+figures are from the layout of runs/spine_clock.rst.
 
 Power grid
 ----------

@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/chirripo_pae.mk
 include tools/checks.mk
+include flow/eco.mk
 include flow/pae_quad/pae_quad.mk
 include flow/chirripo_pae/chirripo_pae.mk
 include flow/checks.mk

@@ -7,7 +7,9 @@ CHIRRIPO_PAE_ORFS_RESULTS = build/chirripo_pae/orfs/results/ihp-sg13g2/chirripo_
 CHIRRIPO_PAE_PLACED_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/3_place.odb
 CHIRRIPO_PAE_CTS_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/4_cts.odb
 CHIRRIPO_PAE_ROUTED_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/5_route.odb
-CHIRRIPO_PAE_FINAL_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/6_final.odb
+CHIRRIPO_PAE_ECO_RESULTS = build/chirripo_pae/orfs/results/ihp-sg13g2/chirripo_pae/eco
+CHIRRIPO_PAE_ECO_ODB = $(CHIRRIPO_PAE_ECO_RESULTS)/5_route.odb
+CHIRRIPO_PAE_FINAL_ODB = $(CHIRRIPO_PAE_ECO_RESULTS)/6_final.odb
 CHIRRIPO_PAE_PLACED_DEF = build/chirripo_pae/chirripo_pae_placed.def
 CHIRRIPO_PAE_FINAL_DEF = build/chirripo_pae/chirripo_pae_final.def
 CHIRRIPO_PAE_GDS = build/chirripo_pae/chirripo_pae.gds
@@ -40,7 +42,7 @@ define chirripo_pae_stage
 endef
 
 .PHONY: chirripo_pae-synth chirripo_pae-place chirripo_pae-image chirripo_pae-early
-.PHONY: chirripo_pae-cts chirripo_pae-route chirripo_pae-final chirripo_pae-checks chirripo_pae-checks-faults
+.PHONY: chirripo_pae-cts chirripo_pae-route chirripo_pae-final chirripo_pae-checks chirripo_pae-checks-faults chirripo_pae-eco-fault
 chirripo_pae-synth: $(CHIRRIPO_PAE_NETLIST)
 chirripo_pae-place: $(CHIRRIPO_PAE_PLACED_DEF)
 chirripo_pae-image: $(CHIRRIPO_PAE_IMAGE)
@@ -78,9 +80,17 @@ $(CHIRRIPO_PAE_ROUTED_ODB): $(CHIRRIPO_PAE_CTS_ODB) $(CHIRRIPO_PAE_ROUTE_SCRIPTS
 	$(call chirripo_pae_stage,4_cts.odb 4_cts.sdc,route,5 6,route)
 	grep -E '^(antenna|global route)' $(BUILD_DIR)/route.log
 
-# fill, reports and the layout merged with the partition and memory layouts
-$(CHIRRIPO_PAE_FINAL_ODB): $(CHIRRIPO_PAE_ROUTED_ODB)
-	$(call chirripo_pae_stage,5_route.odb 5_route.sdc,finish,6,final)
+# ECO stage on the routed database
+$(CHIRRIPO_PAE_ECO_ODB): $(CHIRRIPO_PAE_ROUTED_ODB) flow/scripts/eco.tcl flow/eco.mk $(CHIRRIPO_PAE_SDC) $(QUAD_ABSTRACT)
+	$(call eco_stage,$(FUNC_SDC))
+
+# fill, reports and the layout merged with the partition and memory layouts,
+# from the stage's database
+$(CHIRRIPO_PAE_FINAL_ODB): $(CHIRRIPO_PAE_ECO_ODB)
+	$(eco_finish)
+
+chirripo_pae-eco-fault: $(CHIRRIPO_PAE_ROUTED_ODB)
+	$(call eco_fault,$(FUNC_SDC))
 
 $(CHIRRIPO_PAE_FINAL_DEF): $(CHIRRIPO_PAE_FINAL_ODB)
 	$(call write_layout_def,$<,$@)
@@ -88,14 +98,14 @@ $(CHIRRIPO_PAE_FINAL_DEF): $(CHIRRIPO_PAE_FINAL_ODB)
 # The partition's layout carries its pins on the drawing datatype as well as
 # on the pin datatype, so the top's wires meet them without a copy.
 $(CHIRRIPO_PAE_GDS): $(CHIRRIPO_PAE_FINAL_ODB)
-	cp $(CHIRRIPO_PAE_ORFS_RESULTS)/6_final.gds $@
+	cp $(CHIRRIPO_PAE_ECO_RESULTS)/6_final.gds $@
 
 # partition pin arrivals, register spread and slack, one corner a session
 build/chirripo_pae/clock_report.txt: $(CHIRRIPO_PAE_FINAL_ODB) flow/scripts/chirripo_pae_clock_report.tcl
 	rm -f $@
 	for corner in slow fast; do \
 	  REPORT_CORNER=$$corner QUAD_DIR=$(QUAD_DIR) DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) \
-	    DESIGN_SPEF=$(CHIRRIPO_PAE_ORFS_RESULTS)/6_final.spef \
+	    DESIGN_SPEF=$(CHIRRIPO_PAE_ECO_RESULTS)/6_final.spef \
 	    $(LAYOUT_SCRIPT) flow/scripts/chirripo_pae_clock_report.tcl 2>&1 \
 	    | grep -E '^(partition|registers|flat|slack)' >> $@ || exit 1; \
 	done

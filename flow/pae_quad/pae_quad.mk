@@ -3,7 +3,9 @@ PAE_QUAD_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 PAE_QUAD_NETLIST = build/pae_quad/synth/pae_quad.v
 PAE_QUAD_PLACED_ODB = build/pae_quad/orfs/results/ihp-sg13g2/pae_quad/base/3_place.odb
 PAE_QUAD_PLACED_DEF = build/pae_quad/pae_quad_placed.def
-PAE_QUAD_FINAL_ODB = build/pae_quad/orfs/results/ihp-sg13g2/pae_quad/base/6_final.odb
+PAE_QUAD_ROUTED_ODB = build/pae_quad/orfs/results/ihp-sg13g2/pae_quad/base/5_route.odb
+PAE_QUAD_ECO_ODB = build/pae_quad/orfs/results/ihp-sg13g2/pae_quad/eco/5_route.odb
+PAE_QUAD_FINAL_ODB = build/pae_quad/orfs/results/ihp-sg13g2/pae_quad/eco/6_final.odb
 PAE_QUAD_FINAL_DEF = build/pae_quad/pae_quad_final.def
 PAE_QUAD_GDS = build/pae_quad/pae_quad.gds
 PAE_QUAD_IMAGE = doc/images/pae_quad_placed.png
@@ -21,7 +23,7 @@ build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): RTL_FILES = $(PAE_QUAD_RTL)
 build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): MACRO_NAMES = RM_IHPSG13_1P_512x32_c2_bm_bist
 
 .PHONY: pae_quad-synth pae_quad-place pae_quad-route pae_quad-image pae_quad-views pae_quad-early
-.PHONY: pae_quad-checks pae_quad-checks-faults pae_quad-equivalence pae_quad-port-timing
+.PHONY: pae_quad-checks pae_quad-checks-faults pae_quad-equivalence pae_quad-port-timing pae_quad-eco-fault
 pae_quad-synth: $(PAE_QUAD_NETLIST)
 pae_quad-place: $(PAE_QUAD_PLACED_DEF)
 pae_quad-route: $(PAE_QUAD_FINAL_DEF) $(PAE_QUAD_GDS)
@@ -40,15 +42,25 @@ $(PAE_QUAD_PLACED_DEF): $(PAE_QUAD_PLACED_ODB) flow/scripts/placed_report.tcl
 	DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) DEF_OUT=$@ \
 	  $(LAYOUT_SCRIPT) flow/scripts/placed_report.tcl | tee $(BUILD_DIR)/placed_report.txt
 
-# clock tree, routing and the merged GDS, on from the placed database
-$(PAE_QUAD_FINAL_ODB): $(PAE_QUAD_PLACED_ODB) flow/scripts/pae_quad_post_cts.tcl
-	$(ORFS_MAKE) finish > $(BUILD_DIR)/route.log 2>&1 || (tail -30 $(BUILD_DIR)/route.log; false)
+# clock tree and routing, on from the placed database
+$(PAE_QUAD_ROUTED_ODB): $(PAE_QUAD_PLACED_ODB) flow/scripts/pae_quad_post_cts.tcl
+	$(ORFS_MAKE) route > $(BUILD_DIR)/route.log 2>&1 || (tail -30 $(BUILD_DIR)/route.log; false)
+
+# ECO stage on the routed database, then fill and the merged GDS from its output
+$(PAE_QUAD_ECO_ODB): $(PAE_QUAD_ROUTED_ODB) flow/scripts/eco.tcl flow/eco.mk $(PAE_QUAD_SDC)
+	$(call eco_stage,$(FUNC_SDC))
+
+$(PAE_QUAD_FINAL_ODB): $(PAE_QUAD_ECO_ODB)
+	$(eco_finish)
+
+pae_quad-eco-fault: $(PAE_QUAD_ROUTED_ODB)
+	$(call eco_fault,$(FUNC_SDC))
 
 $(PAE_QUAD_FINAL_DEF): $(PAE_QUAD_FINAL_ODB)
 	$(call write_layout_def,$<,$@)
 
 $(PAE_QUAD_GDS): $(PAE_QUAD_FINAL_ODB)
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 $(PAE_QUAD_IMAGE): $(PAE_QUAD_PLACED_DEF) flow/scripts/layout_image.tcl
 	mkdir -p $(dir $@)

@@ -1,0 +1,275 @@
+set started [clock milliseconds]
+set report [open $::env(ECO_REPORT) w]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set rounds $::env(ECO_ROUNDS)
+
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+proc stop {text} {
+  note "eco FAIL: $text"
+  close $::report
+  error $text
+}
+
+# corners
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $::env(ECO_SOURCE)
+set block [ord::get_db_block]
+note "eco on $::env(ECO_SOURCE)"
+
+# functional constraints, with the port budgets against the built tree
+set ::clock_tree_built 1
+foreach sdc $::env(ECO_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc extract {} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
+
+# the worst slack, the total negative slack and the endpoints under the
+# margin, which count as misses, for each corner and side
+proc slack_summary {label} {
+  set misses 0
+  foreach corner $::env(CORNERS) {
+    set row [list $label $corner]
+    foreach side {max min} margin [list $::setup_margin $::hold_margin] {
+      set worst [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
+      if {![llength $worst]} {
+        stop "no $side path at the $corner corner"
+      }
+      set ends [find_timing_paths -path_delay $side -scenes $corner -slack_max $margin \
+        -group_path_count 1000000 -endpoint_path_count 1]
+      set total 0.0
+      set count 0
+      foreach end $ends {
+        set slack [get_property $end slack]
+        if {$slack >= $margin} continue
+        incr count
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+        }
+      }
+      lappend row [format %.3f [get_property [lindex $worst 0] slack]] [format %.3f $total] $count
+      incr misses $count
+    }
+    note [format "%-7s %-5s %9s %9s %6s %9s %9s %6s" {*}$row]
+  }
+  set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  note [format "%-7s slew %d, capacitance %d, fanout %d over the limits" $label {*}$electrical]
+  expr {$misses + [tcl::mathop::+ {*}$electrical]}
+}
+
+# masters and places of the cells but fill, and the pins of each signal net
+proc cell_state {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_pins {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+proc wire_shapes {} {
+  set wires {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    dict set wires [$net getName] [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $wires
+}
+
+extract
+note [format "%-7s %-5s %9s %9s %6s %9s %9s %6s" "" corner "setup ns" "tns ns" misses "hold ns" "tns ns" misses]
+set misses [slack_summary before]
+
+if {$misses == 0} {
+  note "eco: no miss, the database is passed on unchanged"
+  file copy -force $::env(ECO_SOURCE) $::env(ECO_OUTPUT)
+  note [format "eco: %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+  close $report
+  exit
+}
+
+# Fill cells come out before any cell is sized or added, and go back once
+# the nets are routed again.
+remove_fillers
+set first_cells [cell_state]
+set first_wires [wire_shapes]
+source $::env(FASTROUTE_TCL)
+
+for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
+  set cells [cell_state]
+  set pins [net_pins]
+  global_route -start_incremental
+
+  # electrical limits, then setup by sizing alone, then with buffers, then hold
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -sequence size -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
+    -skip_last_gasp -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+
+  # Only new, resized or moved cells may move in legalization, so the others
+  # are locked for it.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne $now} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # nets whose pins changed or moved lose their wires
+  set touched {}
+  dict for {name now} [net_pins] {
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $now} {
+      dict set touched $name 1
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] 1
+    }
+  }
+  set cleared 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  note "round $round: [llength $changed] cells new, sized or moved, [dict size $touched] nets touched, $cleared wires removed"
+  global_route -end_incremental
+
+  # A pin that the router finds no way into stops it, also on nets that the
+  # edit did not touch. Their wires are removed and the route is run again.
+  if {[catch {detailed_route -verbose 0} message]} {
+    set blocked [regexp -all -inline {No access point for (\S+)\.} $message]
+    if {![llength $blocked]} {
+      stop "detailed route: $message"
+    }
+    foreach {match pin} $blocked {
+      set net [[$block findITerm $pin] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    note "round $round: no access to [expr {[llength $blocked] / 2}] pins, their nets routed again"
+    detailed_route -verbose 0
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    stop "$violations routing violations after round $round"
+  }
+
+  extract
+  set misses [slack_summary "round $round"]
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# every net with two or more pins must be routed
+set open {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open]} {
+  stop "[llength $open] nets without wires, first [lindex $open 0]"
+}
+set antennas [check_antennas]
+if {$antennas > 0} {
+  stop "$antennas antenna violations"
+}
+
+# changes against the routed database
+set last_cells [cell_state]
+set resized 0
+set added 0
+set removed 0
+set moved 0
+dict for {name now} $last_cells {
+  lassign $now master x y orient
+  if {![dict exists $first_cells $name]} {
+    note "inserted $name $master"
+    incr added
+    continue
+  }
+  lassign [dict get $first_cells $name] old_master old_x old_y old_orient
+  if {$old_master ne $master} {
+    note "sized $name $old_master -> $master"
+    incr resized
+  } elseif {[list $old_x $old_y $old_orient] ne [list $x $y $orient]} {
+    note "moved $name"
+    incr moved
+  }
+}
+dict for {name then} $first_cells {
+  if {![dict exists $last_cells $name]} {
+    note "removed $name [lindex $then 0]"
+    incr removed
+  }
+}
+set rerouted 0
+set clock_nets 0
+dict for {name shapes} [wire_shapes] {
+  if {[dict exists $first_wires $name] && [dict get $first_wires $name] eq $shapes} continue
+  note "rerouted $name"
+  incr rerouted
+  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
+}
+note "eco: $resized cells sized, $added inserted, $removed removed, $moved moved, $rerouted nets rerouted ($clock_nets clock)"
+
+if {$misses > 0} {
+  stop "$misses misses left after $rounds rounds"
+}
+write_db $::env(ECO_OUTPUT)
+note [format "eco: %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+close $report

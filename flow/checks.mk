@@ -107,3 +107,29 @@ checks-reset-bad:
 	  --top-netlist $(CHECK_TOP_NETLIST) --quad-netlist $(CHECK_QUAD_NETLIST) --out $(CHECK_DIR)/bad/reset \
 	  | tee $(CHECK_DIR)/bad/reset.log)
 	grep -q '^MISS cmd_ready unknown' $(CHECK_DIR)/bad/reset.log
+
+# Clock reports of the partition alone, the top with the partitions by their
+# views, and both levels flat, at slow and fast: insertion and spread over
+# every flop and SRAM clock pin, by group, the partition pins, the port
+# registers and the tree's cells by type and depth. One session each.
+CLOCK_REPORT_DIR ?= build/clock_reports
+CLOCK_REPORTS = $(foreach level,pae_quad chirripo_pae flat,$(foreach corner,slow fast,$(CLOCK_REPORT_DIR)/$(level)_$(corner).txt))
+
+.PHONY: clock-reports cell-counts
+clock-reports: $(CLOCK_REPORTS)
+
+$(CLOCK_REPORT_DIR)/%.txt: scripts/clock_report.tcl $(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST)
+	mkdir -p $(CLOCK_REPORT_DIR)
+	level=$$(echo $* | sed 's/_[a-z]*$$//'); corner=$$(echo $* | sed 's/.*_//'); \
+	CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_QUAD_NETLIST=$(CHECK_QUAD_NETLIST) \
+	  CLOCK_QUAD_SPEF_DIR=$(CHECK_QUAD_SPEF_DIR) CLOCK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  CLOCK_TOP_SPEF_DIR=$(CHECK_TOP_SPEF_DIR) CLOCK_QUAD_VIEWS=build/pae_quad \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$*.log 2>&1 \
+	  || (tail -20 $(CLOCK_REPORT_DIR)/$*.log; false)
+	sed -n '/^clock report/,$$p' $(CLOCK_REPORT_DIR)/$*.log > $@
+	grep -E '^(clock report|all sinks|insertion)' $@
+
+# cells per level and in all, after synthesis and in the routed layouts
+cell-counts:
+	python3 scripts/cell_counts.py --partition-log build/pae_quad/synth/synth.log \
+	  --top-log build/chirripo_pae/synth/synth.log --partition-def $(CHECK_QUAD_DEF) --top-def $(CHECK_TOP_DEF)

@@ -47,11 +47,19 @@ set memory RM_IHPSG13_1P_512x32_c2_bm_bist
 switch $corner {
   slow {
     set spef_name slow_1p08V_125C
+    set role slow
     set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib]
   }
+  typ {
+    set spef_name typ_1p20V_25C
+    set role typical
+    set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $kit/sg13g2_sram/lib/${memory}_typ_1p20V_25C.lib]
+  }
   fast {
     set spef_name fast_1p32V_m40C
+    set role fast
     set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $kit/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib]
   }
@@ -69,7 +77,7 @@ if {[info exists ::env(FLAT_BUDGET_SDC)]} {
   set budget_sdc $::env(FLAT_BUDGET_SDC)
 }
 set budget [interp create -safe]
-$budget eval [list set ::SIGNOFF_ROLE $corner]
+$budget eval [list set ::SIGNOFF_ROLE $role]
 $budget eval {
   set ::latency {}
   proc get_clocks {args} { return smp_clk }
@@ -98,7 +106,7 @@ foreach partition $partitions {
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_CORNER $spef_name
-set ::SIGNOFF_ROLE $corner
+set ::SIGNOFF_ROLE $role
 read_sdc [need_file $sdc]
 set_propagated_clock [all_clocks]
 

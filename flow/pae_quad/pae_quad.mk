@@ -68,13 +68,13 @@ $(PAE_QUAD_IMAGE): $(PAE_QUAD_PLACED_DEF) flow/scripts/layout_image.tcl
 	  openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl
 
 # abstract and timing views for the top, from the routed partition, each in a session of its own
-build/pae_quad/pae_quad_%.lib: $(PAE_QUAD_FINAL_ODB) flow/scripts/partition_views.tcl $(PAE_QUAD_SDC)
+build/pae_quad/pae_quad_%.lib: $(PAE_QUAD_FINAL_ODB) flow/scripts/layout_views.tcl $(PAE_QUAD_SDC)
 	DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) VIEW_CORNER=$* LIB_OUT=$@ \
-	  $(LAYOUT_SCRIPT) flow/scripts/partition_views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$*.log; false)
+	  $(LAYOUT_SCRIPT) flow/scripts/layout_views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$*.log; false)
 
-build/pae_quad/pae_quad.lef: $(PAE_QUAD_FINAL_ODB) flow/scripts/partition_views.tcl
+build/pae_quad/pae_quad.lef: $(PAE_QUAD_FINAL_ODB) flow/scripts/layout_views.tcl
 	DESIGN_ODB=$< LEF_OUT=$@ \
-	  $(LAYOUT_SCRIPT) flow/scripts/partition_views.tcl > $(BUILD_DIR)/views_lef.log 2>&1 || (tail -20 $(BUILD_DIR)/views_lef.log; false)
+	  $(LAYOUT_SCRIPT) flow/scripts/layout_views.tcl > $(BUILD_DIR)/views_lef.log 2>&1 || (tail -20 $(BUILD_DIR)/views_lef.log; false)
 
 # clock arrivals of the routed partition from its own clock pin, one corner a
 # session; the top balances its spine against these

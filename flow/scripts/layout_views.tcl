@@ -20,9 +20,15 @@ set memory_lib [dict get {
   fast fast_1p32V_m55C
 } $corner]
 
-# one corner a session, so that each view keeps its own clock to output
+# One corner a session, so that each view keeps its own clock to output. A
+# hardened block inside the design comes in by its own view of that corner.
 read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
 read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_lib.lib
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  foreach view $::env(BLOCK_VIEWS) {
+    read_liberty ${view}_$corner.lib
+  }
+}
 read_db $::env(DESIGN_ODB)
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
@@ -36,4 +42,4 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name pae_quad_$corner $::env(LIB_OUT)
+write_timing_model -library_name [file rootname [file tail $::env(LIB_OUT)]] $::env(LIB_OUT)

@@ -9,6 +9,7 @@ include flow/pae_quad/pae_quad.mk
 include flow/chirripo_pae/chirripo_pae.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/doc.mk
 include flow/images.mk
 
 .PHONY: all model cases bench ci signoff clean

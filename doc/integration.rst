@@ -1,79 +1,497 @@
 Integration notes
 =================
 
-Chirripo-PAE is delivered as one hard block, ``chirripo_pae``, with the four
-partitions ``pae_quad`` inside it. This page gives what the chip around it
-needs. The port behaviour is in the interface specification, and the figures
-of each run are in runs/.
+Chirripo-PAE is delivered as one hard block, ``chirripo_pae``. It holds a
+spine of top logic on its west side, with the reference SRAM at the spine's
+north end, and four placed copies of the hardened partition ``pae_quad``
+stacked in one column against its east side. The block takes 16 receive
+channels, a reference path and the clock on its west edge, drives the rotated
+channels out of its east edge towards the beamforming combiner, and exchanges
+commands, status and LO commands on its south edge. The behaviour at the
+ports is specified in the interface specification (doc/interface.rst). This
+page gives what the chip around the block needs, with the figures of the runs
+that signed it off.
 
 Views
 -----
 
-``make handoff`` collects the views of both levels into ``build/handoff/``:
+``make handoff`` collects the views of both levels into ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - files
    * - layout
-     - ``chirripo_pae.gds`` (partitions merged), ``pae_quad.gds``
+     - ``chirripo_pae.gds`` (partitions and SRAMs merged), ``pae_quad.gds``
    * - abstract
      - ``chirripo_pae.lef``, ``pae_quad.lef``
    * - timing
-     - ``chirripo_pae_{slow,typ,fast}.lib``, ``pae_quad_{slow,typ,fast}.lib``
+     - ``chirripo_pae_slow.lib``, ``chirripo_pae_typ.lib``,
+       ``chirripo_pae_fast.lib``, and the same three of ``pae_quad``
    * - netlist
      - ``chirripo_pae.v``, ``pae_quad.v``
    * - parasitics
-     - ``chirripo_pae_{slow,fast}.spef``, ``pae_quad_{slow,fast}.spef``
+     - ``chirripo_pae_slow_1p08V_125C.spef``,
+       ``chirripo_pae_typ_1p20V_25C.spef``,
+       ``chirripo_pae_fast_1p32V_m40C.spef``, and the same three of
+       ``pae_quad``
    * - constraints
-     - ``chirripo_pae_func.sdc``, ``chirripo_pae_shift.sdc``, and the
-       partition's ``pae_quad_func.sdc``, ``pae_quad_shift.sdc`` and budget
+     - ``chirripo_pae_func.sdc``, ``chirripo_pae_shift.sdc``,
+       ``pae_quad_func.sdc``, ``pae_quad_shift.sdc``, ``pae_quad_ports.sdc``,
+       ``pae_quad_budget.sdc``
 
-The Liberty views are written one corner a session, from constraints without
-driving cells, so that the clock-to-output of the fast view is the fast
-corner's own.
+The chip is placed and timed with the views of ``chirripo_pae``. The
+partition's views serve gate-level simulation, LVS and flat timing, because
+the block's netlist and parasitics stop at the four ``pae_quad`` instances.
+Flat timing reads each partition's SPEF onto its instance path. Netlists and
+parasitics are those of the sign-off runs.
 
-Placement in the chip
----------------------
+The block's functional and shift SDC files source the sign-off command's SDC
+helper, which places each port budget against the mean clock arrival at the
+port registers, so they can be read only where that helper is installed. The
+chip's timing should use the Liberty views.
 
-The block is 1.936 mm wide and 2.956 mm tall. Its west edge takes the 16
-channel sample buses, the reference path and ``smp_clk`` at mid-height. Its
-east edge drives ``out_i`` and ``out_q`` towards the beamforming combiner,
-each channel's bits beside the partition that produces them. Reset, the command
-and status streams, the LO command and the scan ports are on the south edge.
-Signals use Metal1 to Metal5 inside the block and leave on Metal3 and Metal4.
-Nothing of the chip may route over the block below TopMetal2.
+Placement and pins
+------------------
 
-Power
------
+The block is placed unrotated, because its abstract declares no symmetry and
+each edge faces a different neighbour. The west edge takes ``smp_i`` and
+``smp_q`` level with the partition that serves each channel, the reference
+samples at the north end and ``smp_clk`` at mid-height. At the north end the
+reference pins lie among those of channel 15. The east edge drives ``out_i``
+and ``out_q`` level with the partition that produces them. Reset, the command
+and status streams, the LO command and the scan ports lie on the south edge,
+below the spine. The north edge has no pins.
 
-VDD and VSS are on TopMetal2 straps that run east to west over the whole block,
-with pins at both the west and east die edges. The chip's grid should join
-them from both sides. The static drop inside the block is held to 1.5% of the
-supply, half of the 3% budget, so the chip's own grid has the other 1.5% up to
-the block's pins.
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+south edge. Inside the block, signals route on Metal2 to Metal5, and the
+supply grid uses TopMetal1 and TopMetal2 as well. The abstract obstructs
+every layer from Metal1 to TopMetal2 over the whole outline, and TopMetal2
+carries the block's supply straps from edge to edge, so no chip wiring may
+cross the block.
+
+The tables below are generated from the abstract that ``make handoff`` builds
+(``make doc-pins``, with ``DOC_LEF`` set to use another LEF).
+``make doc-pins-check`` fails when the tables no longer match that abstract.
+
+.. include:: integration_pins.rst
+
+Drive, load and port budgets
+----------------------------
+
+Sign-off timed each input as driven by an sg13g2_buf_2 and each output as
+loaded with 20 fF. Every port that switches is buffered inside the block.
+The budgets below count from the mean clock arrival at the block's port
+registers, which the clock table gives for each corner. The minimum delay of
+every budget is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - functional budget (ns)
+     - shift budget (ns)
+   * - ``smp_i``, ``smp_q``, ``ref_i``, ``ref_q``
+     - in
+     - 3.5
+     - 10.0
+   * - ``rst_n``, ``cmd_data``, ``cmd_valid``, ``sts_ready``
+     - in
+     - 4.3
+     - 10.0
+   * - ``out_i``, ``out_q``
+     - out
+     - 3.9
+     - 10.0
+   * - ``cmd_ready``, ``sts_data``, ``sts_valid``
+     - out
+     - 4.3
+     - 10.0
+   * - ``lo_valid``, ``lo_phase``
+     - out
+     - 4.7
+     - 10.0
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - false path
+     - 10.0
+   * - ``scan_en``
+     - in
+     - held at 0
+     - held at 1
+
+``scan_in`` and ``scan_out`` carry no function while ``scan_en`` is 0, so
+the functional constraints take them out of timing. The chip should do the
+same in its functional mode.
 
 Clock
 -----
 
-``smp_clk`` is the only clock, 115.2 MHz in operation and 25 MHz in scan
-shift. It must be driven at least as strongly as an sg13g2_buf_8. The port
-budgets count from the mean arrival at the block's port registers, as given
-in the constraints.
+``smp_clk`` is the only clock. It runs at 115.2 MHz (8.680 ns) in functional
+operation and at up to 25 MHz (40 ns) in scan shift. All flip-flops and SRAMs
+take its rising edge. The pin drives a single trunk buffer. Behind it a
+matched trunk reaches the four partitions, and a synthesized tree serves the
+spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slow
+     - typical
+     - fast
+     - run
+   * - driver at the pin
+     - sg13g2_buf_8 or stronger
+     -
+     -
+     - ``chirripo_pae_func.sdc``
+   * - transition at the pin, as signed off (ps)
+     - 34.5
+     - 22.0
+     - 15.1
+     - signoff_top.rst
+   * - load of the pin's net (fF)
+     - 18.9
+     - 19.7
+     - 20.7
+     - signoff_top.rst
+   * - mean arrival at the top's port registers (ns)
+     - 1.506
+     - 0.957
+     - 0.647
+     - signoff_top.rst
+   * - insertion delay, flat, to 7,956 flop and SRAM clock pins (ns)
+     - 1.908
+     - not timed flat
+     - 0.847
+     - flat_timing_final.rst
+   * - skew, flat over both levels (ns)
+     - 0.634
+     - not timed flat
+     - 0.284
+     - flat_timing_final.rst
+
+Sign-off reserved 0.26 ns of setup uncertainty and 0.05 ns of hold
+uncertainty, in which the chip clock's jitter must fit. The Liberty views
+tabulate the clock arcs against the pin's transition, so the chip's timing
+accounts for a slower edge at the block's ports. The flat figures inside the
+block, however, hold only for the edge above, and no slower edge was timed
+flat.
 
 Reset
 -----
 
-``rst_n`` is synchronous and is registered at the south pins. After its
-release the block sends one LO command with every phase at zero and keeps
-``cmd_ready`` low for 267 cycles in all. The LO dividers must keep taking
-LO commands through the block's reset.
+``rst_n`` is synchronous and active low, so ``smp_clk`` must run while it is
+low. It is registered at the south pins, passes two more registers in the
+spine and is registered once more at the west edge of each partition. The
+registers behind ``cmd_ready``, ``sts_valid`` and ``lo_valid`` also take the
+pin directly, so these outputs fall after the first edge that samples it low.
+Edge *E* is the first edge that samples ``rst_n`` low and edge *F* the first
+that samples it high again. The interface specification sets no minimum
+length for the reset. The testbench holds ``rst_n`` low for 8 to 13 edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - seen at the ports
+   * - *E*
+     - ``cmd_ready``, ``sts_valid`` and ``lo_valid`` are low after *E*, and a
+       message, a command and an update in progress are abandoned
+   * - *E* + 1
+     - ``lo_phase`` is zero after it
+   * - *E* + 4
+     - ``out_i`` and ``out_q`` are zero after it, while ``rst_n`` stays low
+   * - *F* + 5
+     - the reset LO command, ``lo_valid`` high for one cycle with ``lo_phase``
+       zero
+   * - *F* + 8
+     - samples reappear on the east edge, starting with the one sampled at
+       *F* + 3, with the reset coefficients
+   * - *F* + 267
+     - ``cmd_ready`` rises, 262 cycles after the reset LO command
+   * - *F* + 268
+     - the first command byte can be taken
+
+``cmd_ready`` stays low for 267 cycles after *F*. The 262 cycles after the
+reset LO command cover the largest settling count (255), the 6-cycle sample
+path and one cycle, so that no capture can hold samples taken before the
+dividers settled. A host may hold ``cmd_valid`` high through the reset, and
+its byte is then taken at *F* + 268.
+
+LO dividers through a reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The block does not reset the LO dividers. They must keep their clock and their
+phase through the block's reset, and keep taking LO commands:
+
+- A divider takes an LO command at an edge that samples ``lo_valid`` and
+  ``rst_n`` high, so the dividers need ``rst_n`` too. A command whose
+  ``lo_valid`` meets edge *E* is not taken.
+- The reset LO command, taken at *F* + 6, sets every channel to phase 0.
+- A divider's change must reach the samples at the west edge within 255
+  cycles of taking a command, the largest settling count.
+
+Commands carry absolute phases, so a divider that lost its phase is set again
+by the next LO command. If the chip resets the dividers, it should reset the
+block with them, so that the reset LO command and the wait on ``cmd_ready``
+cover their settling.
 
 Scan
 ----
 
-Every flip-flop is on one of 8 chains from ``scan_in[j]`` to ``scan_out[j]``.
-Each block chain passes through one chain of one partition, and a lockup latch
-closes each partition chain. The chains shift at up to 25 MHz with
-``scan_en`` high.
+In functional operation ``scan_en`` must be 0. In scan shift it is 1 and
+``smp_clk`` runs at up to 25 MHz. Every flip-flop is a scan flip-flop, and
+the clock gates pass the clock while ``scan_en`` is 1. Chain *j* runs from
+``scan_in[j]`` through the partition chain that the table gives and that
+chain's lockup latch, then through one eighth of the top's flip-flops, from
+north to south in the spine beside that partition, to ``scan_out[j]``. The
+lengths are the shift simulation's count on the signed-off netlists
+(``make checks-scan``, flat_timing_final.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - partition chain
+     - partition flops
+     - top flops
+     - length (flops)
+   * - 0
+     - ``u_quad0`` chain 0
+     - 596
+     - 397
+     - 993
+   * - 1
+     - ``u_quad0`` chain 1
+     - 595
+     - 397
+     - 992
+   * - 2
+     - ``u_quad1`` chain 0
+     - 596
+     - 397
+     - 993
+   * - 3
+     - ``u_quad1`` chain 1
+     - 595
+     - 397
+     - 992
+   * - 4
+     - ``u_quad2`` chain 0
+     - 596
+     - 397
+     - 993
+   * - 5
+     - ``u_quad2`` chain 1
+     - 595
+     - 397
+     - 992
+   * - 6
+     - ``u_quad3`` chain 0
+     - 596
+     - 397
+     - 993
+   * - 7
+     - ``u_quad3`` chain 1
+     - 595
+     - 396
+     - 991
+
+The 8 chains hold all 7,939 flip-flops, 1,191 in each partition and 3,175 in
+the top. Each partition chain ends in a lockup latch (sg13g2_dllrq_1,
+``scan_lockup_0`` and ``scan_lockup_1`` in each partition), which is open
+while the clock is low. The chain's last bit therefore changes only in the
+second half of the cycle, so the top's flip-flops after it may be clocked
+later than the partition's without a hold fault. The latch adds no shift
+cycle. The top's part of each chain has no latch, and ``scan_out[j]`` is
+driven from the chain's last top flip-flop through a buffer at the south
+edge.
+
+Every output, ``lo_valid`` included, carries chain data while ``scan_en`` is
+1. Because the dividers take a command only while ``rst_n`` is high,
+``rst_n`` should be held low through scan. After a scan load, the block must
+be reset before functional operation.
+
+Modes and corners signed off
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - period
+     - uncertainty, setup / hold
+     - case analysis
+   * - ``func``
+     - ``smp_clk``
+     - 8.680 ns
+     - 0.26 / 0.05 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - ``scan_clk`` on the pin ``smp_clk``
+     - 40.0 ns
+     - 0.26 / 0.05 ns
+     - ``scan_en`` = 1
+
+Both modes were timed at three corners with extracted parasitics and 5% OCV
+on cells and nets. The kit's parasitic rules are nominal, and sign-off takes
+the capacitance at 1.12 times nominal for the slow corner and at 0.88 times
+for the fast one. The SRAM's fast view is at -55 C, the only fast view that
+the kit gives for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAM
+     - RC
+     - judged for
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - max
+     - setup and hold
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+     - setup and hold, clock slew, power
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - min
+     - setup and hold
+
+Sign-off of the top reads the partitions by their Liberty views, so its
+timing figures are estimates. The flat run times both levels from their
+netlists and parasitics at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - partition, setup WNS slow / hold WNS fast
+     - +1.124 / +0.087 ns
+     - signoff_partition.rst
+   * - top, setup WNS slow / typical / fast (estimate)
+     - +0.921 / +2.205 / +2.885 ns
+     - signoff_top.rst
+   * - top, hold WNS slow / typical / fast (estimate)
+     - +0.222 / +0.126 / +0.073 ns
+     - signoff_top.rst
+   * - flat, functional setup WNS slow / fast
+     - +0.619 / +2.738 ns
+     - flat_timing_final.rst
+   * - flat, functional hold WNS slow / fast
+     - +0.200 / +0.007 ns
+     - flat_timing_final.rst
+   * - flat, shift setup WNS slow / fast
+     - +18.152 / +19.079 ns
+     - flat_timing_final.rst
+   * - flat, shift hold WNS slow / fast
+     - +0.201 / +0.006 ns
+     - flat_timing_final.rst
+   * - partition clock pin against its budget, slow / fast
+     - +0.039 to +0.051 / -0.007 to +0.003 ns (limit 0.15)
+     - flat_timing_final.rst
+   * - partition budget's clock latency at typical (estimate)
+     - 0.62 ns, set between the slow and fast figures
+     - top_scan_order.rst
+   * - static IR drop, partition / top
+     - 0.027% / 0.238% (limit 1.5% each)
+     - signoff_partition.rst, signoff_top.rst
+   * - power on the testbench workload, typical
+     - 107.7 mW, 84.0 mW of it in the partitions and SRAMs
+     - signoff_top.rst
+   * - DRC, LVS, antennas
+     - clean at both levels, with the kit's main rules
+     - signoff_partition.rst, signoff_top.rst
+
+Power
+-----
+
+VDD and VSS enter on the TopMetal2 straps of the supply table above, which
+run east to west over the whole block and end in pin shapes at both the west
+and the east edge. The chip's grid should join them from both sides on the
+same tracks. The static drop was computed with the supply held ideal at every
+pin shape on both edges, so a grid that feeds one side only leaves the
+block's drop figures unproven.
+
+The block's static drop is limited to 3% of the supply. The drops of its two
+levels add, so the partition and the top are each held to 1.5%, and the
+block measured 0.265% in all. The chip's drop up to the block's pins comes on
+top of that. The power on the workload draws about 90 mA from 1.2 V.
+
+Liberty views
+-------------
+
+Each view is written from the final routed layout of its level, one corner
+in each session, so that each view keeps the clock-to-output of its corner.
+The session reads that corner's standard-cell and SRAM Liberty, extracts the
+parasitics of the layout, reads the functional constraints with the clock
+propagated, and writes a boundary model of the port paths. The top's session
+reads each partition by the partition's view of the same corner. The
+constraints' ``set_driving_cell`` lines are passed over, because the clock's
+driver would otherwise count in every arc of the model.
+
+The views leave out the following:
+
+- Shift mode. They are written from the functional constraints with
+  ``scan_en`` held at 0, so ``scan_in`` and ``scan_en`` have no arcs. Shift
+  must be timed from the netlists and parasitics with
+  ``chirripo_pae_shift.sdc``.
+- Path exceptions with ``-to``. The false path to ``scan_out`` is dropped, so
+  ``scan_out`` keeps clock-to-output arcs that the block's functional
+  constraints exclude.
+- Drivers. The chip's timing supplies the drivers of the inputs and the
+  clock.
+- RC corners. The parasitics are extracted with the kit's nominal rules at all
+  three corners, whereas sign-off scales the capacitance to 1.12 times at slow
+  and 0.88 times at fast.
+- Power. The views carry no internal or leakage power.
+- Paths inside the block. Only port paths, the clock's insertion and a
+  minimum period are modelled, and arcs that pass through a partition, such
+  as those of ``out_i`` and ``out_q``, rest on the partition's view.
+
+What was not run and what stays open
+------------------------------------
+
+- DRC ran the kit's main rules at both levels. The kit's extra rules were left
+  out (``extra_rules = false`` in ``signoff/pae_quad.toml`` and
+  ``signoff/chirripo_pae.toml``), as at a release of over 10,000 cells, after
+  they had run for over 20 minutes on one core each on the partition without
+  finishing.
+- Metal density was not checked, and the block has no metal fill, so the
+  chip's fill and density check must cover the block's area from its GDS.
+- The top's DRC and LVS read the partitions and SRAMs as black boxes. The
+  partition passed DRC and LVS in its sign-off run, and the SRAM is the
+  kit's.
+- An antenna deck stricter than the kit's, one that gives no credit to a
+  driver joined only on a higher metal, was not run. The sign-off antenna
+  check found no fault.
+- The typical corner was not timed flat, and a clock edge at the pin slower
+  than the one above was not timed flat.
+- The closest flat margins are the skew at slow and hold at fast. The worst
+  hold path ends at the ``lo_phase`` outputs, whose budget has a minimum
+  output delay of 0. A receiver of the LO command whose clock arrives later
+  than the block's port registers, or which has a hold time of its own, must
+  be timed at the chip with the views.
+- Equivalence compared the netlists with ``scan_en`` at 0 and left the scan
+  outputs out. The chains are covered by the shift simulation alone. In the
+  RTL comparison 201 compare points of the top and 352 of the partition rest
+  on 20,000 random cycles (the multiplier product registers).
+- In the functional mode ``scan_in`` reaches the partitions' scan inputs
+  through a false path. It is listed as a crossing with its reason, which the
+  sign-off command takes without verifying, and the shift mode was not
+  searched for crossings.
+- Power was computed from activity without cell delays, so glitch power is
+  left out, and each partition counts with the figure of its sign-off run.
+  The IR analysis is static only.

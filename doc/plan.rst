@@ -387,6 +387,8 @@ corner, the arrival at the partition's clock pin in the flat timing of the
 block: 0.73 ns at slow, 0.47 ns at typical and 0.32 ns at fast, each the mean
 of the four partition pins.
 
+.. include:: partition_budget.rst
+
 Clock tree
 ----------
 
@@ -415,11 +417,13 @@ about 0.26 ns before the registers.
 
 With the spine's mean on the partitions', the top's own sign-off and flat
 timing count the port budgets from nearly the same reference arrival (0.016
-ns apart at fast), so the hold slack of a port path is the same in both.
-Hold repair aims 0.15 ns above zero at both levels, which leaves at least
-0.03 ns of flat hold at slow and fast in both modes once the wires are
-extracted: the flow's placement estimate reads hold up to 0.1 ns better
-than the extracted layout.
+ns apart at fast). Flat timing, run in the router's timer, still reads output
+hold about 0.1 ns below the sign-off, because it counts a minimum output
+delay from the reference register's late arrival. Hold repair aims 0.15 ns
+above zero at both levels: the flow's placement estimate reads hold up to
+0.1 ns better than the extracted layout, and the margin leaves at least
+0.03 ns of flat hold at slow and fast in both modes, so that no port or
+boundary path of the delivered block sits a few picoseconds from its limit.
 
 .. list-table::
    :header-rows: 1

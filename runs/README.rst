@@ -120,7 +120,90 @@ without fill, in um2.
      -
      -
      - flat_timing_final.rst
+   * - spine clock, first balance against the partitions
+     - block
+     - routed, flat timing
+     - +0.787 (flat)
+     - 0
+     - +0.048 (flat)
+     -
+     -
+     -
+     - spine_clock.rst
+   * - spine clock, hold margin 0.15 ns
+     - block
+     - routed, flat timing
+     - +0.668 (flat)
+     - 0
+     - +0.047 (flat)
+     -
+     -
+     -
+     - spine_clock.rst
+   * - without timing-driven placement
+     - chirripo_pae
+     - global placement (ideal clock)
+     - -2.636
+     - -104.0
+     -
+     -
+     -
+     -
+     - signoff_final.rst
+   * - south port region, balanced spine, ECO stage
+     - chirripo_pae
+     - global placement (ideal clock)
+     - -1.142
+     - -17.4
+     - -0.517 before repair
+     -
+     -
+     - 383,715
+     - signoff_final.rst
+   * - partition routed with hold repair short of zero, then the ECO stage
+     - pae_quad
+     - routed, ECO, partial sign-off
+     - +1.119
+     - 0
+     - -0.066, then +0.016
+     - 0
+     - 0
+     - 217,494
+     - eco_stage.rst
+   * - new clock budget
+     - pae_quad
+     - routed, whole sign-off
+     - +1.124
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 221,665
+     - signoff_final.rst
+   * - south port region, balanced spine, ECO stage
+     - chirripo_pae
+     - routed, whole sign-off
+     - +1.261
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 406,645
+     - signoff_final.rst
+   * - both levels flat
+     - block
+     - routed, flat timing
+     - +0.787
+     - 0
+     - +0.069
+     -
+     -
+     -
+     - signoff_final.rst
 
+``mutant_read_enable.rst`` records the read-enable mutant that no port test
+can see, ``handoff_readback.rst`` the read-back of the hand-off set, and
+``antenna_strict.rst`` the stricter antenna analysis of the top.
 ``clean_rebuild.rst`` records ``make signoff`` from a clean checkout.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command's record check compares against.

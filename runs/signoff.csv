@@ -1,17 +1,17 @@
 name,figure,value
 chirripo_pae,bench_update_cycles,8946
-chirripo_pae,cell_area_um2,408010
+chirripo_pae,cell_area_um2,406645
 chirripo_pae,core_area_um2,5.61923e+06
 chirripo_pae,die_area_um2,5.72227e+06
 chirripo_pae,excepted_endpoints,16
 chirripo_pae,exceptions,4
-chirripo_pae,hold_slack_ns,0.073209
+chirripo_pae,hold_slack_ns,0.098712
 chirripo_pae,period_ns,8.68
-chirripo_pae,power_mw,107.734
-chirripo_pae,setup_slack_ns,0.921169
+chirripo_pae,power_mw,106.522
+chirripo_pae,setup_slack_ns,1.26133
 chirripo_pae,synth_cells,20507
 chirripo_pae,timed_endpoints,15570
-chirripo_pae,wire_length_um,2.44699e+06
+chirripo_pae,wire_length_um,2.35255e+06
 pae_quad,bench_update_cycles,8946
 pae_quad,cell_area_um2,221665
 pae_quad,core_area_um2,1.03559e+06

@@ -123,15 +123,28 @@ the partition was signed off again against them.
 Flat hold and the reference arrival
 -----------------------------------
 
-Port budgets count from the mean clock arrival at the registers. The top's
-own sign-off reads the partitions by their Liberty views, so its mean is that
-of the spine's 3,176 registers. Flat timing sees all 7,939 flops, and the
-partitions' registers then pulled the mean later. With the old tree the flat
-mean at fast was 0.757 ns against the spine's 0.690 ns: the output ports'
-hold checks moved 0.067 ns later, which is the difference between the top's
-+0.073 ns and the flat +0.007 ns on ``lo_phase``. With the spine balanced, the
-two means lie 0.016 ns apart at fast, and the worst flat hold is +0.069 ns, on
-partition SRAM data pins, with ``lo_phase`` no longer among the worst.
+On the signed-off layout, ``lo_phase[11]`` read +0.007 ns of hold at fast in
+flat timing and +0.174 ns in the top's own sign-off (the sign-off's worst hold,
++0.073 ns, was on another path). Port budgets count from the mean clock
+arrival at the registers, and two things moved that reference between the two
+runs:
+
+* The top's sign-off reads the partitions by their Liberty views, so its mean
+  is that of the spine's 3,176 registers. Flat timing sees all 7,939 flops,
+  and the partitions' later registers pulled the mean later: 0.757 ns at fast
+  against the spine's 0.690 ns, 0.067 ns on every output's hold check.
+* Flat timing reads the constraints in the router's timer, which counts an
+  output's minimum delay from the reference register's late arrival, where
+  OpenSTA, which the sign-off runs, takes its early arrival. That took about
+  0.10 ns more from the flat figure (runs/handoff_readback.rst).
+
+The first is fixed at its cause: with the spine balanced, the two means lie
+0.016 ns apart at fast. The second is a difference of the timers and stays;
+it makes flat timing the more pessimistic of the two on output hold. On the
+layout carried on, ``lo_phase`` hold at fast reads +0.125 ns flat and +0.229 ns
+in the sign-off, and the worst flat hold is +0.069 ns, on partition SRAM data
+pins. Hold repair at the top now aims 0.15 ns above zero, as the partition's
+does.
 
 Not done
 --------

@@ -125,7 +125,7 @@ def main():
         "   partition's constraints and the flat timing of the routed block.",
         "",
         "Partition budget",
-        "================",
+        "~~~~~~~~~~~~~~~~",
         "",
         "The partition ``pae_quad`` is signed off alone against the budget below. Its",
         "port delays count from the mean clock arrival at the partition's registers,",
@@ -136,7 +136,7 @@ def main():
         "that slack is positive.",
         "",
         "Port delays",
-        "-----------",
+        "^^^^^^^^^^^",
         "",
     ]
     lines += table(["mode", "ports", "direction", "delay max (ns)", "delay min (ns)",
@@ -145,7 +145,7 @@ def main():
     lines += [
         "",
         "Source latency",
-        "--------------",
+        "^^^^^^^^^^^^^^",
         "",
         "The budget's latency at each corner is the flat arrival at the partition",
         "clock pins, and the specification holds it within 0.15 ns of each of the four.",

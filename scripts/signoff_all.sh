@@ -1,28 +1,40 @@
 #!/usr/bin/env bash
-# release sign-off: every level from a clean build to GDS, then the sign-off
-# command on each level and the project's own checks
+# release sign-off: every level from a clean build to GDS through the ECO
+# stage, then the sign-off command on each level with the release bars, the
+# project's own checks and the stricter antenna analysis of the top
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-cpus=${CPUS:-0-$((threads - 1))}
+cores=$(nproc)
+cpus=${CPUS:-0-$(( (threads < cores ? threads : cores) - 1 ))}
+flags=${SIGNOFF_FLAGS:---release}
 out=build/release
 mkdir -p "$out"
 status=0
 
 make pae_quad-place pae_quad-route pae_quad-views pae_quad-checks \
-  chirripo_pae-place chirripo_pae-final > "$out/layout.log" 2>&1 || {
+  chirripo_pae-place chirripo_pae-final chirripo_pae-checks > "$out/layout.log" 2>&1 || {
   tail -30 "$out/layout.log"
   echo "signoff: the layout did not build"
   exit 1
 }
+grep -E '^(eco|south|PASS|FAIL)' "$out/layout.log"
+
+# The antenna deck runs on one core, beside the sign-off runs.
+make checks-antenna > "$out/antenna.log" 2>&1 &
+antenna_pid=$!
 
 for level in pae_quad chirripo_pae; do
-  taskset -c "$cpus" signoff run "signoff/$level.toml" > "$out/$level.log" 2>&1 || status=1
+  # shellcheck disable=SC2086
+  taskset -c "$cpus" signoff run "signoff/$level.toml" $flags > "$out/$level.log" 2>&1 || status=1
   tail -1 "$out/$level.log"
 done
 
-make THREADS="$threads" CPUS="$cpus" checks > "$out/checks.log" 2>&1 || status=1
+make THREADS="$threads" CPUS="$cpus" checks clock-reports cell-counts > "$out/checks.log" 2>&1 || status=1
 grep -E '^(PASS|FAIL|MISS)' "$out/checks.log" || true
 tail -1 "$out/checks.log"
+
+wait "$antenna_pid" || status=1
+grep -E '^(PASS|FAIL|MISS)' "$out/antenna.log" || tail -5 "$out/antenna.log"
 exit "$status"

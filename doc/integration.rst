@@ -15,7 +15,10 @@ that signed it off.
 Views
 -----
 
-``make handoff`` collects the views of both levels into ``build/handoff/``.
+``make handoff`` collects the views of both levels into ``build/handoff/``,
+one folder per level (*L* is ``chirripo_pae`` or ``pae_quad``, *C* is
+``slow``, ``typ`` or ``fast``, *M* is ``func`` or ``shift``), with a
+``MANIFEST`` that lists each file's size and SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -23,34 +26,38 @@ Views
    * - view
      - files
    * - layout
-     - ``chirripo_pae.gds`` (partitions and SRAMs merged), ``pae_quad.gds``
+     - *L*\ ``.gds``; the top's has the partitions and SRAMs merged
    * - abstract
-     - ``chirripo_pae.lef``, ``pae_quad.lef``
+     - *L*\ ``.lef``
    * - timing
-     - ``chirripo_pae_slow.lib``, ``chirripo_pae_typ.lib``,
-       ``chirripo_pae_fast.lib``, and the same three of ``pae_quad``
+     - *L*\ ``_``\ *C*\ ``.lib``, one corner a session, from constraints
+       without driving cells
    * - netlist
-     - ``chirripo_pae.v``, ``pae_quad.v``
+     - *L*\ ``.v``, the routed netlist of the sign-off run
    * - parasitics
-     - ``chirripo_pae_slow_1p08V_125C.spef``,
-       ``chirripo_pae_typ_1p20V_25C.spef``,
-       ``chirripo_pae_fast_1p32V_m40C.spef``, and the same three of
-       ``pae_quad``
+     - *L*\ ``_``\ *C*\ ``.spef``, as the sign-off extracted them
    * - constraints
-     - ``chirripo_pae_func.sdc``, ``chirripo_pae_shift.sdc``,
-       ``pae_quad_func.sdc``, ``pae_quad_shift.sdc``, ``pae_quad_ports.sdc``,
-       ``pae_quad_budget.sdc``
+     - *L*\ ``_``\ *M*\ ``_``\ *C*\ ``.sdc``, each complete on its own
+   * - partition budget
+     - ``pae_quad/pae_quad_budget.rst``, the budget against flat slack
+   * - clock reports
+     - *L*\ ``_slow.txt``, *L*\ ``_fast.txt`` and ``flat_slow.txt``,
+       ``flat_fast.txt``
 
 The chip is placed and timed with the views of ``chirripo_pae``. The
 partition's views serve gate-level simulation, LVS and flat timing, because
 the block's netlist and parasitics stop at the four ``pae_quad`` instances.
-Flat timing reads each partition's SPEF onto its instance path. Netlists and
-parasitics are those of the sign-off runs.
+Flat timing reads each partition's SPEF onto its instance path.
 
-The block's functional and shift SDC files source the sign-off command's SDC
-helper, which places each port budget against the mean clock arrival at the
-port registers, so they can be read only where that helper is installed. The
-chip's timing should use the Liberty views.
+Each SDC of the set holds the clocks, uncertainty, case analysis, drivers,
+loads, derates and port delays of one mode at one corner, and sources
+nothing. The project's constraints count each port budget from the mean
+clock arrival at the port registers of this layout; the set's SDC writes that
+reference out as figures for its corner. Read back in OpenSTA with the
+block's netlist, the partition's Liberty and the block's SPEF, the set
+reproduces the top's sign-off within 0.03 ns of hold and, with the kit's
+current standard-cell Liberty, 0.28 ns less setup slack at slow, which is
+the library revision (runs/handoff_readback.rst).
 
 Placement and pins
 ------------------
@@ -131,9 +138,11 @@ Clock
 
 ``smp_clk`` is the only clock. It runs at 115.2 MHz (8.680 ns) in functional
 operation and at up to 25 MHz (40 ns) in scan shift. All flip-flops and SRAMs
-take its rising edge. The pin drives a single trunk buffer. Behind it a
-matched trunk reaches the four partitions, and a synthesized tree serves the
-spine.
+take its rising edge. The pin drives a single root buffer. Behind it a
+matched trunk reaches the four partitions, a synthesized tree behind a driver
+of its own serves the spine's registers, and a branch of its own the
+reference SRAM. Delay cells bring the spine's registers and SRAM level with
+the partitions' (the plan's clock tree section).
 
 .. list-table::
    :header-rows: 1
@@ -152,27 +161,27 @@ spine.
      - 34.5
      - 22.0
      - 15.1
-     - signoff_top.rst
+     - signoff_final.rst (timing reports)
    * - load of the pin's net (fF)
      - 18.9
      - 19.7
      - 20.7
-     - signoff_top.rst
-   * - mean arrival at the top's port registers (ns)
-     - 1.506
-     - 0.957
-     - 0.647
-     - signoff_top.rst
+     - signoff_final.rst (timing reports)
+   * - mean arrival at the top's registers, midway between early and late (ns)
+     - 1.466
+     - 0.941
+     - 0.645
+     - signoff_final.rst
    * - insertion delay, flat, to 7,956 flop and SRAM clock pins (ns)
-     - 1.908
+     - 1.662
      - not timed flat
-     - 0.847
-     - flat_timing_final.rst
+     - 0.764
+     - signoff_final.rst
    * - skew, flat over both levels (ns)
-     - 0.634
+     - 0.399
      - not timed flat
-     - 0.284
-     - flat_timing_final.rst
+     - 0.206
+     - signoff_final.rst
 
 Sign-off reserved 0.26 ns of setup uncertainty and 0.05 ns of hold
 uncertainty, in which the chip clock's jitter must fit. The Liberty views
@@ -250,7 +259,7 @@ the clock gates pass the clock while ``scan_en`` is 1. Chain *j* runs from
 chain's lockup latch, then through one eighth of the top's flip-flops, from
 north to south in the spine beside that partition, to ``scan_out[j]``. The
 lengths are the shift simulation's count on the signed-off netlists
-(``make checks-scan``, flat_timing_final.rst).
+(``make checks-scan``, signoff_final.rst).
 
 .. list-table::
    :header-rows: 1
@@ -380,40 +389,37 @@ netlists and parasitics at the slow and fast corners.
      - run
    * - partition, setup WNS slow / hold WNS fast
      - +1.124 / +0.087 ns
-     - signoff_partition.rst
+     - signoff_final.rst
    * - top, setup WNS slow / typical / fast (estimate)
-     - +0.921 / +2.205 / +2.885 ns
-     - signoff_top.rst
+     - +1.261 / +2.379 / +2.867 ns
+     - signoff_final.rst
    * - top, hold WNS slow / typical / fast (estimate)
-     - +0.222 / +0.126 / +0.073 ns
-     - signoff_top.rst
+     - +0.314 / +0.192 / +0.099 ns
+     - signoff_final.rst
    * - flat, functional setup WNS slow / fast
-     - +0.619 / +2.738 ns
-     - flat_timing_final.rst
+     - +0.787 / +2.780 ns
+     - signoff_final.rst
    * - flat, functional hold WNS slow / fast
-     - +0.200 / +0.007 ns
-     - flat_timing_final.rst
+     - +0.290 / +0.069 ns
+     - signoff_final.rst
    * - flat, shift setup WNS slow / fast
-     - +18.152 / +19.079 ns
-     - flat_timing_final.rst
+     - +18.289 / +19.146 ns
+     - signoff_final.rst
    * - flat, shift hold WNS slow / fast
-     - +0.201 / +0.006 ns
-     - flat_timing_final.rst
-   * - partition clock pin against its budget, slow / fast
-     - +0.039 to +0.051 / -0.007 to +0.003 ns (limit 0.15)
-     - flat_timing_final.rst
-   * - partition budget's clock latency at typical (estimate)
-     - 0.62 ns, set between the slow and fast figures
-     - top_scan_order.rst
+     - +0.290 / +0.069 ns
+     - signoff_final.rst
+   * - partition clock pin against its budget, slow / typical / fast
+     - within 0.011 / 0.012 / 0.010 ns (limit 0.15)
+     - signoff_final.rst, doc/partition_budget.rst
    * - static IR drop, partition / top
-     - 0.027% / 0.238% (limit 1.5% each)
-     - signoff_partition.rst, signoff_top.rst
-   * - power on the testbench workload, typical
-     - 107.7 mW, 84.0 mW of it in the partitions and SRAMs
-     - signoff_top.rst
+     - 0.027% / 0.142% (limit 1.5% each)
+     - signoff_final.rst
+   * - power on the testbench workload, typical (estimate)
+     - 106.5 mW, 84.0 mW of it in the partitions and SRAMs
+     - signoff_final.rst
    * - DRC, LVS, antennas
      - clean at both levels, with the kit's main rules
-     - signoff_partition.rst, signoff_top.rst
+     - signoff_final.rst
 
 Power
 -----
@@ -441,6 +447,10 @@ propagated, and writes a boundary model of the port paths. The top's session
 reads each partition by the partition's view of the same corner. The
 constraints' ``set_driving_cell`` lines are passed over, because the clock's
 driver would otherwise count in every arc of the model.
+
+The views read the kit's standard-cell Liberty (revision 0.1.4), while the
+layout flow and the sign-off read the flow's copy (revision 0.1.3), which is
+faster: on the top's worst setup path at slow the two differ by 0.28 ns.
 
 The views leave out the following:
 
@@ -475,18 +485,19 @@ What was not run and what stays open
   partition passed DRC and LVS in its sign-off run, and the SRAM is the
   kit's.
 - An antenna deck stricter than the kit's, one that gives no credit to a
-  driver joined only on a higher metal, was not run. The sign-off antenna
-  check found no fault.
-- The typical corner was not timed flat, and a clock edge at the pin slower
-  than the one above was not timed flat.
-- The closest flat margins are the skew at slow and hold at fast. The worst
-  hold path ends at the ``lo_phase`` outputs, whose budget has a minimum
-  output delay of 0. A receiver of the LO command whose clock arrives later
+  driver joined only on a higher metal, ran once on the top's merged GDS
+  (runs/antenna_strict.rst). The sign-off antenna check found no fault.
+- At the typical corner only the partition clock pins were timed flat, for
+  the budget; setup and hold were timed flat at slow and fast. A clock edge
+  at the pin slower than the one above was not timed flat.
+- The closest flat margin is hold at fast, +0.069 ns on partition SRAM data
+  pins and +0.073 ns on the ``smp_i`` inputs, whose budgets have a minimum
+  delay of 0. A receiver of the block's outputs whose clock arrives later
   than the block's port registers, or which has a hold time of its own, must
   be timed at the chip with the views.
 - Equivalence compared the netlists with ``scan_en`` at 0 and left the scan
   outputs out. The chains are covered by the shift simulation alone. In the
-  RTL comparison 201 compare points of the top and 352 of the partition rest
+  RTL comparison 179 compare points of the top and 352 of the partition rest
   on 20,000 random cycles (the multiplier product registers).
 - In the functional mode ``scan_in`` reaches the partitions' scan inputs
   through a false path. It is listed as a crossing with its reason, which the

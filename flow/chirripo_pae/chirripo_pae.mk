@@ -134,5 +134,5 @@ chirripo_pae-checks-faults: $(CHIRRIPO_PAE_PLACED_ODB)
 	DESIGN_ODB=$< FAULTS_ODB=$(BUILD_DIR)/checks/faults.odb \
 	  $(LAYOUT_SCRIPT) tests/cases/chirripo_pae_faults/plant.tcl > $(BUILD_DIR)/checks/plant.log 2>&1
 	! $(call check_top_floorplan,$(BUILD_DIR)/checks/faults.odb) > $(BUILD_DIR)/checks/floorplan.log 2>&1
-	grep -E '^(south|    outside|MISS|FAIL)' $(BUILD_DIR)/checks/floorplan.log
 	grep -q '^MISS south port registers: 1 outside' $(BUILD_DIR)/checks/floorplan.log
+	sed -n 's/^    outside: /planted fault reported, outside the south region: /p' $(BUILD_DIR)/checks/floorplan.log

@@ -6,7 +6,9 @@ requirements and the plan, and a second time by reading the plan and the
 requirements alone. Each row gives a failing case found that way, the fix made
 in the plan or the reason for none, and the test or run that covers it. Bench
 runs are those of tb/chirripo_pae_tb.sv (``+test=NAME``). The last column says
-whether the covering test has been run and what it gave.
+whether the covering test has been run and what it gave. Rows C1 to C4 are
+findings on the signed-off layouts that changed the clock tree and the
+floorplan; that change was reviewed the same way, which gave rows C5 to C8.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +154,76 @@ whether the covering test has been run and what it gave.
      - ``backpressure``: ``sts_ready`` low for over 10,000 cycles from a
        trigger.
      - ``backpressure`` passes
+   * - C1
+     - medium
+     - On the first signed-off layouts the reference SRAM hung on the spine's
+       register tree at 1.27 ns, 0.63 ns before the latest partition
+       register at slow: flat skew 0.634 ns against 0.7 ns.
+     - The memory gets a clock branch of its own, with delay cells that bring
+       it to the partitions' memories.
+     - ``make checks-flat``, ``make clock-reports`` (runs/spine_clock.rst)
+     - flat skew 0.399 ns at slow, 0.206 ns at fast
+   * - C2
+     - medium
+     - The spine's registers were balanced against the midpoint of the
+       partition view's clock paths, whose shortest path ends at the
+       partition's SRAMs, so they arrived 0.22 ns before the partitions'
+       registers at slow. Flat timing then counted the port budgets from a
+       mean 0.067 ns later than the top's sign-off did, and output hold at
+       fast read +0.007 ns flat.
+     - The delay cells aim at the mean insertion of the partition's
+       registers and SRAMs, measured on the routed partition. Flat hold must
+       keep 0.03 ns, and the flat check fails below it.
+     - ``make checks-flat`` (runs/spine_clock.rst, runs/signoff_final.rst)
+     - means 0.029 ns apart at slow, 0.035 ns at fast; flat hold +0.069 ns
+   * - C3
+     - medium
+     - The first register of ``rst_n`` sat at y = 979 um and the other south
+       port registers anywhere in the spine's south half, so the south
+       interface's timing rested on up to a millimetre of wire.
+     - The first and last registers of the south ports lie in a region
+       within 80 um of the south pins, kept through legalization.
+     - ``make chirripo_pae-checks`` in CI, and its planted fault
+       ``make chirripo_pae-checks-faults``
+     - 126 registers, the highest at 79.38 um
+   * - C4
+     - low
+     - The partition budget's typical clock latency was interpolated between
+       slow and fast, not timed.
+     - Flat timing takes the typical corner; all three latencies are flat
+       measurements.
+     - ``make partition-budget`` (doc/partition_budget.rst)
+     - within 0.012 ns of the four pins at every corner
+   * - C5
+     - medium
+     - The plan claimed that a hold repair margin of 0.15 ns leaves 0.03 ns of
+       flat hold, while naming two losses of up to 0.1 ns each: an output
+       path repaired to +0.15 ns could read -0.05 ns flat.
+     - The plan states the margin as empirical and the flat check holds the
+       0.03 ns.
+     - ``make checks-flat``, ``make checks-flat-bad``
+     - flat hold +0.069 ns, outputs +0.125 ns at fast
+   * - C6
+     - low
+     - The plan's flat insertion (1.662 ns) did not follow from its own
+       partition range (0.59 to 0.97 ns from the pin), which was taken from
+       the partition's own run, not the flat one.
+     - The range is the flat one, 0.54 to 0.93 ns at slow.
+     - ``make clock-reports``
+     - corrected in the plan
+   * - C7
+     - low
+     - The plan kept the reference SRAM off the register tree because that
+       tree clocked it 0.25 ns early, yet its own branch also clocks it
+       0.27 ns before the spine's registers.
+     - The plan gives the real reason (the SRAM set the flat skew against the
+       partitions) and the effect on the SRAM's read and write paths.
+     - ``make checks-flat`` (SRAM data pins +0.29 ns of hold at slow)
+     - corrected in the plan
+   * - C8
+     - low
+     - The budget of ``cap_trigger``, ``coef_apply`` and ``rst_n`` claimed
+       about 1.8 ns of top delay; the plan's own wire rate gives 1.9 ns.
+     - The derivation reads 1.9 ns and 0.7 ns for placement and skew.
+     - doc/partition_budget.rst (flat setup slack +1.634 ns at slow)
+     - corrected in the plan

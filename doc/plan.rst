@@ -371,7 +371,8 @@ mean clock arrival at its registers.
    * - ``cap_trigger``, ``coef_apply``, ``rst_n``
      - 2.6 ns input delay
      - one register at mid-height drives all four partitions over up to
-       1,600 um, about 1.8 ns with derate
+       1,600 um: 0.55 ns clock to output and 1.28 ns of buffered wire, 1.9 ns
+       with derate, and 0.7 ns for top placement and skew
    * - ``meas_data``
      - 1.6 ns output delay
      - to the read chain's register beside the partition
@@ -402,8 +403,14 @@ The root also drives two branches of the spine:
   beside the root, with clusters of 8 (the Liberty fanout limit) and a skew
   bound of 0.3 ns;
 * the reference memory's clock pin, over a driver beside the root and a leaf
-  buffer below the memory. The memory is kept off the register tree, which
-  would clock it about 0.25 ns before the spine's registers.
+  buffer below the memory. On the register tree the memory arrived at
+  1.27 ns at slow, 0.24 ns before the partitions' memories and 0.63 ns before
+  the latest partition register, which set the flat skew. Its own branch
+  brings it to the partitions' memories (1.29 ns against 1.26 to 1.33 ns),
+  about 0.27 ns before the spine's registers, as the partition's tree clocks
+  its own SRAMs. The early clock favours the read path, whose clock to
+  output is the longest of the memory's paths; the write path into it keeps
+  +0.29 ns of flat hold at slow and the block's setup margin.
 
 Delay cells in front of the register tree's driver bring the mean arrival of
 the spine's registers to that of the partitions' registers at the slow
@@ -419,11 +426,17 @@ With the spine's mean on the partitions', the top's own sign-off and flat
 timing count the port budgets from nearly the same reference arrival (0.016
 ns apart at fast). Flat timing, run in the router's timer, still reads output
 hold about 0.1 ns below the sign-off, because it counts a minimum output
-delay from the reference register's late arrival. Hold repair aims 0.15 ns
-above zero at both levels: the flow's placement estimate reads hold up to
-0.1 ns better than the extracted layout, and the margin leaves at least
-0.03 ns of flat hold at slow and fast in both modes, so that no port or
-boundary path of the delivered block sits a few picoseconds from its limit.
+delay from the reference register's late arrival.
+
+Flat hold must keep 0.03 ns at slow and fast in both modes, so that no port
+or boundary path of the delivered block sits a few picoseconds from its
+limit; the flat timing check fails below it. Hold repair aims 0.15 ns above
+zero at both levels, in the flow's own timing. That margin is not derived to
+cover the worst case of the two losses above together (0.1 ns from the
+placement estimate to the extracted wires, and 0.1 ns more on outputs in flat
+timing, which would need 0.23 ns); it is held by the check instead. On the
+final layouts the losses were smaller: the worst flat hold is +0.069 ns on
+partition SRAM data pins, and on the block's outputs +0.125 ns.
 
 .. list-table::
    :header-rows: 1
@@ -437,8 +450,8 @@ boundary path of the delivered block sits a few picoseconds from its limit.
      - 0.31 to 0.33 ns
      - within 0.15 ns of the budget
    * - partition, clock pin to flops and SRAM clock pins
-     - 0.59 to 0.97 ns
-     - 0.24 to 0.42 ns
+     - 0.54 to 0.93 ns
+     - 0.25 to 0.43 ns
      -
    * - spine registers, partition registers, means
      - 1.556, 1.585 ns

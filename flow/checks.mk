@@ -80,6 +80,9 @@ checks-flat-bad:
 	! FLAT_BUDGET_SDC=$(CHECK_DIR)/bad/pae_quad_budget.sdc $(call flat_timing,func,slow,$(CHECK_TOP_SPEF_DIR),$(CHECK_DIR)/bad/flat_budget.log)
 	grep -E '^(latency|MISS latency|FAIL)' $(CHECK_DIR)/bad/flat_budget.log
 	grep -q '^MISS latency u_quad0 func slow' $(CHECK_DIR)/bad/flat_budget.log
+	! FLAT_HOLD_MARGIN=0.1 $(call flat_timing,func,fast,$(CHECK_TOP_SPEF_DIR),$(CHECK_DIR)/bad/flat_hold.log)
+	grep -E '^(slack func fast hold|MISS slack)' $(CHECK_DIR)/bad/flat_hold.log
+	grep -q '^MISS slack func fast hold .* margin 0.10 ns' $(CHECK_DIR)/bad/flat_hold.log
 
 checks-hold-bad:
 	mkdir -p $(CHECK_DIR)/bad

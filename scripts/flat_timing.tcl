@@ -144,7 +144,12 @@ if {$loaded != 0 || $partial != 0} {
   miss "parasitics $mode $corner: loaded nets without extracted parasitics"
 }
 
-# slack
+# slack; hold keeps the plan's margin, so that no path of the delivered
+# block sits a few picoseconds from its limit
+set margins {setup 0.0 hold 0.03}
+if {[info exists ::env(FLAT_HOLD_MARGIN)]} {
+  dict set margins hold $::env(FLAT_HOLD_MARGIN)
+}
 foreach {check min_max} {setup max hold min} {
   set worst [sta::worst_slack_cmd $min_max]
   set total [sta::total_negative_slack_cmd $min_max]
@@ -155,8 +160,8 @@ foreach {check min_max} {setup max hold min} {
   foreach path [find_timing_paths -path_delay $min_max -group_path_count 3] {
     puts [format "  %.3f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   }
-  if {$worst < 0} {
-    miss "slack $mode $corner $check [ns $worst] ns"
+  if {$worst * 1e9 < [dict get $margins $check]} {
+    miss [format "slack %s %s %s %s ns, margin %.2f ns" $mode $corner $check [ns $worst] [dict get $margins $check]]
   }
 }
 

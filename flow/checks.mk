@@ -111,6 +111,29 @@ checks-reset-bad:
 	  | tee $(CHECK_DIR)/bad/reset.log)
 	grep -q '^MISS cmd_ready unknown' $(CHECK_DIR)/bad/reset.log
 
+# The stricter antenna deck on the merged top layout. It runs on one core for
+# over 20 minutes, so it stays out of the checks target.
+ANTENNA_GDS ?= build/chirripo_pae/chirripo_pae.gds
+ANTENNA_LIMIT ?= 200
+ANTENNA_TIMEOUT = 120
+
+.PHONY: checks-antenna checks-antenna-bad
+
+checks-antenna:
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top chirripo_pae --out $(CHECK_DIR)/antenna \
+	  --limit $(ANTENNA_LIMIT) --timeout $(ANTENNA_TIMEOUT) \
+	  --def $(CHECK_TOP_DEF) --block-def pae_quad=$(CHECK_QUAD_DEF) --lef $(CHECK_LEFS)
+
+checks-antenna-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	! (set -o pipefail; python3 scripts/antenna_strict.py --plant --top planted --out $(CHECK_DIR)/bad/antenna \
+	  | tee $(CHECK_DIR)/bad/antenna.log)
+	test $$(grep -c '^MISS metal ratio 397.6 ' $(CHECK_DIR)/bad/antenna.log) = 2
+	test $$(grep -c '^MISS' $(CHECK_DIR)/bad/antenna.log) = 2
+	! (set -o pipefail; python3 scripts/antenna_strict.py --plant --top planted --timeout 0.001 \
+	  --out $(CHECK_DIR)/bad/antenna_time | tee $(CHECK_DIR)/bad/antenna_time.log)
+	grep -q '^FAIL antenna_strict: the deck did not finish' $(CHECK_DIR)/bad/antenna_time.log
+
 # Clock reports of the partition alone, the top with the partitions by their
 # views, and both levels flat, at slow and fast: insertion and spread over
 # every flop and SRAM clock pin, by group, the partition pins, the port

@@ -78,6 +78,11 @@ every layer from Metal1 to TopMetal2 over the whole outline, and TopMetal2
 carries the block's supply straps from edge to edge, so no chip wiring may
 cross the block.
 
+Input pins carry no antenna diode of their own. Inside the block their nets
+reach an antenna ratio of up to 199 against the limit of 200 in the stricter
+analysis (runs/antenna_strict.rst), so the chip's wire to each input must
+bring its own protection.
+
 The tables below are generated from the abstract that ``make handoff`` builds
 (``make doc-pins``, with ``DOC_LEF`` set to use another LEF).
 ``make doc-pins-check`` fails when the tables no longer match that abstract.

@@ -5,6 +5,7 @@ design = "design.json"
 quad = "build/pae_quad"
 
 [files]
+# the final DEF and GDS are written from the database of the ECO stage
 synth = "build/chirripo_pae/synth/chirripo_pae.v"
 def = "build/chirripo_pae/chirripo_pae_final.def"
 gds = "build/chirripo_pae/chirripo_pae.gds"

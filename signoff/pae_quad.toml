@@ -2,6 +2,7 @@ include = "signoff/pae_quad.limits.toml"
 design = "designs/pae_quad.json"
 
 [files]
+# the final DEF and GDS are written from the database of the ECO stage
 synth = "build/pae_quad/synth/pae_quad.v"
 def = "build/pae_quad/pae_quad_final.def"
 gds = "build/pae_quad/pae_quad.gds"

@@ -1,9 +1,9 @@
 # Each net across a partition edge gets an antenna diode beside the
 # partition's input pin, and beside every gate that a partition output
-# drives. The clock trunk's leaves are left alone: each is a few microns long.
-# A pin with no row within reach gets no diode, because legalisation would
-# move it up to 200 um away, where it protects little. The router still
-# judges those nets from the partition's antenna figures.
+# drives. Pins beside the reference SRAM have no row near, so their diodes
+# are legalized up to 200 um away. They are kept: without them the sign-off's
+# deck found a ratio of 206 on the top's Metal4 into one of those pins. The
+# clock trunk's leaves are left alone: each is a few microns long.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
 
@@ -15,19 +15,7 @@ proc add_diode {block diode net x y} {
   incr ::antenna_count
 }
 
-proc row_within {block x y reach} {
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
-        && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set ::antenna_count 0
-set rowless 0
 set reach [expr {round(3 * [$block getDefUnits])}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pae_quad"} continue
@@ -36,12 +24,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
     set box [$iterm getBBox]
     if {[$iterm isInputSignal]} {
-      set x [expr {[$box xMin] - $reach}]
-      if {[row_within $block $x [$box yMin] $reach]} {
-        add_diode $block $diode $net $x [$box yMin]
-      } else {
-        incr rowless
-      }
+      add_diode $block $diode $net [expr {[$box xMin] - $reach}] [$box yMin]
       continue
     }
     foreach load [$net getITerms] {
@@ -53,7 +36,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "antenna diodes beside the partitions: $::antenna_count, partition inputs without a row beside them: $rowless"
+puts "antenna diodes beside the partitions: $::antenna_count"
 
 global_connect
 detailed_placement

@@ -26,6 +26,12 @@ QUAD_DIR ?= $(abspath build/pae_quad)
 QUAD_ABSTRACT = $(QUAD_DIR)/pae_quad.lef $(QUAD_DIR)/pae_quad_slow.lib $(QUAD_DIR)/pae_quad_fast.lib
 QUAD_CLOCK_REPORT = $(QUAD_DIR)/pae_quad_clock_slow.txt
 
+# The partition's own rules name its files by relative paths.
+ifeq ($(QUAD_DIR),$(abspath build/pae_quad))
+$(QUAD_ABSTRACT) $(QUAD_CLOCK_REPORT): $(QUAD_DIR)/%: build/pae_quad/%
+	@:
+endif
+
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): LEVEL = chirripo_pae
 # the placer and router repeat exactly only at one thread count
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): THREADS = 4

@@ -1,5 +1,5 @@
 # pin tables of the integration notes, from the block's abstract
-DOC_LEF ?= build/handoff/chirripo_pae.lef
+DOC_LEF ?= build/handoff/chirripo_pae/chirripo_pae.lef
 DOC_PINS = doc/integration_pins.rst
 DOC_DIR ?= build/doc
 

@@ -114,6 +114,9 @@ set misses [slack_summary before]
 if {$misses == 0} {
   note "eco: no miss, the database is passed on unchanged"
   file copy -force $::env(ECO_SOURCE) $::env(ECO_OUTPUT)
+  # The copy keeps the source's time to the second only, which would leave it
+  # older than its source and make the stage run again on every make.
+  exec touch $::env(ECO_OUTPUT)
   note [format "eco: %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
   close $report
   exit

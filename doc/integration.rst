@@ -502,7 +502,7 @@ What was not run and what stays open
   be timed at the chip with the views.
 - Equivalence compared the netlists with ``scan_en`` at 0 and left the scan
   outputs out. The chains are covered by the shift simulation alone. In the
-  RTL comparison 179 compare points of the top and 352 of the partition rest
+  RTL comparison 201 compare points of the top and 352 of the partition rest
   on 20,000 random cycles (the multiplier product registers).
 - In the functional mode ``scan_in`` reaches the partitions' scan inputs
   through a false path. It is listed as a crossing with its reason, which the

@@ -204,6 +204,9 @@ without fill, in um2.
 ``mutant_read_enable.rst`` records the read-enable mutant that no port test
 can see, ``handoff_readback.rst`` the read-back of the hand-off set, and
 ``antenna_strict.rst`` the stricter antenna analysis of the top.
-``clean_rebuild.rst`` records ``make signoff`` from a clean checkout.
+``clean_rebuild.rst`` records ``make signoff`` from a clean checkout of the
+first signed-off layouts, and ``release_1_0.rst`` the release run from a clean
+clone of the release candidate, with ``signoff run --release`` on both levels
+and the hand-off set.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command's record check compares against.

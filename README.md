@@ -13,18 +13,19 @@ strobe. The design has two levels: four copies of the hardened partition
 ![routed top level: the spine on the west, four partitions stacked against the east edge](doc/images/chirripo_pae_routed.png)
 
 **Release 1.0.** Both levels are signed off by the machine's `signoff`
-command, the sign-off of record: SIGNOFF PASS on the partition (29 checks) and
-on the top (30 checks, the partition's run and the die-area goals included),
-and the project's own checks pass on the same layouts (flat timing of both
+command, the sign-off of record: `signoff run --release` gives SIGNOFF PASS on
+the partition (30 checks) and on the top (31 checks, the partition's run, the
+die-area goals and the record included), and the project's own checks pass
+on the same layouts (flat timing of both
 levels, clock reports, hold-buffer area, utilization and channels, the south
 port registers, the scan shift simulation through all 8 chains and the
-four-state reset simulation). The figures below come from the layouts
-signed off with `--record` (runs/signoff_final.rst) and rebuilt from a clean
-clone of the release candidate with `make signoff`, which runs
-`signoff run --release` on both levels, and `make handoff`; runs/release_1_0.rst
-names the commit and compares every figure. `make handoff` builds the hand-off set in
-`build/handoff/`, one folder per level, with a manifest of sizes and
-checksums.
+four-state reset simulation). The figures below come from commit 1028142,
+the release candidate: its layouts were signed off with `--record`
+(runs/signoff_final.rst) and rebuilt, byte for byte, from a clean clone of
+that commit with `make signoff` and `make handoff` (runs/release_1_0.rst).
+Later commits change only documents and run records. `make handoff` builds
+the hand-off set in `build/handoff/`, one folder per level, with a manifest of
+sizes and checksums.
 
 The RTL is frozen. A later RTL change needs a reason from a report, a review
 or a failing test, recorded with the change.

@@ -67,11 +67,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's checks, `signoff run --only lock,design,bench,coverage,mutants`
-at the top and `--only lock,design,bench` at the partition, the partition's
-flow through global placement with its
-floorplan and flow checks and an equivalence proof, and `signoff run --early`
-at both levels. Other targets:
+It runs the reference model's checks, `signoff run --only
+lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench`
+at the partition, the partition's flow through global placement with its
+floorplan and flow checks and an equivalence proof, the top's placement with
+the check of its south port registers (and that check on a planted fault),
+and `signoff run --early` at both levels. It took 5 minutes in a clean clone.
+Other targets:
 
 | target | what it does |
 |---|---|

@@ -1,14 +1,13 @@
+source flow/scripts/libraries.tcl
 set top $::env(DESIGN_NAME)
 set out $::env(SYNTH_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 set_thread_count $::env(THREADS)
 
-# slow corner, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $::env(MACRO_NAMES) {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-}
+# slow corner of the Liberty of record, the memory last
+set ::env(LIBRARY_STEP) ${top}_synthesis
+read_libraries slow
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $::env(MACRO_NAMES) {

@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+include flow/libraries.mk
 include tools/tools.mk
 include tools/chirripo_pae.mk
 include tools/checks.mk

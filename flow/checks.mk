@@ -147,7 +147,7 @@ clock-reports: $(CLOCK_REPORTS)
 $(CLOCK_REPORT_DIR)/%.txt: scripts/clock_report.tcl $(CHECK_QUAD_NETLIST) $(CHECK_TOP_NETLIST)
 	mkdir -p $(CLOCK_REPORT_DIR)
 	level=$$(echo $* | sed 's/_[a-z]*$$//'); corner=$$(echo $* | sed 's/.*_//'); \
-	CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_QUAD_NETLIST=$(CHECK_QUAD_NETLIST) \
+	LIBRARY_STEP=clock_report_$$level CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_QUAD_NETLIST=$(CHECK_QUAD_NETLIST) \
 	  CLOCK_QUAD_SPEF_DIR=$(CHECK_QUAD_SPEF_DIR) CLOCK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  CLOCK_TOP_SPEF_DIR=$(CHECK_TOP_SPEF_DIR) CLOCK_QUAD_VIEWS=build/pae_quad \
 	  timeout $(CHECK_TIMEOUT) $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$*.log 2>&1 \
@@ -159,3 +159,32 @@ $(CLOCK_REPORT_DIR)/%.txt: scripts/clock_report.tcl $(CHECK_QUAD_NETLIST) $(CHEC
 cell-counts:
 	python3 scripts/cell_counts.py --partition-log build/pae_quad/synth/synth.log \
 	  --top-log build/chirripo_pae/synth/synth.log --partition-def $(CHECK_QUAD_DEF) --top-def $(CHECK_TOP_DEF)
+
+# Liberty record: the files that each step read, against the Liberty of
+# record. The sign-off corners are generated from the same names.
+LIBRARY_RECORD = build/library_record.txt
+LIBRARY_FLOW_STEPS = pae_quad_synthesis chirripo_pae_synthesis pae_quad_base chirripo_pae_base \
+  placed_report chirripo_pae_report check_placed_flow check_top_floorplan pae_quad_views pae_quad_clock_report
+LIBRARY_SIGNOFF_STEPS = $(LIBRARY_FLOW_STEPS) pae_quad_eco chirripo_pae_eco flat_timing clock_report_flat
+LIBRARY_STEPS ?= $(LIBRARY_FLOW_STEPS)
+LIBRARY_OTHER_COPY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: library-record library-record-bad
+signoff/libraries.toml: flow/libraries.mk scripts/library_record.py
+	python3 scripts/library_record.py --write-signoff $@
+
+library-record:
+	python3 scripts/library_record.py --signoff signoff/libraries.toml --require $(LIBRARY_STEPS) --out $(LIBRARY_RECORD) \
+	  | grep -E '^(libraries|MISS|PASS|FAIL)'
+
+# the partition's placed report, run once with the flow platform's copy of
+# the slow library, must fail the record
+library-record-bad: $(PAE_QUAD_PLACED_ODB)
+	rm -rf $(CHECK_DIR)/bad/libraries
+	LIB_STDCELL_SLOW=$(LIBRARY_OTHER_COPY) LIBRARY_RECORD_DIR=$(abspath $(CHECK_DIR)/bad/libraries) \
+	  LIBRARY_STEP=placed_report_other_copy DESIGN_ODB=$< DESIGN_SDC=constraints/pae_quad_func.sdc DEF_OUT=$(CHECK_DIR)/bad/placed.def \
+	  $(LAYOUT_SCRIPT) flow/scripts/placed_report.tcl > $(CHECK_DIR)/bad/libraries.log 2>&1
+	! python3 scripts/library_record.py --records $(CHECK_DIR)/bad/libraries --flow-logs none \
+	  --require placed_report_other_copy > $(CHECK_DIR)/bad/library_record.txt
+	grep -E '^(MISS|FAIL)' $(CHECK_DIR)/bad/library_record.txt
+	grep -q '^MISS placed_report_other_copy slow: .*: not the Liberty of record$$' $(CHECK_DIR)/bad/library_record.txt

@@ -80,7 +80,7 @@ $(HANDOFF_DIR)/chirripo_pae/chirripo_pae.lef: $(HANDOFF_TOP_ODB) flow/scripts/la
 $(HANDOFF_DIR)/chirripo_pae/chirripo_pae_%.lib: $(HANDOFF_TOP_ODB) $(HANDOFF_DIR)/pae_quad/pae_quad_%.lib \
   flow/scripts/layout_views.tcl constraints/chirripo_pae_func.sdc
 	mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	DESIGN_ODB=$< DESIGN_SDC=constraints/chirripo_pae_func.sdc VIEW_CORNER=$* \
+	LIBRARY_STEP=chirripo_pae_views DESIGN_ODB=$< DESIGN_SDC=constraints/chirripo_pae_func.sdc VIEW_CORNER=$* \
 	  BLOCK_VIEWS="$(HANDOFF_BLOCKS_chirripo_pae)" LIB_OUT=$@ \
 	  $(LAYOUT_SCRIPT) flow/scripts/layout_views.tcl > $(HANDOFF_WORK)/logs/chirripo_pae_lib_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/logs/chirripo_pae_lib_$*.log; false)
@@ -89,9 +89,10 @@ $(HANDOFF_DIR)/chirripo_pae/chirripo_pae_%.lib: $(HANDOFF_TOP_ODB) $(HANDOFF_DIR
 # parasitics and SDC: $(1) timer, $(2) level, $(3) mode, $(4) corner, $(5) SDC,
 # $(6) log.
 define handoff_readback
-DESIGN_NAME=$(2) VIEW_MODE=$(3) VIEW_CORNER=$(4) DESIGN_SDC=$(5) \
+LIBRARY_STEP=handoff_$(if $(filter sta,$(1)),readback,check)_$(2) \
+	  DESIGN_NAME=$(2) VIEW_MODE=$(3) VIEW_CORNER=$(4) DESIGN_SDC=$(5) \
 	  DESIGN_NETLIST=$(HANDOFF_DIR)/$(2)/$(2).v DESIGN_SPEF=$(HANDOFF_DIR)/$(2)/$(2)_$(4).spef \
-	  BLOCK_VIEWS="$(HANDOFF_BLOCKS_$(2))" $(if $(STDCELL_LIB_DIR),STDCELL_LIB_DIR=$(STDCELL_LIB_DIR)) \
+	  BLOCK_VIEWS="$(HANDOFF_BLOCKS_$(2))" \
 	  $(1) scripts/handoff_readback.tcl > $(6) 2>&1
 endef
 
@@ -119,7 +120,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_ODB_$(1)) $(HANDOFF_DIR)/$(1)/
   $(addsuffix _$(3).lib,$(HANDOFF_BLOCKS_$(1))) $(HANDOFF_SDC_$(1)_$(2)) $(HANDOFF_SOURCED_$(1)) \
   scripts/handoff_sdc.tcl scripts/handoff_readback.tcl
 	mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/budget
-	DESIGN_ODB=$(HANDOFF_ODB_$(1)) DESIGN_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef VIEW_CORNER=$(3) \
+	LIBRARY_STEP=handoff_sdc_$(1) DESIGN_ODB=$(HANDOFF_ODB_$(1)) DESIGN_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef VIEW_CORNER=$(3) \
 	  MODE_SDC="$(HANDOFF_SDC_$(1)_$(2))" BLOCK_VIEWS="$(HANDOFF_BLOCKS_$(1))" \
 	  SDC_OUT=$$@ BUDGET_OUT=$(HANDOFF_WORK)/budget/$(1)_$(2)_$(3).tsv \
 	  $$(LAYOUT_SCRIPT) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/$(1)_$(2)_$(3)_sdc.log 2>&1 \
@@ -175,10 +176,8 @@ doc/partition_budget.rst: $(HANDOFF_LATENCY_LOGS) $(HANDOFF_PORT_LOGS) $(HANDOFF
 # own timer: the top's netlist with the partition's Liberty, the top's
 # parasitics and the set's SDC, then each GDS against its abstract. The
 # comparison with the top's sign-off and with flat timing follows.
-# STDCELL_LIB_DIR reads the standard cells from another copy of the kit.
 HANDOFF_STA = $(PINNED) sta -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_READBACK ?= $(HANDOFF_WORK)/readback
-STDCELL_LIB_DIR ?=
 
 handoff-readback: $(HANDOFF_DIR)/MANIFEST $(HANDOFF_PORT_LOGS)
 	mkdir -p $(HANDOFF_READBACK)

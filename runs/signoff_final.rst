@@ -168,7 +168,7 @@ repair buffers included in the routed counts):
      - 78,304
      - 94,303
 
-The routed block holds 94,303 cells against the mission's estimate of about
+The routed block holds 94,303 cells against the specification's estimate of about
 82,000 placed cells. The partition lands on its estimate of 17,000; the top is
 12,000 over its 14,000, because of its two full-rate demodulators
 (runs/first_synthesis.rst) and the 1,392 antenna diodes beside the partition

@@ -1,8 +1,5 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach memory $::env(MACRO_NAMES) {
-  read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
-}
+source [file dirname [info script]]/../flow/scripts/libraries.tcl
+read_libraries slow
 read_db $::env(DESIGN_ODB)
 
 set block [ord::get_db_block]

@@ -1,6 +1,5 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+source [file dirname [info script]]/../flow/scripts/libraries.tcl
+read_libraries slow
 read_liberty $::env(QUAD_LIB)
 read_db $::env(DESIGN_ODB)
 

@@ -1,3 +1,4 @@
+source [file dirname [info script]]/../flow/scripts/libraries.tcl
 set level $::env(CLOCK_LEVEL)
 set corner $::env(CLOCK_CORNER)
 set partitions {u_quad0 u_quad1 u_quad2 u_quad3}
@@ -10,19 +11,12 @@ proc need_file {path} {
 }
 
 # corner files
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set memory RM_IHPSG13_1P_512x32_c2_bm_bist
-set corner_names {
-  slow {slow_1p08V_125C sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-  typ {typ_1p20V_25C sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
-  fast {fast_1p32V_m40C sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
-}
-if {![dict exists $corner_names $corner]} {
+set spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+if {![dict exists $spef_names $corner]} {
   error "unknown corner $corner"
 }
-lassign [dict get $corner_names $corner] spef_name stdcell_lib memory_lib
-read_liberty [need_file $kit/sg13g2_stdcell/lib/$stdcell_lib.lib]
-read_liberty [need_file $kit/sg13g2_sram/lib/${memory}_$memory_lib.lib]
+set spef_name [dict get $spef_names $corner]
+read_libraries $corner
 
 # design: the partition alone, the top with the partitions by their views, or both flat
 switch $level {

@@ -1,3 +1,4 @@
+source [file dirname [info script]]/../flow/scripts/libraries.tcl
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top_netlist $::env(FLAT_TOP_NETLIST)
@@ -42,26 +43,18 @@ proc instance_of {pin_name} {
 }
 
 # corner files
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set memory RM_IHPSG13_1P_512x32_c2_bm_bist
 switch $corner {
   slow {
     set spef_name slow_1p08V_125C
     set role slow
-    set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib]
   }
   typ {
     set spef_name typ_1p20V_25C
     set role typical
-    set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                        $kit/sg13g2_sram/lib/${memory}_typ_1p20V_25C.lib]
   }
   fast {
     set spef_name fast_1p32V_m40C
     set role fast
-    set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $kit/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib]
   }
   default { error "unknown corner $corner" }
 }
@@ -91,9 +84,7 @@ if {![string is double -strict $budget_latency]} {
 }
 
 # design
-foreach library $libraries {
-  read_liberty [need_file $library]
-}
+read_libraries $corner
 read_verilog [need_file $top_netlist]
 read_verilog [need_file $quad_netlist]
 link_design chirripo_pae

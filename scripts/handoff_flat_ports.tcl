@@ -1,3 +1,4 @@
+source [file dirname [info script]]/../flow/scripts/libraries.tcl
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set partitions {u_quad0 u_quad1 u_quad2 u_quad3}
@@ -29,12 +30,8 @@ proc run {} {
   global mode corner partitions label
 
   # corner files
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  set memory RM_IHPSG13_1P_512x32_c2_bm_bist
   set spef_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-  set memory_lib [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-  read_liberty [need_file $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$spef_name.lib]
-  read_liberty [need_file $kit/sg13g2_sram/lib/${memory}_$memory_lib.lib]
+  read_libraries $corner
 
   # both levels flat, each partition with its own parasitics
   read_verilog [need_file $::env(FLAT_TOP_NETLIST)]

@@ -1,3 +1,4 @@
+source [file dirname [info script]]/../flow/scripts/libraries.tcl
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
@@ -18,26 +19,8 @@ proc ns {seconds} {
 proc run {} {
   global design corner mode sdc label
 
-  # corner files, the standard cells optionally from another copy of the kit
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  set stdcell_dir $kit/sg13g2_stdcell/lib
-  if {[info exists ::env(STDCELL_LIB_DIR)]} {
-    set stdcell_dir $::env(STDCELL_LIB_DIR)
-  }
-  set stdcell_lib [dict get {
-    slow sg13g2_stdcell_slow_1p08V_125C
-    typ sg13g2_stdcell_typ_1p20V_25C
-    fast sg13g2_stdcell_fast_1p32V_m40C
-  } $corner]
-  set memory_lib [dict get {
-    slow slow_1p08V_125C
-    typ typ_1p20V_25C
-    fast fast_1p32V_m55C
-  } $corner]
-
   # the set's own views
-  read_liberty [need_file $stdcell_dir/$stdcell_lib.lib]
-  read_liberty [need_file $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$memory_lib.lib]
+  read_libraries $corner
   if {[info exists ::env(BLOCK_VIEWS)]} {
     foreach view $::env(BLOCK_VIEWS) {
       read_liberty [need_file ${view}_$corner.lib]

@@ -1,5 +1,4 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set memory RM_IHPSG13_1P_512x32_c2_bm_bist
+source [file dirname [info script]]/../flow/scripts/libraries.tcl
 set corner $::env(VIEW_CORNER)
 set mode_sdc $::env(MODE_SDC)
 set sdc_out $::env(SDC_OUT)
@@ -11,22 +10,10 @@ proc need_file {path} {
   return $path
 }
 
-# corner files
-set stdcell_lib [dict get {
-  slow sg13g2_stdcell_slow_1p08V_125C
-  typ sg13g2_stdcell_typ_1p20V_25C
-  fast sg13g2_stdcell_fast_1p32V_m40C
-} $corner]
-set memory_lib [dict get {
-  slow slow_1p08V_125C
-  typ typ_1p20V_25C
-  fast fast_1p32V_m55C
-} $corner]
 set budget_role [dict get {slow slow typ typical fast fast} $corner]
 
 # routed layout and its parasitics
-read_liberty [need_file $kit/sg13g2_stdcell/lib/$stdcell_lib.lib]
-read_liberty [need_file $kit/sg13g2_sram/lib/${memory}_$memory_lib.lib]
+read_libraries $corner
 if {[info exists ::env(BLOCK_VIEWS)]} {
   foreach view $::env(BLOCK_VIEWS) {
     read_liberty [need_file ${view}_$corner.lib]

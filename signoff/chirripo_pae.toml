@@ -1,4 +1,4 @@
-include = "signoff/chirripo_pae.limits.toml"
+include = ["signoff/chirripo_pae.limits.toml", "signoff/libraries.toml"]
 design = "design.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = "signoff/pae_quad.limits.toml"
+include = ["signoff/pae_quad.limits.toml", "signoff/libraries.toml"]
 design = "designs/pae_quad.json"
 
 [files]

@@ -17,7 +17,7 @@ CHIRRIPO_PAE_IMAGE = doc/images/chirripo_pae_placed.png
 CHIRRIPO_PAE_PLACE_SCRIPTS = flow/scripts/chirripo_pae_die.tcl flow/scripts/chirripo_pae_floorplan.tcl \
   flow/scripts/chirripo_pae_pdn.tcl flow/scripts/chirripo_pae_regions.tcl flow/scripts/chirripo_pae_resize_pre.tcl \
   flow/scripts/chirripo_pae_scan.tcl \
-  flow/scripts/scan_replace.tcl
+  flow/scripts/scan_replace.tcl flow/libraries.mk
 CHIRRIPO_PAE_CTS_SCRIPTS = flow/scripts/chirripo_pae_clock_pre.tcl flow/scripts/chirripo_pae_clock_trunk.tcl flow/chirripo_pae/config.mk
 CHIRRIPO_PAE_ROUTE_SCRIPTS = flow/scripts/chirripo_pae_antenna.tcl flow/scripts/chirripo_pae_route_check.tcl \
   flow/scripts/chirripo_pae_fastroute.tcl
@@ -56,7 +56,7 @@ chirripo_pae-cts: $(CHIRRIPO_PAE_CTS_ODB)
 chirripo_pae-route: $(CHIRRIPO_PAE_ROUTED_ODB)
 chirripo_pae-final: $(CHIRRIPO_PAE_FINAL_DEF) $(CHIRRIPO_PAE_GDS) build/chirripo_pae/clock_report.txt
 
-$(CHIRRIPO_PAE_NETLIST): $(CHIRRIPO_PAE_RTL) tools/synth.tcl $(CHIRRIPO_PAE_SDC)
+$(CHIRRIPO_PAE_NETLIST): $(CHIRRIPO_PAE_RTL) tools/synth.tcl $(CHIRRIPO_PAE_SDC) flow/libraries.mk
 	$(run_synthesis)
 
 # floorplan, grid, regions, scan and placement

@@ -1,4 +1,5 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_ROOT)/flow/libraries.mk
 
 export DESIGN_NAME = chirripo_pae
 export DESIGN_NICKNAME = chirripo_pae
@@ -13,10 +14,13 @@ SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(QUAD_DIR)/pae_quad.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(QUAD_DIR)/pae_quad.gds
-export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(QUAD_DIR)/pae_quad_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(QUAD_DIR)/pae_quad_fast.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(QUAD_DIR)/pae_quad_typ.lib
+
+# corners, with the Liberty of record
 export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_STDCELL_SLOW) $(LIB_SRAM_SLOW) $(QUAD_DIR)/pae_quad_slow.lib
+export FAST_LIB_FILES = $(LIB_STDCELL_FAST) $(LIB_SRAM_FAST) $(QUAD_DIR)/pae_quad_fast.lib
+export TYP_LIB_FILES = $(LIB_STDCELL_TYP) $(LIB_SRAM_TYP) $(QUAD_DIR)/pae_quad_typ.lib
+export LIB_FILES = $(TYP_LIB_FILES)
 
 # floorplan
 # The strip east of the partitions holds the buffers of out_i and out_q,

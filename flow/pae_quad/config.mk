@@ -1,4 +1,5 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_DIR)/flow/libraries.mk
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MEMORY = RM_IHPSG13_1P_512x32_c2_bm_bist
 
@@ -11,15 +12,14 @@ export DESIGN_NICKNAME = pae_quad
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/pae_quad.sv
 export SDC_FILE = $(PROJECT_DIR)/constraints/pae_quad_func.sdc
 export ADDITIONAL_LEFS = $(KIT_REF)/sg13g2_sram/lef/$(MEMORY).lef
-export ADDITIONAL_TYP_LIBS = $(KIT_REF)/sg13g2_sram/lib/$(MEMORY)_typ_1p20V_25C.lib
 export ADDITIONAL_GDS = $(KIT_REF)/sg13g2_sram/gds/$(MEMORY).gds
 
-# corners
+# corners, with the Liberty of record
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(KIT_REF)/sg13g2_sram/lib/$(MEMORY)_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(KIT_REF)/sg13g2_sram/lib/$(MEMORY)_fast_1p32V_m55C.lib
+export SLOW_LIB_FILES = $(LIB_STDCELL_SLOW) $(LIB_SRAM_SLOW)
+export FAST_LIB_FILES = $(LIB_STDCELL_FAST) $(LIB_SRAM_FAST)
+export TYP_LIB_FILES = $(LIB_STDCELL_TYP) $(LIB_SRAM_TYP)
+export LIB_FILES = $(TYP_LIB_FILES)
 
 # floorplan
 # The core holds the four memories (318,880 um2) and the standard cells at

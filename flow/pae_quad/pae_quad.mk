@@ -11,7 +11,7 @@ PAE_QUAD_GDS = build/pae_quad/pae_quad.gds
 PAE_QUAD_IMAGE = doc/images/pae_quad_placed.png
 PAE_QUAD_VIEWS = build/pae_quad/pae_quad.lef build/pae_quad/pae_quad_slow.lib build/pae_quad/pae_quad_typ.lib build/pae_quad/pae_quad_fast.lib
 PAE_QUAD_SCRIPTS = $(filter-out %_netlist.tcl %_port_timing.tcl,$(wildcard flow/scripts/pae_quad_*.tcl)) \
-                   flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl
+                   flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl flow/libraries.mk
 PAE_QUAD_SDC = constraints/pae_quad_func.sdc constraints/pae_quad_ports.sdc
 
 build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): LEVEL = pae_quad
@@ -30,7 +30,7 @@ pae_quad-route: $(PAE_QUAD_FINAL_DEF) $(PAE_QUAD_GDS)
 pae_quad-image: $(PAE_QUAD_IMAGE)
 pae_quad-views: $(PAE_QUAD_VIEWS)
 
-$(PAE_QUAD_NETLIST): $(PAE_QUAD_RTL) tools/synth.tcl $(PAE_QUAD_SDC)
+$(PAE_QUAD_NETLIST): $(PAE_QUAD_RTL) tools/synth.tcl $(PAE_QUAD_SDC) flow/libraries.mk
 	$(run_synthesis)
 
 $(PAE_QUAD_PLACED_ODB): $(PAE_QUAD_NETLIST) flow/pae_quad/config.mk $(PAE_QUAD_SCRIPTS) $(PAE_QUAD_SDC)
@@ -69,7 +69,7 @@ $(PAE_QUAD_IMAGE): $(PAE_QUAD_PLACED_DEF) flow/scripts/layout_image.tcl
 
 # abstract and timing views for the top, from the routed partition, each in a session of its own
 build/pae_quad/pae_quad_%.lib: $(PAE_QUAD_FINAL_ODB) flow/scripts/layout_views.tcl $(PAE_QUAD_SDC)
-	DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) VIEW_CORNER=$* LIB_OUT=$@ \
+	LIBRARY_STEP=pae_quad_views DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) VIEW_CORNER=$* LIB_OUT=$@ \
 	  $(LAYOUT_SCRIPT) flow/scripts/layout_views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$*.log; false)
 
 build/pae_quad/pae_quad.lef: $(PAE_QUAD_FINAL_ODB) flow/scripts/layout_views.tcl
@@ -79,7 +79,7 @@ build/pae_quad/pae_quad.lef: $(PAE_QUAD_FINAL_ODB) flow/scripts/layout_views.tcl
 # clock arrivals of the routed partition from its own clock pin, one corner a
 # session; the top balances its spine against these
 build/pae_quad/pae_quad_clock_%.txt: $(PAE_QUAD_FINAL_ODB) scripts/clock_report.tcl $(PAE_QUAD_SDC)
-	CLOCK_LEVEL=pae_quad CLOCK_CORNER=$* CLOCK_QUAD_ODB=$< \
+	LIBRARY_STEP=pae_quad_clock_report CLOCK_LEVEL=pae_quad CLOCK_CORNER=$* CLOCK_QUAD_ODB=$< \
 	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(BUILD_DIR)/clock_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/clock_$*.log; false)
 	sed -n '/^clock report/,$$p' $(BUILD_DIR)/clock_$*.log > $@
 	grep -E '^(registers|SRAM)' $@
@@ -126,8 +126,7 @@ pae_quad-checks-faults: $(PAE_QUAD_PLACED_ODB)
 PAE_QUAD_PLACED_NETLIST = build/pae_quad/pae_quad_placed.v
 PAE_QUAD_FUNCTIONAL_NETLIST = build/pae_quad/pae_quad_placed_functional.v
 PAE_QUAD_EQUIVALENCE_DIR = $(shell realpath -m build)/pae_quad/equivalence
-PAE_QUAD_SLOW_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+PAE_QUAD_SLOW_LIBS = $(LIB_STDCELL_SLOW) $(LIB_SRAM_SLOW)
 
 $(PAE_QUAD_PLACED_NETLIST): $(PAE_QUAD_PLACED_ODB) flow/scripts/pae_quad_netlist.tcl
 	DESIGN_ODB=$< NETLIST_OUT=$@ CHECKED_NETLIST_OUT=$(PAE_QUAD_FUNCTIONAL_NETLIST) REMOVED_PORTS=scan_out \

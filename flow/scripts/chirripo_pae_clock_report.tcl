@@ -1,18 +1,8 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set memory RM_IHPSG13_1P_512x32_c2_bm_bist
+source [file dirname [info script]]/libraries.tcl
 set corner $::env(REPORT_CORNER)
-set stdcell_lib [dict get {
-  slow sg13g2_stdcell_slow_1p08V_125C
-  fast sg13g2_stdcell_fast_1p32V_m40C
-} $corner]
-set memory_lib [dict get {
-  slow slow_1p08V_125C
-  fast fast_1p32V_m55C
-} $corner]
 
 # one corner a session, with the partition by its view of that corner
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
-read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_lib.lib
+read_libraries $corner
 read_liberty $::env(QUAD_DIR)/pae_quad_$corner.lib
 read_db $::env(DESIGN_ODB)
 set ::clock_tree_built 1

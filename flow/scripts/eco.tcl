@@ -16,11 +16,14 @@ proc stop {text} {
   error $text
 }
 
-# corners
+# corners, as the level's flow reads them
+source [file dirname [info script]]/libraries.tcl
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
+  file delete $::env(LIBRARY_RECORD_DIR)/$::env(DESIGN_NAME)_eco.$corner.txt
   foreach file $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $file
+    record_library $::env(DESIGN_NAME)_eco $corner $file
   }
 }
 read_db $::env(ECO_SOURCE)

@@ -1,5 +1,4 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set memory RM_IHPSG13_1P_512x32_c2_bm_bist
+source [file dirname [info script]]/libraries.tcl
 
 # abstract
 if {[info exists ::env(LEF_OUT)]} {
@@ -9,21 +8,10 @@ if {[info exists ::env(LEF_OUT)]} {
 }
 
 set corner $::env(VIEW_CORNER)
-set stdcell_lib [dict get {
-  slow sg13g2_stdcell_slow_1p08V_125C
-  typ sg13g2_stdcell_typ_1p20V_25C
-  fast sg13g2_stdcell_fast_1p32V_m40C
-} $corner]
-set memory_lib [dict get {
-  slow slow_1p08V_125C
-  typ typ_1p20V_25C
-  fast fast_1p32V_m55C
-} $corner]
 
 # One corner a session, so that each view keeps its own clock to output. A
 # hardened block inside the design comes in by its own view of that corner.
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
-read_liberty $kit/sg13g2_sram/lib/${memory}_$memory_lib.lib
+read_libraries $corner
 if {[info exists ::env(BLOCK_VIEWS)]} {
   foreach view $::env(BLOCK_VIEWS) {
     read_liberty ${view}_$corner.lib

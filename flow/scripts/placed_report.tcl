@@ -1,9 +1,7 @@
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set memory RM_IHPSG13_1P_512x32_c2_bm_bist
+source [file dirname [info script]]/libraries.tcl
 
 # setup at the slow corner; hold waits for the clock tree
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+read_libraries slow
 read_db $::env(DESIGN_ODB)
 read_sdc $::env(DESIGN_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

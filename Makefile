@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include flow/libraries.mk
+include flow/spares.mk
 include tools/tools.mk
 include tools/chirripo_pae.mk
 include tools/checks.mk

@@ -256,6 +256,37 @@ There is one clock domain and no crossing. Setup is signed off at the slow
 corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV on
 cells and nets.
 
+Corners and libraries
+---------------------
+
+Every step that times or sizes cells reads one revision of the standard-cell
+Liberty, the kit's installed copy (revision 0.1.4), and the memory's views of
+the same corner. Synthesis, placement and its repairs, the clock tree, hold
+repair, the ECO stage, the views of both levels, flat timing, the clock
+reports, the hand-off SDC and its read-back, power and the sign-off all read
+these files, which ``flow/libraries.mk`` names once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - memory
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C.lib``
+     - ``..._slow_1p08V_125C.lib``
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C.lib``
+     - ``..._typ_1p20V_25C.lib``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C.lib``
+     - ``..._fast_1p32V_m55C.lib``
+
+The flow platform carries an older copy (revision 0.1.3) that reads about
+0.28 ns more setup slack at slow on the top. No step reads it, and the
+library record (``make library-record``) fails if one does. Cell footprints
+and pins are the same in both, so the physical views stay the platform's.
+
 Memories
 --------
 
@@ -277,6 +308,68 @@ run every cycle and are not gated.
 Every flip-flop is a scan flip-flop. The partition has 2 chains and the block
 8, each passing through at most one partition chain. Flip-flops are swapped
 after the floorplan and stitched by location after global placement.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a functional fix after
+tape-out can be made in metal alone. An island holds one of each kind below,
+in one row, with three low ties and one high tie (170.6 um2 of spares and
+29.0 um2 of ties).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - use
+     - inputs tied
+   * - sg13g2_inv_1, sg13g2_buf_1, sg13g2_buf_4
+     - inversion, buffering at two strengths
+     - low
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_a21o_1
+     - 2-input NAND and NOR, AND-OR
+     - low; the NOR's high
+   * - sg13g2_mux2_1, sg13g2_xor2_1
+     - 2:1 select, compare
+     - low
+   * - sg13g2_sdfrbp_1
+     - scan flop with reset
+     - low: ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B``
+
+Every output is left open, and every gate's output is static. A low tie
+drives at most eight inputs, Liberty's fanout limit. The islands are added
+after global placement and scan stitching, from the registers of each logic
+unit: the four channels, the measurement and output path of the partition,
+and at the top the port columns, staging, read chain, measurement engine,
+tracking loop and control. Each unit gets islands in proportion to its
+registers, at the centres of clusters of them, and islands are then added
+until every standard-cell register has a spare of each kind within 150 um,
+between cell centres, with 5 um left for legalization. The gates and ties are
+``dont_touch``, so that repair leaves them alone. The flops are not, because
+the tree builder refuses a ``dont_touch`` flop. ``flow/spares.mk`` holds the
+kinds, the distance, the area share (2% of the standard-cell area) and the
+units, and ``make pae_quad-checks`` and ``make chirripo_pae-checks`` check
+reach and ties on the placed and final layouts (``scripts/check_spares.tcl``).
+
+A spare flop joins the logic in a metal-only change as follows:
+
+- Clock: the ``CLK`` tie is cut, and ``CLK`` joins the nearest leaf net of the
+  register tree that drives fewer than eight sinks. The change is then timed
+  flat, since the new sink adds load and skew to that leaf.
+- Reset: ``RESET_B`` joins the reset net of a neighbouring register of the
+  same unit, or is tied high where the new function needs no reset.
+- Scan: ``SCE`` joins the neighbouring register's ``scan_en`` net, and the flop
+  is spliced into that register's chain between two flops, which lengthens the
+  chain by one. Where no chain passes close enough, ``SCE`` stays low and the
+  flop is listed as a non-scan flop of the change.
+
+While their clocks are tied, the spare flops are set apart by name
+(``spare_*``) and by the tie, and listed where a count leaves them out: the
+floorplan check counts them off the chains, the placed-flow check counts
+their unclocked pins apart from its warnings, and flat timing and the clock
+reports list their clock pins apart from the sinks. Any other unclocked pin
+still stops those checks. Chain lengths, flop counts and the clock sink counts
+of this document do not include them.
 
 Floorplan
 ---------

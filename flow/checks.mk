@@ -188,3 +188,25 @@ library-record-bad: $(PAE_QUAD_PLACED_ODB)
 	  --require placed_report_other_copy > $(CHECK_DIR)/bad/library_record.txt
 	grep -E '^(MISS|FAIL)' $(CHECK_DIR)/bad/library_record.txt
 	grep -q '^MISS placed_report_other_copy slow: .*: not the Liberty of record$$' $(CHECK_DIR)/bad/library_record.txt
+
+# Spare cells: every register with a spare of each kind within reach, and the
+# spares unconnected but for their ties. $(1) database, $(2) log.
+define check_spares
+	DESIGN_ODB=$(1) $(LAYOUT_SCRIPT) scripts/check_spares.tcl > $(2) 2>&1 || (grep -vE '^(read|\[)' $(2) | tail -25; false)
+	grep -E '^(spares|registers|connections|misses|PASS)' $(2)
+endef
+
+# the check on each level's placed layout with a spare flop moved away and
+# with a spare's output joined to a live net, which passes only if the check
+# reports each
+.PHONY: spares-checks-faults
+spares-checks-faults: $(PAE_QUAD_PLACED_ODB) $(CHIRRIPO_PAE_PLACED_ODB)
+	mkdir -p $(CHECK_DIR)/bad
+	for level in pae_quad chirripo_pae; do \
+	  odb=build/$$level/orfs/results/ihp-sg13g2/$$level/base/3_place.odb; \
+	  ! SPARE_FAULT=far DESIGN_ODB=$$odb $(LAYOUT_SCRIPT) scripts/check_spares.tcl > $(CHECK_DIR)/bad/spares_far_$$level.log 2>&1 || exit 1; \
+	  grep -q '^  .* has no sdfrbp within $(SPARE_DISTANCE) um' $(CHECK_DIR)/bad/spares_far_$$level.log || exit 1; \
+	  ! SPARE_FAULT=connected DESIGN_ODB=$$odb $(LAYOUT_SCRIPT) scripts/check_spares.tcl > $(CHECK_DIR)/bad/spares_connected_$$level.log 2>&1 || exit 1; \
+	  grep -q '^  spare_.* shares net .* with .* other pins' $(CHECK_DIR)/bad/spares_connected_$$level.log || exit 1; \
+	  grep -hE '^(fault|misses|connections|FAIL)' $(CHECK_DIR)/bad/spares_far_$$level.log $(CHECK_DIR)/bad/spares_connected_$$level.log; \
+	done

@@ -235,9 +235,29 @@ while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   lappend lengths $length
   incr chain
 }
+# A spare flop stays off the chains while its clock is tied low.
+proc is_tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tielo [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops 0
+set spare_flops 0
 foreach inst $cells {
-  if {[is_flop $inst]} {
+  if {[is_flop $inst] && [is_tied_spare $inst]} {
+    incr spare_flops
+  } elseif {[is_flop $inst]} {
     incr flops
     if {![dict exists $on_chain [$inst getName]]} {
       lappend chain_faults "[plain $inst] is on no chain"
@@ -255,7 +275,7 @@ if {$spread > 10.0} {
   lappend chain_faults [format "chains differ by %.1f%%, more than 10%%" $spread]
 }
 check "scan chains" [expr {![llength $chain_faults]}] \
-  [format "%s flops in chains of %s (%.1f%% apart)" $flops [join $lengths { and }] $spread] $chain_faults
+  [format "%s flops in chains of %s (%.1f%% apart), %s spare flops off them" $flops [join $lengths { and }] $spread $spare_flops] $chain_faults
 
 # routing layers: the flow's settings, the pins and any wires
 set top_layer Metal5

@@ -38,7 +38,29 @@ set sdc_misses [lmap {line word} $sdc_misses { set line }]
 with_output_to_variable setup_text {
   check_setup -verbose
 }
-set setup_warnings [regexp -all -inline -line {^Warning: .*$} $setup_text]
+
+# A spare flop's clock is tied low until a metal change connects it, so a
+# warning of unclocked pins that lists spare flops alone is set apart.
+set setup_warnings {}
+set spare_clocks 0
+set warning ""
+foreach line [concat [split $setup_text \n] [list {Warning: end}]] {
+  if {[string match {Warning: *} $line]} {
+    if {$warning ne ""} {
+      set spares [lsearch -all -regexp $pins {^spare_\d+_\w+/CLK$}]
+      if {[string match {*unclocked register/latch pins*} $warning] && [llength $pins]
+          && [llength $spares] == [llength $pins]} {
+        incr spare_clocks [llength $pins]
+      } else {
+        lappend setup_warnings $warning
+      }
+    }
+    set warning $line
+    set pins {}
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend pins $pin
+  }
+}
 
 # macros: placed or firm, inside the core, on the grid, apart
 set core [$block getCoreArea]
@@ -101,7 +123,7 @@ puts ""
 puts "placed flow check of [file tail $::env(DESIGN_ODB)] in mode $::env(MODE_NAME)"
 report "unmatched names in the flow's logs" [llength $log_misses] "[llength $::env(FLOW_LOGS)] logs read"
 report "unmatched names in the SDC" [llength $sdc_misses] "[llength $::env(MODE_SDC)] files read"
-report "check_setup warnings" [llength $setup_warnings] "none; unconstrained endpoints among them"
+report "check_setup warnings" [llength $setup_warnings] "none; unconstrained endpoints among them; spare flops with a tied clock $spare_clocks"
 report "illegal macros" [llength $macro_faults] "[llength $macros] placed"
 report "supply pins on no net" [llength $loose_pins] "$supply_pins pins"
 report "supply nets cut apart" [llength $broken_grids] "VDD and VSS"

@@ -17,7 +17,7 @@ CHIRRIPO_PAE_IMAGE = doc/images/chirripo_pae_placed.png
 CHIRRIPO_PAE_PLACE_SCRIPTS = flow/scripts/chirripo_pae_die.tcl flow/scripts/chirripo_pae_floorplan.tcl \
   flow/scripts/chirripo_pae_pdn.tcl flow/scripts/chirripo_pae_regions.tcl flow/scripts/chirripo_pae_resize_pre.tcl \
   flow/scripts/chirripo_pae_scan.tcl \
-  flow/scripts/scan_replace.tcl flow/libraries.mk
+  flow/scripts/scan_replace.tcl flow/scripts/spare_cells.tcl flow/libraries.mk flow/spares.mk
 CHIRRIPO_PAE_CTS_SCRIPTS = flow/scripts/chirripo_pae_clock_pre.tcl flow/scripts/chirripo_pae_clock_trunk.tcl flow/chirripo_pae/config.mk
 CHIRRIPO_PAE_ROUTE_SCRIPTS = flow/scripts/chirripo_pae_antenna.tcl flow/scripts/chirripo_pae_route_check.tcl \
   flow/scripts/chirripo_pae_fastroute.tcl
@@ -132,6 +132,8 @@ chirripo_pae-checks: $(CHIRRIPO_PAE_PLACED_DEF)
 	  || (tail -20 $(BUILD_DIR)/check_floorplan.log; false)
 	grep -E '^(south|    outside|MISS|PASS|FAIL)' $(BUILD_DIR)/check_floorplan.log
 	$(if $(wildcard $(CHIRRIPO_PAE_FINAL_ODB)),$(call check_top_floorplan,$(CHIRRIPO_PAE_FINAL_ODB)) | grep -E '^(south|PASS|FAIL|MISS)')
+	$(call check_spares,$(CHIRRIPO_PAE_PLACED_ODB),$(BUILD_DIR)/check_spares.log)
+	$(if $(wildcard $(CHIRRIPO_PAE_FINAL_ODB)),$(call check_spares,$(CHIRRIPO_PAE_FINAL_ODB),$(BUILD_DIR)/check_spares_final.log))
 
 # the same check on a register moved out of the region, which passes only if
 # the check reports it

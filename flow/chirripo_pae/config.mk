@@ -1,5 +1,6 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(PROJECT_ROOT)/flow/libraries.mk
+include $(PROJECT_ROOT)/flow/spares.mk
 
 export DESIGN_NAME = chirripo_pae
 export DESIGN_NICKNAME = chirripo_pae
@@ -52,6 +53,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_scan.tcl
+export SPARE_GROUPS = $(SPARE_GROUPS_chirripo_pae)
 
 # clock tree
 # The tree builder builds the spine's register tree alone. The partitions'

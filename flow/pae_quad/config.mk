@@ -1,5 +1,6 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(PROJECT_DIR)/flow/libraries.mk
+include $(PROJECT_DIR)/flow/spares.mk
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MEMORY = RM_IHPSG13_1P_512x32_c2_bm_bist
 
@@ -44,6 +45,7 @@ export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/pae_quad_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SPARE_GROUPS = $(SPARE_GROUPS_pae_quad)
 
 # clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves too. The skew bound keeps

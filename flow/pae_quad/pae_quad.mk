@@ -11,7 +11,8 @@ PAE_QUAD_GDS = build/pae_quad/pae_quad.gds
 PAE_QUAD_IMAGE = doc/images/pae_quad_placed.png
 PAE_QUAD_VIEWS = build/pae_quad/pae_quad.lef build/pae_quad/pae_quad_slow.lib build/pae_quad/pae_quad_typ.lib build/pae_quad/pae_quad_fast.lib
 PAE_QUAD_SCRIPTS = $(filter-out %_netlist.tcl %_port_timing.tcl,$(wildcard flow/scripts/pae_quad_*.tcl)) \
-                   flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl flow/libraries.mk
+                   flow/scripts/scan_replace.tcl flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl \
+                   flow/libraries.mk flow/spares.mk
 PAE_QUAD_SDC = constraints/pae_quad_func.sdc constraints/pae_quad_ports.sdc
 
 build/pae_quad/% pae_quad-% $(PAE_QUAD_IMAGE): LEVEL = pae_quad
@@ -108,6 +109,8 @@ pae_quad-checks: $(PAE_QUAD_PLACED_DEF)
 	$(call check_placed_flow,$(PAE_QUAD_PLACED_ODB),shift,constraints/pae_quad_shift.sdc,)
 	$(call check_floorplan,$(PAE_QUAD_PLACED_ODB),$(LAYOUT_CONFIG))
 	$(if $(wildcard $(PAE_QUAD_FINAL_ODB)),$(call check_floorplan,$(PAE_QUAD_FINAL_ODB),$(LAYOUT_CONFIG)))
+	$(call check_spares,$(PAE_QUAD_PLACED_ODB),$(BUILD_DIR)/check_spares.log)
+	$(if $(wildcard $(PAE_QUAD_FINAL_ODB)),$(call check_spares,$(PAE_QUAD_FINAL_ODB),$(BUILD_DIR)/check_spares_final.log))
 
 # the same checks on planted faults, which pass only if each check reports them
 pae_quad-checks-faults: $(PAE_QUAD_PLACED_ODB)

@@ -39,17 +39,23 @@ set shortest [partition_insertion $views min_clock_tree_path $slew]
 set longest [partition_insertion $views max_clock_tree_path $slew]
 puts [format "partition insertion %s: %.3f to %.3f ns at a clock slew of %.3f ns" $corner $shortest $longest $slew]
 
-# the top's own registers and memory
+# the top's own registers and memory, and apart the spare flops, whose
+# clock is tied low
 set times {}
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property [$pin instance] ref_name] eq "pae_quad"} continue
+  if {[string match spare_* [get_full_name [$pin instance]]] && abs([$pin arrival rise max]) > 1e-6} {
+    incr spare_pins
+    continue
+  }
   lassign [arrival $pin] early late
   lappend times $late
 }
 set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-puts [format "registers %s: %d clock pins, late arrival %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $corner \
+puts [format "registers %s: %d clock pins, late arrival %.3f to %.3f ns, mean %.3f ns, skew %.3f ns, %d spare flops left out" $corner \
   [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean \
-  [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $spare_pins]
 
 # both levels, late arrivals
 set flat_early [tcl::mathfunc::min [tcl::mathfunc::min {*}$times] [expr {[tcl::mathfunc::min {*}$quad_late] + $shortest}]]

@@ -146,10 +146,12 @@ set ::clock_tree_built 1
 read_sdc $::env(CHIRRIPO_PAE_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# spare flops have their clock tied low and take no part
 proc register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property [$pin instance] ref_name] in {pae_quad RM_IHPSG13_1P_512x32_c2_bm_bist}} continue
+    if {[string match spare_* [get_full_name [$pin instance]]]} continue
     lappend pins $pin
   }
   return $pins

@@ -121,3 +121,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   puts "scan chain $chain: [$quad getName] chain $quad_pin, then [llength $order] top flops"
 }
+
+# spare cells, which join no chain
+source [file dirname [info script]]/spare_cells.tcl

@@ -194,3 +194,6 @@ foreach inst [$block getInsts] {
 if {[llength $stray]} {
   error "test enables not driven from scan_en: [lrange $stray 0 9]"
 }
+
+# spare cells, which join no chain
+source [file dirname [info script]]/spare_cells.tcl

@@ -1,0 +1,320 @@
+set faults {}
+set started [clock milliseconds]
+
+proc fail {message} {
+  puts "cannot check spares: $message"
+  puts FAIL
+  exit 1
+}
+
+foreach name {DESIGN_ODB LIB_STDCELL_SLOW LIB_SRAM_SLOW SPARE_CELLS SPARE_DISTANCE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+foreach name {DESIGN_ODB LIB_STDCELL_SLOW LIB_SRAM_SLOW} {
+  if {![file readable $::env($name)]} {
+    fail "$name: $::env($name) cannot be read"
+  }
+}
+if {[catch {
+  read_liberty $::env(LIB_STDCELL_SLOW)
+  read_liberty $::env(LIB_SRAM_SLOW)
+  read_db $::env(DESIGN_ODB)
+} message]} {
+  fail $message
+}
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail "$::env(DESIGN_ODB) holds no design"
+}
+set dbu [$block getDbUnitsPerMicron]
+set distance [expr {double($::env(SPARE_DISTANCE)) * $dbu}]
+
+proc plain {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# expected masters by the kind in the instance name
+set expected {}
+foreach master [concat $::env(SPARE_CELLS) sg13g2_tielo sg13g2_tiehi] {
+  dict set expected [regsub {_1$} [regsub {^[^_]+_} $master {}] {}] $master
+}
+set ties {sg13g2_tielo sg13g2_tiehi}
+set flop_masters {}
+foreach master [dict values $expected] {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    fail "spare cell $master is not in the libraries"
+  }
+  foreach mterm [$cell getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      lappend flop_masters $master
+      break
+    }
+  }
+}
+
+# spares and registers
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [list [$inst getName] $inst]
+  }
+}
+set spares [lmap entry [lsort -index 0 $spares] { lindex $entry 1 }]
+set registers {}
+foreach cell [all_registers -cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+  lappend registers $inst
+}
+if {![llength $spares]} {
+  fail "no instance named spare_*"
+}
+if {![llength $registers]} {
+  fail "no standard-cell registers"
+}
+
+# planted faults, in memory only
+if {[info exists ::env(SPARE_FAULT)] && $::env(SPARE_FAULT) ne ""} {
+  switch -- $::env(SPARE_FAULT) {
+    far {
+      # the flop that is nearest to the most registers goes 400 um past the die
+      set flops {}
+      foreach inst $spares {
+        if {[[$inst getMaster] getName] in $flop_masters} {
+          lappend flops $inst
+        }
+      }
+      set votes {}
+      foreach register $registers {
+        lassign [centre $register] x y
+        set best Inf
+        foreach flop $flops {
+          lassign [centre $flop] fx fy
+          if {hypot($x - $fx, $y - $fy) < $best} {
+            set best [expr {hypot($x - $fx, $y - $fy)}]
+            set nearest $flop
+          }
+        }
+        dict incr votes [$nearest getName]
+      }
+      set moved [$block findInst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
+      $moved setLocation [expr {[[$block getDieArea] xMax] + round(400 * $dbu)}] [lindex [$moved getLocation] 1]
+      puts "fault: [$moved getName] moved 400 um east of the die"
+    }
+    connected {
+      # a flop, because the gates are dont_touch and refuse the connection
+      foreach inst $spares {
+        if {[[$inst getMaster] getName] in $flop_masters} {
+          set spare $inst
+          break
+        }
+      }
+      set output [$spare getFirstOutput]
+      set live [[[lindex $registers 0] findITerm D] getNet]
+      if {$live eq "NULL"} {
+        set live [[[lindex $registers 0] findITerm Q] getNet]
+      }
+      $output connect $live
+      puts "fault: [$spare getName] [[$output getMTerm] getName] connected to [$live getName]"
+    }
+    default {
+      fail "SPARE_FAULT $::env(SPARE_FAULT) is neither far nor connected"
+    }
+  }
+}
+
+# islands: each kind once, of its own master, and tie cells as many as the
+# fanout limit needs, numbered after the first
+set islands {}
+foreach inst $spares {
+  if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> island kind]} {
+    lappend faults "[$inst getName] is no kind of spare"
+    continue
+  }
+  if {![dict exists $expected $kind]} {
+    if {![regexp {^(tie\w+)_\d+$} $kind -> tie] || ![dict exists $expected $tie]} {
+      lappend faults "[$inst getName] is no kind of spare"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne [dict get $expected $tie]} {
+      lappend faults "[$inst getName] is [[$inst getMaster] getName], not [dict get $expected $tie]"
+    }
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $expected $kind]} {
+    lappend faults "[$inst getName] is $master, not [dict get $expected $kind]"
+  }
+  if {[dict exists $islands $island $kind]} {
+    lappend faults "island $island has two of $kind"
+  }
+  dict set islands $island $kind $inst
+}
+set numbers [lsort -integer [lmap island [dict keys $islands] { scan $island %d }]]
+for {set number 0} {$number < [lindex $numbers end]} {incr number} {
+  if {$number ni $numbers} {
+    lappend faults [format "island %02d is missing" $number]
+  }
+}
+dict for {island kinds} $islands {
+  foreach kind [dict keys $expected] {
+    if {![dict exists $kinds $kind]} {
+      lappend faults "island $island has no $kind"
+    }
+  }
+}
+
+# Connections: every input on a net driven by a spare tie cell and holding
+# only spare inputs besides, every output alone on its net.
+set connection_faults 0
+foreach inst $spares {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set pin "[$inst getName]/[$mterm getName]"
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$net eq "NULL"} continue
+      set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {$master in $ties} {
+        foreach load [$net getITerms] {
+          if {$load eq $iterm} continue
+          if {![string match spare_* [[$load getInst] getName]] || [[$load getMTerm] getIoType] ne "INPUT"} {
+            lappend faults "$pin drives [plain [$load getInst]]/[[$load getMTerm] getName]"
+            incr connection_faults
+          }
+        }
+        if {[llength [$net getBTerms]]} {
+          lappend faults "$pin drives a port"
+          incr connection_faults
+        }
+      } elseif {$others} {
+        lappend faults "$pin shares net [$net getName] with $others other pins"
+        incr connection_faults
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      lappend faults "$pin is not tied"
+      incr connection_faults
+      continue
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+      set owner [$other getInst]
+      if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+        lappend drivers $other
+      } elseif {![string match spare_* [$owner getName]]} {
+        lappend faults "$pin shares net [$net getName] with [plain $owner]/[[$other getMTerm] getName]"
+        incr connection_faults
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend faults "$pin is on a port net"
+      incr connection_faults
+    }
+    set driver_master ""
+    if {[llength $drivers] == 1 && [string match spare_* [[[lindex $drivers 0] getInst] getName]]} {
+      set driver_master [[[[lindex $drivers 0] getInst] getMaster] getName]
+    }
+    if {$driver_master ni $ties} {
+      lappend faults "$pin is not driven by a spare tie cell alone"
+      incr connection_faults
+    } elseif {$master in $flop_masters && $driver_master ne "sg13g2_tielo"} {
+      lappend faults "$pin of a flop is tied high"
+      incr connection_faults
+    }
+  }
+
+  # repair must leave the gates and ties alone, while the flops stay free
+  set wanted [expr {$master ni $flop_masters}]
+  if {[$inst isDoNotTouch] != $wanted} {
+    lappend faults "[$inst getName] has dont_touch [expr {$wanted ? {off} : {on}}]"
+    incr connection_faults
+  }
+}
+
+# reach: each register to the nearest spare of every kind
+set kinds {}
+foreach {kind master} $expected {
+  if {$master ni $ties} {
+    lappend kinds $kind
+  }
+}
+set positions {}
+foreach kind $kinds { dict set positions $kind {} }
+foreach inst $spares {
+  if {[regexp {^spare_\d+_(\w+)$} [$inst getName] -> kind] && [dict exists $positions $kind]
+      && [[$inst getMaster] getName] eq [dict get $expected $kind]} {
+    dict lappend positions $kind [centre $inst]
+  }
+}
+set misses {}
+set worst {}
+foreach kind $kinds {
+  dict set worst $kind {0.0 -}
+  if {![llength [dict get $positions $kind]]} {
+    lappend faults "no spare $kind"
+  }
+}
+foreach register $registers {
+  lassign [centre $register] x y
+  foreach kind $kinds {
+    set best Inf
+    foreach position [dict get $positions $kind] {
+      lassign $position sx sy
+      set best [expr {min($best, hypot($x - $sx, $y - $sy))}]
+    }
+    if {$best > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $best [plain $register]]
+    }
+    if {$best > $distance} {
+      lappend misses [format "%s has no %s within %s um (%.1f um)" [plain $register] $kind $::env(SPARE_DISTANCE) [expr {$best / $dbu}]]
+    }
+  }
+}
+
+# report
+set area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+  set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    set area [expr {$area + $size}]
+  } else {
+    set cell_area [expr {$cell_area + $size}]
+  }
+}
+puts [format "spares: %d islands, %d cells, %.1f um2, %.2f%% of %.1f um2 of other standard cells" \
+  [dict size $islands] [llength $spares] $area [expr {100 * $area / $cell_area}] $cell_area]
+puts "registers: [llength $registers] standard-cell registers, limit $::env(SPARE_DISTANCE) um to a spare of each kind"
+foreach kind $kinds {
+  lassign [dict get $worst $kind] best name
+  puts [format "  %-8s %3d spares, worst %6.1f um at %s" $kind [llength [dict get $positions $kind]] [expr {$best / $dbu}] $name]
+}
+puts "connections: [llength $spares] spares, $connection_faults faults"
+puts "misses: [llength $misses] register and kind pairs out of reach"
+foreach line [lrange [concat $faults $misses] 0 19] {
+  puts "  $line"
+}
+if {[llength $faults] + [llength $misses] > 20} {
+  puts "  and [expr {[llength $faults] + [llength $misses] - 20}] more"
+}
+puts [format "time: %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+if {[llength $faults] || [llength $misses]} {
+  puts FAIL
+  exit 1
+}
+puts PASS

@@ -9,6 +9,8 @@ runs are those of tb/chirripo_pae_tb.sv (``+test=NAME``). The last column says
 whether the covering test has been run and what it gave. Rows C1 to C4 are
 findings on the signed-off layouts that changed the clock tree and the
 floorplan; that change was reviewed the same way, which gave rows C5 to C8.
+Rows S1 to S10 come from the same kind of review of release 1.1's two new
+parts of the plan, the Liberty of record and the spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +229,89 @@ floorplan; that change was reviewed the same way, which gave rows C5 to C8.
      - The derivation reads 1.9 ns and 0.7 ns for placement and skew.
      - doc/partition_budget.rst (flat setup slack +1.634 ns at slow)
      - corrected in the plan
+   * - S1
+     - high
+     - A spare flop was to take the reset net of a neighbouring register, but
+       every register's ``RESET_B`` is tied high and its reset comes
+       synchronously through D. A spare joined so has no reset, and one given
+       the synchronous reset on ``RESET_B`` is cleared in mid-shift.
+     - ``RESET_B`` moves to the island's high tie, and the island's ``mux2``
+       or ``a21o`` gates the new D with the unit's reset register.
+     - every ``RESET_B`` of both final layouts on a high tie (1,193 in the
+       partition, 3,175 at the top, spares aside)
+     - fixed in the plan
+   * - S2
+     - medium
+     - "The nearest leaf with fewer than eight sinks" could be an SRAM's leaf,
+       clocked about 0.18 ns early at fast, which leaves a spliced flop about
+       0 ns of hold into the next chain flop; or a gated leaf that clocks only
+       on configuration writes.
+     - The flop joins the leaf of its neighbour in the logic or the chain,
+       with the same gate, never an SRAM's leaf, and the change is timed flat.
+     - plan procedure; no metal-only change has been made
+     - fixed in the plan
+   * - S3
+     - medium
+     - Only the clock join kept under the fanout limit of 8; a ``scan_en`` or
+       data net already at 8 loads would take a ninth.
+     - Every net that a spare joins keeps under 8, or takes the pin through
+       the island's ``buf_1`` or ``buf_4``.
+     - plan procedure
+     - fixed in the plan
+   * - S4
+     - medium
+     - A spare flop left off the chains, as the plan allowed, breaks full
+       scan.
+     - The fallback is gone: a spare flop is always spliced, and a chain flop
+       lies within 150 um of it.
+     - ``make pae_quad-checks`` (chains and spares on the final partition)
+     - fixed in the plan
+   * - S5
+     - low
+     - A change inside the partition holds in all four instances, so four
+       block chains and four clock sinks change, not one.
+     - The plan says so, and a change's targets count four.
+     - plan procedure
+     - fixed in the plan
+   * - S6
+     - low
+     - The island's area read 170.6 um2 of spares; its cells add to 156.0.
+     - 156.0 um2 of spares, 29.0 um2 of ties, 185.1 um2 and 102 sites an
+       island.
+     - ``scripts/check_spares.tcl`` (4,071.5 um2 for 22 islands)
+     - corrected in the plan
+   * - S7
+     - low
+     - A 2% share was said to reach every register within 150 um, but by a
+       lattice estimate it needs 2.5 to 3%, and the measure was not named.
+     - The number of islands follows from the reach, within about 2%; the
+       measure is a straight line between cell centres.
+     - ``make pae_quad-checks``, ``make chirripo_pae-checks`` (every register
+       reached, at the shares in the README)
+     - corrected in the plan; the runs meet the reach at about 2%
+   * - S8
+     - medium
+     - The platform's technology LEF lacks the kit's TopVia1 enclosure in
+       Metal5 and the TopMetal2 wide-line spacing, and the footprint names of
+       the two Liberty revisions differ, so "the footprints are the same" does
+       not make the physical views equal.
+     - The plan says which rules the router cannot see and that the kit's
+       deck checks them; the cell LEFs are the kit's apart from bus-bit
+       characters; no repair reads the footprint names.
+     - sign-off ``drc`` on both levels
+     - corrected in the plan
+   * - S9
+     - medium
+     - The plan named no corner for each step, nor for power and IR drop,
+       whose share depends on the supply.
+     - A column gives each corner's steps; power and IR drop are at typical,
+       1.2 V.
+     - sign-off ``power``, ``ir``
+     - corrected in the plan
+   * - S10
+     - low
+     - The memory's fast view is at -55 C, not the cells' -40 C, and the
+       closest flat hold is at the memories' data pins.
+     - The plan states it.
+     - ``make checks-flat``
+     - stated in the plan

@@ -260,11 +260,8 @@ Corners and libraries
 ---------------------
 
 Every step that times or sizes cells reads one revision of the standard-cell
-Liberty, the kit's installed copy (revision 0.1.4), and the memory's views of
-the same corner. Synthesis, placement and its repairs, the clock tree, hold
-repair, the ECO stage, the views of both levels, flat timing, the clock
-reports, the hand-off SDC and its read-back, power and the sign-off all read
-these files, which ``flow/libraries.mk`` names once.
+Liberty, the kit's installed copy (revision 0.1.4), and the memory's view of
+the same corner. ``flow/libraries.mk`` names the files once.
 
 .. list-table::
    :header-rows: 1
@@ -272,20 +269,39 @@ these files, which ``flow/libraries.mk`` names once.
    * - corner
      - standard cells
      - memory
+     - read by
    * - slow
      - ``sg13g2_stdcell_slow_1p08V_125C.lib``
      - ``..._slow_1p08V_125C.lib``
+     - synthesis, placement and its repairs, the clock tree and its balance,
+       setup and hold repair, the ECO stage, setup and hold sign-off
    * - typical
      - ``sg13g2_stdcell_typ_1p20V_25C.lib``
      - ``..._typ_1p20V_25C.lib``
+     - views and budget figures, flat timing, power and IR drop at the
+       sign-off (1.2 V supply)
    * - fast
      - ``sg13g2_stdcell_fast_1p32V_m40C.lib``
      - ``..._fast_1p32V_m55C.lib``
+     - hold repair with the slow corner in one session, the ECO stage, hold
+       sign-off
+
+Views, flat timing, clock reports and the hand-off SDC read one corner a
+session, so that each corner keeps its own delays. The kit has no memory view
+at -40 C, so the fast corner reads the memory at -55 C. Hold into the
+memories at fast, the closest hold of the flat timing, rests on that view.
 
 The flow platform carries an older copy (revision 0.1.3) that reads about
 0.28 ns more setup slack at slow on the top. No step reads it, and the
-library record (``make library-record``) fails if one does. Cell footprints
-and pins are the same in both, so the physical views stay the platform's.
+library record (``make library-record``) fails if one does. The platform's
+cell LEFs are the kit's, apart from the bus-bit characters, and the flow's
+tracks and extraction rules are built on its technology LEF, so the physical
+views stay the platform's. That technology LEF lacks the kit's enclosure rule
+of TopVia1 in Metal5 and the wide-line spacing of TopMetal2, so the router
+cannot keep to them. The kit's DRC deck at the sign-off checks both on every
+layout, and the grids' vias and straps have passed it. The memory's LEF and GDS
+come from the kit. The Liberty footprint names differ between the revisions
+(``AO21`` against ``a21o``), which no repair reads.
 
 Memories
 --------
@@ -314,8 +330,8 @@ Spare cells
 
 Both levels carry islands of spare cells, so that a functional fix after
 tape-out can be made in metal alone. An island holds one of each kind below,
-in one row, with three low ties and one high tie (170.6 um2 of spares and
-29.0 um2 of ties).
+in one row 102 sites long, with three low ties and one high tie: 156.0 um2
+of spares and 29.0 um2 of ties, 185.1 um2 in all.
 
 .. list-table::
    :header-rows: 1
@@ -336,32 +352,46 @@ in one row, with three low ties and one high tie (170.6 um2 of spares and
      - scan flop with reset
      - low: ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B``
 
-Every output is left open, and every gate's output is static. A low tie
-drives at most eight inputs, Liberty's fanout limit. The islands are added
-after global placement and scan stitching, from the registers of each logic
-unit: the four channels, the measurement and output path of the partition,
-and at the top the port columns, staging, read chain, measurement engine,
-tracking loop and control. Each unit gets islands in proportion to its
-registers, at the centres of clusters of them, and islands are then added
-until every standard-cell register has a spare of each kind within 150 um,
-between cell centres, with 5 um left for legalization. The gates and ties are
+Every output is left open and static, and the spare flop is held cleared. A
+low tie drives at most eight inputs, Liberty's fanout limit. The islands are
+added after global placement and scan stitching, from the registers of each
+logic unit: the four channels, the measurement and output path of the
+partition, and at the top the port columns, staging, read chain, measurement
+engine, tracking loop and control. Each unit gets islands in proportion to
+its registers, at the centres of clusters of them, and islands are then
+added until every standard-cell register has a spare of each kind within
+150 um, measured in a straight line between cell centres, with 5 um left for
+legalization. The number of islands follows from that reach, within an area
+share of about 2% of the standard-cell area. The gates and ties are
 ``dont_touch``, so that repair leaves them alone. The flops are not, because
 the tree builder refuses a ``dont_touch`` flop. ``flow/spares.mk`` holds the
-kinds, the distance, the area share (2% of the standard-cell area) and the
-units, and ``make pae_quad-checks`` and ``make chirripo_pae-checks`` check
-reach and ties on the placed and final layouts (``scripts/check_spares.tcl``).
+kinds, the distance, the share and the units, and ``make pae_quad-checks``
+and ``make chirripo_pae-checks`` check reach and ties on the placed and final
+layouts (``scripts/check_spares.tcl``).
 
-A spare flop joins the logic in a metal-only change as follows:
+A metal-only change uses a spare flop as follows. Every net that it joins
+keeps under Liberty's fanout limit of 8, or takes the new pin through the
+island's ``buf_1`` or ``buf_4``.
 
-- Clock: the ``CLK`` tie is cut, and ``CLK`` joins the nearest leaf net of the
-  register tree that drives fewer than eight sinks. The change is then timed
-  flat, since the new sink adds load and skew to that leaf.
-- Reset: ``RESET_B`` joins the reset net of a neighbouring register of the
-  same unit, or is tied high where the new function needs no reset.
-- Scan: ``SCE`` joins the neighbouring register's ``scan_en`` net, and the flop
-  is spliced into that register's chain between two flops, which lengthens the
-  chain by one. Where no chain passes close enough, ``SCE`` stays low and the
-  flop is listed as a non-scan flop of the change.
+- Clock: the ``CLK`` tie is cut, and ``CLK`` joins the leaf net that clocks
+  the register next to it in the new logic or in its chain, with the same
+  clock gate, never an SRAM's leaf. The change is timed flat, for hold at
+  fast above all, since the new pin adds load and skew to that leaf.
+- Reset: every register of the design has its ``RESET_B`` tied high and takes
+  its reset synchronously, through its D input, from its unit's reset
+  register (``rst_pipe`` at the top). The spare flop does the same:
+  ``RESET_B`` moves from the low tie to the island's high tie, and the
+  island's ``mux2`` or ``a21o`` gates the new D with the unit's reset
+  register. ``rst_n`` itself is never used.
+- Scan: ``SCE`` joins the neighbouring register's ``scan_en`` net, and the
+  flop is spliced into that register's chain between two flops of the same
+  level, which lengthens the chain by one. Every register has a chain flop
+  and a spare flop within 150 um, so a splice is always at hand.
+
+A change inside the partition is made in the one hardened layout, so it
+holds in all four instances: four block chains grow by one flop each, and the
+top gains four clock sinks. The change's own targets count them so, and flat
+timing covers all four instances.
 
 While their clocks are tied, the spare flops are set apart by name
 (``spare_*``) and by the tie, and listed where a count leaves them out: the

@@ -163,19 +163,22 @@ cell-counts:
 # Liberty record: the files that each step read, against the Liberty of
 # record. The sign-off corners are generated from the same names.
 LIBRARY_RECORD = build/library_record.txt
-LIBRARY_FLOW_STEPS = pae_quad_synthesis chirripo_pae_synthesis pae_quad_base chirripo_pae_base \
-  placed_report chirripo_pae_report check_placed_flow check_top_floorplan pae_quad_views pae_quad_clock_report
-LIBRARY_SIGNOFF_STEPS = $(LIBRARY_FLOW_STEPS) pae_quad_eco chirripo_pae_eco flat_timing clock_report_flat
+LIBRARY_FLOW_STEPS = pae_quad_synthesis chirripo_pae_synthesis pae_quad_base chirripo_pae_base pae_quad_eco \
+  placed_report chirripo_pae_report check_placed_flow check_top_floorplan pae_quad_views
+LIBRARY_SIGNOFF_STEPS = $(LIBRARY_FLOW_STEPS) chirripo_pae_eco pae_quad_clock_report chirripo_pae_clock_report \
+  flat_timing clock_report_pae_quad clock_report_chirripo_pae clock_report_flat
 LIBRARY_STEPS ?= $(LIBRARY_FLOW_STEPS)
 LIBRARY_OTHER_COPY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: library-record library-record-bad
+.PHONY: library-record library-record-signoff library-record-bad
+library-record-signoff: LIBRARY_STEPS = $(LIBRARY_SIGNOFF_STEPS)
+library-record-signoff: library-record
 signoff/libraries.toml: flow/libraries.mk scripts/library_record.py
 	python3 scripts/library_record.py --write-signoff $@
 
 library-record:
-	python3 scripts/library_record.py --signoff signoff/libraries.toml --require $(LIBRARY_STEPS) --out $(LIBRARY_RECORD) \
-	  | grep -E '^(libraries|MISS|PASS|FAIL)'
+	set -o pipefail; python3 scripts/library_record.py --signoff signoff/libraries.toml --require $(LIBRARY_STEPS) \
+	  --out $(LIBRARY_RECORD) | grep -E '^(libraries|MISS|PASS|FAIL)'
 
 # the partition's placed report, run once with the flow platform's copy of
 # the slow library, must fail the record

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # continuous integration: function checks of both levels, the partition's
-# flow through global placement with its own checks and equivalence, and the
-# early constraint checks of both levels
+# flow with its own checks and equivalence, the top's placement with its
+# checks, the spare-cell and library record checks with their planted faults,
+# and the early constraint checks of both levels
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -41,7 +42,8 @@ function_pid=$!
 
 layout_status=0
 make pae_quad-place pae_quad-checks pae_quad-equivalence pae_quad-early pae_quad-views \
-  chirripo_pae-early chirripo_pae-checks chirripo_pae-checks-faults > "$out/layout.log" 2>&1 || layout_status=$?
+  chirripo_pae-early chirripo_pae-checks chirripo_pae-checks-faults spares-checks-faults \
+  library-record library-record-bad > "$out/layout.log" 2>&1 || layout_status=$?
 
 function_status=0
 wait "$function_pid" || function_status=$?

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # release sign-off: every level from a clean build to GDS through the ECO
 # stage, then the sign-off command on each level with the release bars, the
-# project's own checks and the stricter antenna analysis of the top
+# project's own checks, the library record and the stricter antenna analysis
+# of the top
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,7 +32,7 @@ for level in pae_quad chirripo_pae; do
   tail -1 "$out/$level.log"
 done
 
-make THREADS="$threads" CPUS="$cpus" checks clock-reports cell-counts > "$out/checks.log" 2>&1 || status=1
+make THREADS="$threads" CPUS="$cpus" checks clock-reports cell-counts library-record-signoff > "$out/checks.log" 2>&1 || status=1
 grep -E '^(PASS|FAIL|MISS)' "$out/checks.log" || true
 tail -1 "$out/checks.log"
 

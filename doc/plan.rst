@@ -452,10 +452,12 @@ is 1,935.84 x 2,955.96 um, 1.53 times as tall as wide.
      - contents
    * - north end
      - reference SRAM (R0, flush with the north and west core edges), reference
-       port registers and capture control, measurement engine
+       port registers and capture control, measurement engine, and the read
+       chain's last return stage, which feeds only the demodulators
    * - beside each partition
      - that partition's sample port registers at the west pins, its
-       coefficient staging registers, its stages of the read chain
+       coefficient staging registers, its stages of the read chain but the
+       last return stage
    * - mid-height
      - trigger and apply registers, last reset stage, clock entry
    * - south end
@@ -471,7 +473,17 @@ The regions guide global placement. All but the one at the south pins are
 removed before timing repair, since repair and clock buffers join no region;
 the south pins' region stays through legalization, so that its registers
 remain at the pins. The floorplan check holds them there on the placed and
-the final top.
+the final top, and holds the trigger and apply registers within 200 um of
+mid-height.
+
+The placer keeps a cell of no region out of every region, so a cell or
+buffer on a net between two regions lands in the few rows between them, up to
+1,000 um from both ends. Three rules keep such nets short. The read chain's
+last return stage sits in the north region with the demodulators it feeds. A
+cell whose inputs, constants aside, all come from one region joins that
+region. Timing-driven placement keeps none of its own buffers
+(``GPL_KEEP_OVERFLOW = 0``), and the resize step buffers those nets once the
+regions are gone.
 
 Partition budgets
 -----------------

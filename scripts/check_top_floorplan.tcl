@@ -54,9 +54,19 @@ foreach port $outputs {
   }
 }
 set except [setting $config SOUTH_EXCEPT]
+proc excepted {name} {
+  foreach pattern $::except {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
 # registers only: antenna diodes on these nets end paths too
+set excepted_names {}
 set names [lmap name [lsort -unique $names] {
-  if {[lsearch -glob $except $name] >= 0} continue
+  if {[excepted $name]} {
+    lappend excepted_names $name
+    continue
+  }
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
   set name
@@ -81,8 +91,28 @@ puts [format "south port registers: %d, highest %s um above the core edge (limit
 foreach line [lrange $outside 0 9] {
   puts "    outside: $line"
 }
-if {[llength $outside]} {
-  puts "MISS south port registers: [llength $outside] outside the region at the south pins"
+
+# The excepted registers (trigger and apply) drive all four partitions and
+# sit at mid-height, within 200 um of the core's middle.
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set away {}
+foreach name $excepted_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+  set box [$inst getBBox]
+  set offset [expr {([$box yMin] + [$box yMax]) / 2 - $middle}]
+  puts [format "excepted register %s %s um from the middle" $name [um $offset]]
+  if {abs($offset) > 200 * [$block getDbUnitsPerMicron]} {
+    lappend away $name
+  }
+}
+if {[llength $outside] || [llength $away]} {
+  if {[llength $outside]} {
+    puts "MISS south port registers: [llength $outside] outside the region at the south pins"
+  }
+  if {[llength $away]} {
+    puts "MISS excepted registers: [llength $away] more than 200 um from the middle"
+  }
   puts "FAIL: south port registers"
   exit 1
 }

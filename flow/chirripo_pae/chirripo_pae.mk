@@ -130,8 +130,8 @@ endef
 chirripo_pae-checks: $(CHIRRIPO_PAE_PLACED_DEF)
 	$(call check_top_floorplan,$(CHIRRIPO_PAE_PLACED_ODB)) > $(BUILD_DIR)/check_floorplan.log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/check_floorplan.log; false)
-	grep -E '^(south|    outside|MISS|PASS|FAIL)' $(BUILD_DIR)/check_floorplan.log
-	$(if $(wildcard $(CHIRRIPO_PAE_FINAL_ODB)),$(call check_top_floorplan,$(CHIRRIPO_PAE_FINAL_ODB)) | grep -E '^(south|PASS|FAIL|MISS)')
+	grep -E '^(south|excepted|    outside|MISS|PASS|FAIL)' $(BUILD_DIR)/check_floorplan.log
+	$(if $(wildcard $(CHIRRIPO_PAE_FINAL_ODB)),set -o pipefail; $(call check_top_floorplan,$(CHIRRIPO_PAE_FINAL_ODB)) | grep -E '^(south|excepted|PASS|FAIL|MISS)')
 	$(call check_spares,$(CHIRRIPO_PAE_PLACED_ODB),$(BUILD_DIR)/check_spares.log)
 	$(if $(wildcard $(CHIRRIPO_PAE_FINAL_ODB)),$(call check_spares,$(CHIRRIPO_PAE_FINAL_ODB),$(BUILD_DIR)/check_spares_final.log))
 

@@ -51,6 +51,10 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_regions.
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_resize_pre.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement weights nets by slack but keeps none of its own
+# buffers, which would join no region and sit in the rows between regions.
+# The resize step buffers those nets once the regions are removed.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_scan.tcl
 export SPARE_GROUPS = $(SPARE_GROUPS_chirripo_pae)

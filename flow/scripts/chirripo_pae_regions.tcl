@@ -70,12 +70,13 @@ proc add_members {group patterns} {
 }
 
 # read chain stage j: flattened bit b of a field of width w belongs to stage b / w
-proc read_chain_stage {group stage} {
+proc read_chain_stage {group stage {fields {}}} {
   set count 0
   set widths {south_en 1 south_channel 4 south_addr 9 north_en 1 north_channel 4 north_addr 9 meas_en 1 quad_word 24 return_word 24}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^u_meas\.u_read_chain\.(\w+)\[(\d+)\]} [plain_name $inst] -> field bit]} continue
-    if {![dict exists $widths $field]} continue
+    if {![dict exists $widths $field] || [$inst getGroup] ne "NULL"} continue
+    if {[llength $fields] && $field ni $fields} continue
     if {$bit / [dict get $widths $field] == $stage} {
       $group addInst $inst
       incr count
@@ -83,6 +84,17 @@ proc read_chain_stage {group stage} {
   }
   return $count
 }
+
+# north end, south of the reference memory
+# The read chain's last return stage feeds only the channel demodulator, so it
+# is placed with the engine. Beside u_quad3 its fanout into the multipliers
+# would run between two regions, and the placer keeps the buffers that it adds
+# on such a net outside both.
+set north_south [expr {($quad2_south + $quad2_centre) / 2}]
+set group [make_region north [list [list $spine_west $north_south $column_west [expr {[[$sram getBBox] yMin] - $halo}]]]]
+set count [add_members $group {{^u_meas\.(?!u_read_chain\.)} {^u_meas\.u_read_chain\.read_} {^u_port_ref\.}}]
+incr count [read_chain_stage $group [expr {[llength $quads] - 1}] return_word]
+puts "region north: $count registers"
 
 # beside each partition
 foreach quad $quads {
@@ -97,15 +109,16 @@ foreach quad $quads {
   puts "region port_$index: $count registers"
 }
 
-# north end, south of the reference memory
-set north_south [expr {($quad2_south + $quad2_centre) / 2}]
-set group [make_region north [list [list $spine_west $north_south $column_west [expr {[[$sram getBBox] yMin] - $halo}]]]]
-set count [add_members $group {{^u_meas\.(?!u_read_chain\.)} {^u_meas\.u_read_chain\.read_} {^u_port_ref\.}}]
-puts "region north: $count registers"
-
 # At the south pins: the first registers of the stream inputs and reset, and
 # the last registers of the stream and LO outputs, found through the logic
 # between them and the ports.
+proc excepted {name} {
+  foreach pattern $::env(SOUTH_EXCEPT) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 proc port_registers {inputs outputs} {
   set names {}
   foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
@@ -116,7 +129,7 @@ proc port_registers {inputs outputs} {
   }
   set found {}
   foreach name [lsort -unique $names] {
-    if {[lsearch -glob $::env(SOUTH_EXCEPT) $name] >= 0} continue
+    if {[excepted $name]} continue
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { utl::error FLW 530 "port register $name not in the database" }
     lappend found $inst
@@ -188,3 +201,52 @@ while {[llength $queue]} {
   }
 }
 puts "regions: $absorbed logic cells taken in with their registers"
+
+# A cell that serves several regions belongs to none, and the placer pushes it
+# into the few rows left between regions, up to 1,000 um from both ends. Where
+# every input but a constant comes from one region, the cell goes with that
+# region instead, at its edge towards the loads.
+proc single_source {inst} {
+  set group NULL
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} { return NULL }
+    foreach source [$net getITerms] {
+      if {![$source isOutputSignal]} continue
+      set driver [$source getInst]
+      if {[string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+      set owner [$driver getGroup]
+      if {$owner eq "NULL" || ($group ne "NULL" && $owner ne $group)} { return NULL }
+      set group $owner
+    }
+  }
+  return $group
+}
+
+set queue {}
+foreach group [$block getGroups] {
+  lappend queue {*}[$group getInsts]
+}
+set shared 0
+while {[llength $queue]} {
+  set inst [lindex $queue end]
+  set queue [lreplace $queue end end]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      if {[$cell getGroup] ne "NULL" || [[$cell getMaster] isBlock] || [is_register $cell]} continue
+      set group [single_source $cell]
+      if {$group eq "NULL"} continue
+      $group addInst $cell
+      lappend queue $cell
+      incr shared
+    }
+  }
+}
+puts "regions: $shared cells that serve several regions placed with their drivers"

@@ -30,6 +30,30 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers placed level with their pins: $moved"
 
+# Other port buffers
+# Port buffering adds a buffer to every other port after the regions are
+# made, so the placer keeps it out of them, up to 1,000 um from its pin. Each
+# goes to the core's edge at its own pin.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name eq "smp_clk" || [string match {out_[iq]*} $name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "port buffers placed at their pins: $moved"
+
 # Port buffers
 # Timing-driven placement rebuffers some inputs and hangs logic straight on
 # the port, which the port check forbids. Such an input gets a buffer of its

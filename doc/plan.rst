@@ -520,7 +520,7 @@ mean clock arrival at its registers.
 
 The partition's budget also gives ``smp_clk`` a source latency for each
 corner, the arrival at the partition's clock pin in the flat timing of the
-block: 0.73 ns at slow, 0.47 ns at typical and 0.32 ns at fast, each the mean
+block: 0.86 ns at slow, 0.55 ns at typical and 0.38 ns at fast, each the mean
 of the four partition pins.
 
 .. include:: partition_budget.rst

@@ -1,27 +1,27 @@
 name,figure,value
 chirripo_pae,bench_update_cycles,8946
-chirripo_pae,cell_area_um2,406645
+chirripo_pae,cell_area_um2,419841
 chirripo_pae,core_area_um2,5.61923e+06
 chirripo_pae,die_area_um2,5.72227e+06
 chirripo_pae,excepted_endpoints,16
 chirripo_pae,exceptions,4
-chirripo_pae,hold_slack_ns,0.098712
+chirripo_pae,hold_slack_ns,0.071923
 chirripo_pae,period_ns,8.68
-chirripo_pae,power_mw,106.522
-chirripo_pae,setup_slack_ns,1.26133
+chirripo_pae,power_mw,107.608
+chirripo_pae,setup_slack_ns,1.37339
 chirripo_pae,synth_cells,20507
 chirripo_pae,timed_endpoints,15570
-chirripo_pae,wire_length_um,2.35255e+06
+chirripo_pae,wire_length_um,1.75016e+06
 pae_quad,bench_update_cycles,8946
-pae_quad,cell_area_um2,221665
+pae_quad,cell_area_um2,226129
 pae_quad,core_area_um2,1.03559e+06
 pae_quad,die_area_um2,1.05346e+06
 pae_quad,excepted_endpoints,2
 pae_quad,exceptions,3
-pae_quad,hold_slack_ns,0.086501
+pae_quad,hold_slack_ns,0.081982
 pae_quad,period_ns,8.68
-pae_quad,power_mw,20.0065
-pae_quad,setup_slack_ns,1.12426
+pae_quad,power_mw,20.2197
+pae_quad,setup_slack_ns,0.915334
 pae_quad,synth_cells,14444
 pae_quad,timed_endpoints,5314
-pae_quad,wire_length_um,762764
+pae_quad,wire_length_um,761191

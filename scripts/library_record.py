@@ -159,7 +159,8 @@ def main():
             rows.append(("signoff", "all", args.signoff, expected, "ok" if committed else "missing"))
 
     width = max(len(row[0]) for row in rows) if rows else 4
-    lines = [f"{'step':<{width}}  corner  revision  file"]
+    lines = ["# Liberty record, written by scripts/library_record.py (make library-record)",
+             f"{'step':<{width}}  corner  revision  file"]
     for step, corner, path, found, verdict in sorted(rows):
         mark = "" if verdict == "ok" else f"  <- {verdict}"
         lines.append(f"{step:<{width}}  {corner:<6}  {found:<8}  {path}{mark}")

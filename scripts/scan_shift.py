@@ -9,6 +9,8 @@ import sys
 FLOP = re.compile(r"^\s*(sg13g2_s?df\w+)\s+(\S+)\s*\(", re.M)
 PARTITION = re.compile(r"^\s*pae_quad\s+(\S+)\s*\(", re.M)
 SCAN_INPUT = re.compile(r"(\.SCD\()([^()]*)(\))")
+# a spare flop, whose clock is tied low until a metal change, stays off the chains
+TIED_SPARE = re.compile(r"^\s*sg13g2_s?df\w+\s+(spare_\d+_\w+)\s*\([^;]*\.CLK\(spare_\d+_low_\d+\)", re.M)
 
 
 def kit_models():
@@ -21,9 +23,9 @@ def kit_models():
 
 
 def plant_break(netlist, broken):
-    """Ties the scan input of the last top flop in the file low."""
+    """Ties the scan input of the last top flop in the file low, spares aside."""
     text = open(netlist).read()
-    flops = list(FLOP.finditer(text))
+    flops = [flop for flop in FLOP.finditer(text) if not flop.group(2).startswith("spare_")]
     if not flops:
         raise RuntimeError(f"no flop in {netlist}")
     flop = flops[-1]
@@ -51,8 +53,10 @@ def main():
     try:
         top = open(args.top_netlist).read()
         quad = open(args.quad_netlist).read()
-        top_flops = len(FLOP.findall(top))
-        quad_flops = len(FLOP.findall(quad))
+        top_spares = TIED_SPARE.findall(top)
+        quad_spares = TIED_SPARE.findall(quad)
+        top_flops = len(FLOP.findall(top)) - len(top_spares)
+        quad_flops = len(FLOP.findall(quad)) - len(quad_spares)
         partitions = len(PARTITION.findall(top))
         top_netlist = args.top_netlist
         if args.break_chain:
@@ -63,6 +67,10 @@ def main():
         return 1
     flops = top_flops + partitions * quad_flops
     print(f"flops: {top_flops} in the top, {quad_flops} in each of {partitions} partitions, {flops} in all")
+    print(f"spare flops with a tied clock, off the chains: {len(top_spares)} in the top, "
+          f"{len(quad_spares)} in each partition")
+    for name in top_spares + [f"pae_quad/{name}" for name in quad_spares]:
+        print(f"  spare {name}")
     if partitions != 4 or top_flops == 0 or quad_flops == 0:
         print("FAIL scan_shift: netlists not as expected")
         return 1

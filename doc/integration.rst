@@ -55,9 +55,9 @@ nothing. The project's constraints count each port budget from the mean
 clock arrival at the port registers of this layout; the set's SDC writes that
 reference out as figures for its corner. Read back in OpenSTA with the
 block's netlist, the partition's Liberty and the block's SPEF, the set
-reproduces the top's sign-off within 0.03 ns of hold and, with the kit's
-current standard-cell Liberty, 0.28 ns less setup slack at slow, which is
-the library revision (runs/handoff_readback.rst).
+reproduces the top's sign-off within 2 ps at every mode and corner, since
+the views, the layout flow and the sign-off all read the kit's standard-cell
+Liberty of revision 0.1.4 (runs/release_1_1.rst).
 
 Placement and pins
 ------------------
@@ -393,38 +393,38 @@ netlists and parasitics at the slow and fast corners.
      - value
      - run
    * - partition, setup WNS slow / hold WNS fast
-     - +1.124 / +0.087 ns
-     - signoff_final.rst
+     - +0.915 / +0.082 ns
+     - release_1_1.rst
    * - top, setup WNS slow / typical / fast (estimate)
-     - +1.261 / +2.379 / +2.867 ns
-     - signoff_final.rst
+     - +1.373 / +2.554 / +3.078 ns
+     - release_1_1.rst
    * - top, hold WNS slow / typical / fast (estimate)
-     - +0.314 / +0.192 / +0.099 ns
-     - signoff_final.rst
+     - +0.319 / +0.172 / +0.072 ns
+     - release_1_1.rst
    * - flat, functional setup WNS slow / fast
-     - +0.787 / +2.780 ns
-     - signoff_final.rst
+     - +0.914 / +3.070 ns
+     - release_1_1.rst
    * - flat, functional hold WNS slow / fast
-     - +0.290 / +0.069 ns
-     - signoff_final.rst
+     - +0.315 / +0.082 ns
+     - release_1_1.rst
    * - flat, shift setup WNS slow / fast
-     - +18.289 / +19.146 ns
-     - signoff_final.rst
+     - +18.361 / +19.176 ns
+     - release_1_1.rst
    * - flat, shift hold WNS slow / fast
-     - +0.290 / +0.069 ns
-     - signoff_final.rst
+     - +0.315 / +0.082 ns
+     - release_1_1.rst
    * - partition clock pin against its budget, slow / typical / fast
-     - within 0.011 / 0.012 / 0.010 ns (limit 0.15)
-     - signoff_final.rst, doc/partition_budget.rst
+     - within 0.005 / 0.004 / 0.005 ns (limit 0.15)
+     - release_1_1.rst, doc/partition_budget.rst
    * - static IR drop, partition / top
-     - 0.027% / 0.142% (limit 1.5% each)
-     - signoff_final.rst
+     - 0.031% / 0.090% (limit 1.5% each)
+     - release_1_1.rst
    * - power on the testbench workload, typical (estimate)
-     - 106.5 mW, 84.0 mW of it in the partitions and SRAMs
-     - signoff_final.rst
+     - 107.6 mW, 80.9 mW of it in the four partitions
+     - release_1_1.rst
    * - DRC, LVS, antennas
      - clean at both levels, with the kit's main rules
-     - signoff_final.rst
+     - release_1_1.rst
 
 Power
 -----
@@ -437,8 +437,8 @@ pin shape on both edges, so a grid that feeds one side only leaves the
 block's drop figures unproven.
 
 The block's static drop is limited to 3% of the supply. The drops of its two
-levels add, so the partition and the top are each held to 1.5%, and the
-block measured 0.265% in all. The chip's drop up to the block's pins comes on
+levels add, so the partition and the top are each held to 1.5%, and they
+measured 0.031% and 0.090%. The chip's drop up to the block's pins comes on
 top of that. The power on the workload draws about 90 mA from 1.2 V.
 
 Liberty views
@@ -453,9 +453,10 @@ reads each partition by the partition's view of the same corner. The
 constraints' ``set_driving_cell`` lines are passed over, because the clock's
 driver would otherwise count in every arc of the model.
 
-The views read the kit's standard-cell Liberty (revision 0.1.4), while the
-layout flow and the sign-off read the flow's copy (revision 0.1.3), which is
-faster: on the top's worst setup path at slow the two differ by 0.28 ns.
+The views read the kit's standard-cell Liberty (revision 0.1.4), as the
+layout flow and the sign-off do. The flow platform's older copy (revision
+0.1.3) reads about 0.28 ns more setup slack at slow on the top, so a chip
+timed with it would read the block faster than it was signed off.
 
 The views leave out the following:
 

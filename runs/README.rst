@@ -200,13 +200,75 @@ without fill, in um2.
      -
      -
      - signoff_final.rst
+   * - Liberty of record (0.1.4), no spares
+     - pae_quad
+     - routed, sign-off timing only
+     - +0.903
+     - 0
+     - +0.065
+     - 0
+     -
+     -
+     - release_1_1.rst
+   * - Liberty of record, spares
+     - pae_quad
+     - routed, whole sign-off
+     - +0.915
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 226,129
+     - release_1_1.rst
+   * - Liberty of record, no spares, 1.0 regions
+     - chirripo_pae
+     - placed (ideal clock)
+     - -0.931
+     - -10.060
+     -
+     -
+     -
+     - 384,609
+     - top_placed_timing.rst
+   * - regions fixed, port buffers at pins, spares
+     - chirripo_pae
+     - placed (ideal clock)
+     - +0.586
+     - 0
+     -
+     -
+     -
+     - 390,426
+     - top_placed_timing.rst
+   * - the same, routed
+     - chirripo_pae
+     - routed, whole sign-off
+     - +1.373
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 419,841
+     - release_1_1.rst
+   * - both levels flat, 1.1
+     - block
+     - routed, flat timing
+     - +0.914
+     - 0
+     - +0.082
+     -
+     -
+     -
+     - release_1_1.rst
 
 ``mutant_read_enable.rst`` records the read-enable mutant that no port test
 can see, ``handoff_readback.rst`` the read-back of the hand-off set, and
 ``antenna_strict.rst`` the stricter antenna analysis of the top.
 ``clean_rebuild.rst`` records ``make signoff`` from a clean checkout of the
-first signed-off layouts, and ``release_1_0.rst`` the release run from a clean
-clone of the release candidate, with ``signoff run --release`` on both levels
-and the hand-off set.
+first signed-off layouts, and ``release_1_0.rst`` and ``release_1_1.rst`` the
+release runs from a clean clone of each release candidate, with ``signoff run
+--release`` on both levels and the hand-off set. ``top_placed_timing.rst``
+records the attempts on the top's placed timing, and ``library_record.txt`` is
+an excerpt of the library record of release 1.1.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command's record check compares against.

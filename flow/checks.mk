@@ -189,7 +189,7 @@ library-record-bad: $(PAE_QUAD_PLACED_ODB)
 	  $(LAYOUT_SCRIPT) flow/scripts/placed_report.tcl > $(CHECK_DIR)/bad/libraries.log 2>&1
 	! python3 scripts/library_record.py --records $(CHECK_DIR)/bad/libraries --flow-logs none \
 	  --require placed_report_other_copy > $(CHECK_DIR)/bad/library_record.txt
-	grep -E '^(MISS|FAIL)' $(CHECK_DIR)/bad/library_record.txt
+	sed -n 's/^MISS /planted fault reported: /p' $(CHECK_DIR)/bad/library_record.txt
 	grep -q '^MISS placed_report_other_copy slow: .*: not the Liberty of record$$' $(CHECK_DIR)/bad/library_record.txt
 
 # Spare cells: every register with a spare of each kind within reach, and the
@@ -211,5 +211,6 @@ spares-checks-faults: $(PAE_QUAD_PLACED_ODB) $(CHIRRIPO_PAE_PLACED_ODB)
 	  grep -q '^  .* has no sdfrbp within $(SPARE_DISTANCE) um' $(CHECK_DIR)/bad/spares_far_$$level.log || exit 1; \
 	  ! SPARE_FAULT=connected DESIGN_ODB=$$odb $(LAYOUT_SCRIPT) scripts/check_spares.tcl > $(CHECK_DIR)/bad/spares_connected_$$level.log 2>&1 || exit 1; \
 	  grep -q '^  spare_.* shares net .* with .* other pins' $(CHECK_DIR)/bad/spares_connected_$$level.log || exit 1; \
-	  grep -hE '^(fault|misses|connections|FAIL)' $(CHECK_DIR)/bad/spares_far_$$level.log $(CHECK_DIR)/bad/spares_connected_$$level.log; \
+	  sed -nE "s/^(fault: .*|misses: .*|connections: .*)/planted fault reported, $$level: \\1/p" \
+	    $(CHECK_DIR)/bad/spares_far_$$level.log $(CHECK_DIR)/bad/spares_connected_$$level.log; \
 	done

@@ -413,7 +413,7 @@ and scan flops, the clock tree and repair bring them to 1.21 times that in the
 routed partition, about 219,600 um2. (318,880 + 219,600) / 0.52 = 1,035,500
 um2, which is 190 rows of 3.78 um by 3,004 sites of 0.48 um: a core of
 1,441.92 x 718.20 um (2.0:1) in a die of 1,451.52 x 725.76 um. The routed
-partition reads 52.2%.
+partition reads 52.63% with its spare cells and 52.24% without them.
 
 Two SRAMs sit on the north edge (R0, pins facing south) and two on the south
 edge (MX, pins facing north), all four flush with the east core edge, with a
@@ -570,8 +570,8 @@ zero at both levels, in the flow's own timing. That margin is not derived to
 cover the worst case of the two losses above together (0.1 ns from the
 placement estimate to the extracted wires, and 0.1 ns more on outputs in flat
 timing, which would need 0.23 ns); it is held by the check instead. On the
-final layouts the losses were smaller: the worst flat hold is +0.069 ns on
-partition SRAM data pins, and on the block's outputs +0.125 ns.
+final layouts the losses were smaller: the worst flat hold is +0.082 ns on
+partition SRAM data pins.
 
 .. list-table::
    :header-rows: 1
@@ -581,29 +581,34 @@ partition SRAM data pins, and on the block's outputs +0.125 ns.
      - fast
      - limit
    * - top, clock pin to each partition clock pin
-     - 0.72 to 0.74 ns
-     - 0.31 to 0.33 ns
+     - 0.855 to 0.863 ns
+     - 0.375 to 0.381 ns
      - within 0.15 ns of the budget
    * - partition, clock pin to flops and SRAM clock pins
-     - 0.54 to 0.93 ns
-     - 0.25 to 0.43 ns
+     - 0.67 to 0.93 ns
+     - 0.31 to 0.42 ns
      -
    * - spine registers, partition registers, means
-     - 1.556, 1.585 ns
-     - 0.688, 0.723 ns
+     - 1.706, 1.744 ns
+     - 0.761, 0.775 ns
+     -
+   * - reference SRAM
+     - 1.449 ns
+     - 0.630 ns
      -
    * - insertion, every flop and SRAM clock pin
-     - 1.662 ns
-     - 0.764 ns
+     - 1.793 ns
+     - 0.797 ns
      - 5.1 ns
    * - skew over both levels
-     - 0.399 ns
-     - 0.206 ns
+     - 0.345 ns
+     - 0.167 ns
      - 0.7 ns
 
-The flat skew is set inside the partition, by its SRAMs against its latest
-register; the spine's registers and memory lie within that range. The
-figures are from the layout of runs/spine_clock.rst.
+The flat skew runs from the reference SRAM, whose own branch clocks it
+earliest, to the partitions' latest registers. The spine's registers and the
+partitions' SRAMs lie within that range. The figures are from the layouts of
+release 1.1 (runs/release_1_1.rst, ``make clock-reports``).
 
 Power grid
 ----------

@@ -10,7 +10,8 @@ whether the covering test has been run and what it gave. Rows C1 to C4 are
 findings on the signed-off layouts that changed the clock tree and the
 floorplan; that change was reviewed the same way, which gave rows C5 to C8.
 Rows S1 to S10 come from the same kind of review of release 1.1's two new
-parts of the plan, the Liberty of record and the spare cells.
+parts of the plan, the Liberty of record and the spare cells, and rows L1 to
+L3 are findings of release 1.1's own runs.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +316,38 @@ parts of the plan, the Liberty of record and the spare cells.
      - The plan states it.
      - ``make checks-flat``
      - stated in the plan
+   * - L1
+     - medium
+     - The steps read two revisions of the standard-cell Liberty: the flow
+       and the sign-off the platform's 0.1.3, the views, flat timing and the
+       read-back the kit's 0.1.4, which reads 0.28 ns less setup at slow on
+       the top. The top's sign-off read views of one revision and its own
+       cells in the other.
+     - ``flow/libraries.mk`` names the kit's 0.1.4 files once for every step
+       and generates the sign-off corners; each step notes what it read.
+     - ``make library-record`` (213 reads by 47 steps, all of record),
+       ``make library-record-bad``; read-back within 2 ps of the sign-off
+       (runs/release_1_1.rst)
+     - fixed, run
+   * - L2
+     - medium
+     - At placement the top missed its target (-0.931 ns with the 1.1
+       libraries, -1.142 ns in release 1.0): buffers and logic on nets
+       between two spine regions, and the port buffers, belonged to no region
+       and were placed in the rows between regions, up to 1,000 um from both
+       ends.
+     - The read chain's last return stage joins the north region, a cell fed
+       from one region joins it, timing-driven placement keeps no buffers,
+       and port buffers go to their pins.
+     - runs/top_placed_timing.rst (+0.586 ns placed)
+     - fixed, run
+   * - L3
+     - medium
+     - The trigger and apply registers were held at the south pins, not at
+       mid-height as the plan says, because the region's exception list was
+       searched with the register name as the pattern; the floorplan check
+       had the same reversal and passed.
+     - Both match each pattern against the name, and the check holds the
+       excepted registers within 200 um of mid-height.
+     - ``make chirripo_pae-checks`` (36 and 40 um from the middle)
+     - fixed, run

@@ -154,6 +154,10 @@ routed, the top's 42 islands 7,772.9 um2, 1.92%. Every register of both
 levels has a spare of each kind within 150 um on the placed and the final
 layouts (``make pae_quad-checks``, ``make chirripo_pae-checks``).
 
+The stricter antenna deck (``make checks-antenna``) on the final top listed
+446 gate inputs, none over the limit of 200 and none over the kit's rule,
+with a worst metal ratio of 199.8 (release 1.0: 583 inputs, worst 199.5).
+
 Library record
 --------------
 
@@ -191,3 +195,62 @@ paths, which the top reads through their views: the flat worst setup path
 lies inside the partitions (+0.914 ns against the partition's own +0.915 ns).
 The GDS and LEF check, the pin tables of doc/integration_pins.rst and the
 planted faults of ``make handoff-bad`` passed as in release 1.0.
+
+Release run from a clean clone
+------------------------------
+
+Commit cf116a6 (``cf116a60cf0528abfec10a70a737cf91714fb29f``) is the
+release candidate. It was cloned into an empty folder, with an empty build
+folder and an empty ``HOME``, and built with
+
+::
+
+   make signoff
+   make handoff
+   make handoff-readback
+   make doc-pins-check
+   make handoff-bad
+
+The sequence took 40 minutes on the machine's 15 cores and every step exited
+0. ``make signoff`` built both levels from the RTL to GDS through the ECO
+stage (which found no miss at either level), ran ``signoff run --release`` on
+each, the project's own checks, the clock reports, the cell counts, the
+library record of every step and the stricter antenna analysis::
+
+   SIGNOFF PASS pae_quad: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS chirripo_pae: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   PASS flat_timing func slow
+   PASS flat_timing func fast
+   PASS flat_timing shift slow
+   PASS flat_timing shift fast
+   PASS hold_buffers pae_quad
+   PASS hold_buffers chirripo_pae
+   PASS utilization
+   PASS scan_shift
+   PASS reset_xcheck
+   PASS reset_xcheck
+   libraries of record: revision 0.1.4, 47 steps, 211 reads
+   PASS
+   PASS antenna_strict: 446 gate inputs listed, none over the limit, 0 over the kit's rule, worst metal ratio 199.8
+
+Both runs passed ``record`` (within 2% of runs/signoff.csv), ``goals`` and,
+at the top, ``levels``. The clone lay outside the folder that holds the
+locked limits, so its ``lock`` check had nothing to compare and reads N/A;
+``signoff lock`` in the working tree compared both locked files and passed
+(``LOCK PASS``). The final DEFs of both levels are identical, byte for byte,
+to those of the working tree that the figures above come from; the GDS files
+have the same size and differ only in their creation dates (about 1,300
+bytes of date records). The read-back of the rebuilt hand-off set gave the
+table above again, the pin tables matched the top's LEF, and
+``make handoff-bad`` saw the manifest, GDS and SDC checks fail on their
+planted faults.
+
+Release 1.0 stays buildable from commit 1028142: a clean clone of it, with an
+empty ``HOME``, passed its own ``.ci/run`` ("12 passed, 0 failed", 5 minutes)
+on the same machine after the 1.1 runs. Its whole sign-off was not run
+again.
+
+CI (``.ci/run``) passed on a clean clone of commit 4a73580, which has the
+same flow, in 5 minutes with an empty ``HOME``: "12 passed, 0 failed". It
+now also runs the spare-cell check on planted faults at both levels, the
+library record and its failing case.

@@ -12,20 +12,33 @@ strobe. The design has two levels: four copies of the hardened partition
 
 ![routed top level: the spine on the west, four partitions stacked against the east edge](doc/images/chirripo_pae_routed.png)
 
-**Release 1.0.** Both levels are signed off by the machine's `signoff`
-command, the sign-off of record: `signoff run --release` gives SIGNOFF PASS on
-the partition (30 checks) and on the top (31 checks, the partition's run, the
-die-area goals and the record included), and the project's own checks pass
-on the same layouts (flat timing of both
-levels, clock reports, hold-buffer area, utilization and channels, the south
-port registers, the scan shift simulation through all 8 chains and the
-four-state reset simulation). The figures below come from commit 1028142,
-the release candidate: its layouts were signed off with `--record`
-(runs/signoff_final.rst) and rebuilt, byte for byte, from a clean clone of
-that commit with `make signoff` and `make handoff` (runs/release_1_0.rst).
-Later commits change only documents and run records. `make handoff` builds
-the hand-off set in `build/handoff/`, one folder per level, with a manifest of
-sizes and checksums.
+**Release 1.1.** Both levels are signed off by the machine's `signoff`
+command, the sign-off of record, and every step that times or sizes cells now
+reads one Liberty revision, the kit's installed copy (0.1.4), named once in
+`flow/libraries.mk` (see [tools/README.rst](tools/README.rst)). Both levels
+carry spare-cell islands for metal-only changes, and the top's placement keeps
+its nets inside their regions, which brings its placed timing from -1.142 ns
+to +0.586 ns. The figures below come from commit cf116a6, the release
+candidate: its layouts were signed off with `--record` and rebuilt, byte for
+byte, from a clean clone with `make signoff` and `make handoff`, which ran
+`signoff run --release` on both levels and the project's own checks
+(runs/release_1_1.rst). Later commits change only documents and run records.
+
+| release | commit | what changed | sign-off |
+|---|---|---|---|
+| 1.0 | 1028142 | first sign-off of both levels, hand-off set | SIGNOFF PASS, `--release`, partition 30 checks, top 31 |
+| 1.1 | cf116a6 | one Liberty revision of record, spare cells, placed timing of the top, partition budget re-measured | SIGNOFF PASS, `--release`, partition 29 checks, top 30, the lock compared apart (LOCK PASS) |
+
+Release 1.0 stays buildable from its commit:
+
+    git worktree add ../chirripo-pae-1.0 1028142
+    cd ../chirripo-pae-1.0 && make signoff && make handoff
+
+A clean clone of 1028142 passed its own `.ci/run` again during release 1.1
+("12 passed, 0 failed", 5 minutes); its whole sign-off was not run again.
+
+`make handoff` builds the hand-off set in `build/handoff/`, one folder per
+level, with a manifest of sizes and checksums.
 
 The RTL is frozen. A later RTL change needs a reason from a report, a review
 or a failing test, recorded with the change.
@@ -38,28 +51,31 @@ on the partitions' views and is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, WNS >= 0 | partition +1.124 ns, top +1.261 ns, flat +0.787 ns | whole sign-off of each level, `make checks-flat` (runs/signoff_final.rst) |
-| hold at slow and fast, 50 ps uncertainty | WNS >= 0 | partition +0.087 ns, top +0.099 ns, flat +0.069 ns (at fast) | the same |
-| scan shift, 25 MHz | met | partition +9.200 ns, top +18.383 ns setup; 8 chains flush in simulation | sign-off, `make checks-scan` |
+| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, WNS >= 0 | partition +0.915 ns, top +1.373 ns, flat +0.914 ns | whole sign-off of each level, `make checks-flat` (runs/release_1_1.rst) |
+| hold at slow and fast, 50 ps uncertainty | WNS >= 0 | partition +0.082 ns, top +0.072 ns, flat +0.082 ns (at fast) | the same |
+| scan shift, 25 MHz | met | partition +9.189 ns, top +18.436 ns setup; 8 chains flush in simulation | sign-off, `make checks-scan` |
 | update time, trigger to apply | 9,600 cycles | 8,946 at N = 40, 9,161 at N = 255 | `make bench` (workload, settle255) |
-| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.662 ns at slow | `make checks-flat`, `make clock-reports` |
-| skew, flat over both levels | 0.7 ns | 0.399 ns at slow, 0.206 ns at fast | the same (runs/spine_clock.rst) |
-| partition pin latency against its budget | within 0.15 ns | 0.011 ns at slow, 0.012 ns at typical, 0.010 ns at fast | `make checks-flat`, doc/partition_budget.rst |
-| port registers against their mean arrival | 500 ps (with macros) | partition 0.059 ns, top 0.062 ns, flat 0.067 ns | sign-off `clocks`, `make checks-flat` |
-| hold buffers | under 10% of standard-cell area | partition 2.45%, top 0.86% | `make checks-hold` |
-| utilization per partition | 52% | 52.20% | sign-off `placement`, `make checks-utilization` |
+| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.793 ns at slow | `make checks-flat`, `make clock-reports` |
+| skew, flat over both levels | 0.7 ns | 0.345 ns at slow, 0.167 ns at fast | the same |
+| partition pin latency against its budget | within 0.15 ns | 0.005 ns at slow, 0.004 ns at typical, 0.005 ns at fast | `make checks-flat`, doc/partition_budget.rst |
+| port registers against their mean arrival | 500 ps (with macros) | partition 0.049 ns, top 0.059 ns | sign-off `clocks` |
+| hold buffers | under 10% of standard-cell area | partition 2.80%, top 2.50% | `make checks-hold` |
+| utilization per partition | 52% | 52.63% with spares, 52.24% without | sign-off `placement`, `make checks-utilization` |
 | channels between partitions | 20 um or less | 10.08 um | `make checks-utilization` |
-| static IR drop | 1.5% per level (3% in all) | partition 0.027%, top 0.142% | sign-off `ir` |
+| static IR drop | 1.5% per level (3% in all) | partition 0.031%, top 0.090% | sign-off `ir` |
 | DRC, LVS | clean, no waiver | partition clean, top clean (the kit's main rules) | sign-off `drc`, `lvs` |
 | coverage | 90% of lines and branches | 100% and 100% after written exclusions | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off `mutants` (runs/mutant_read_enable.rst) |
 | die area goals | 1,054,000 and 5,723,000 um2 | 1,053,455 and 5,722,266 um2 | sign-off `goals` |
-| cells | about 17,000 per partition, 14,000 top, 82,000 placed in all | 17,064 per partition, 26,047 top, 94,303 in all (routed, without fill) | `make cell-counts` |
+| cells | about 17,000 per partition, 14,000 top, 82,000 placed in all | 17,295 per partition, 27,040 top, 96,220 in all, 1,690 spares among them (routed, without fill) | `make cell-counts` |
+| top's setup at placement, ideal clock | about 5% of the period (-0.43 ns) | +0.586 ns | `make chirripo_pae-place` (runs/top_placed_timing.rst) |
+| spare cells within reach of every register | one of each kind within 150 um | met at both levels, placed and final | `make pae_quad-checks`, `make chirripo_pae-checks` |
 
 The sizes are COEF_WIDTH = 14, the accepted width whose partition comes
-nearest 17,000 cells. The top is 12,000 cells over its estimate, because the
-measurement scheme needs two full-rate demodulators (runs/first_synthesis.rst)
-and the top places 1,392 antenna diodes beside the partition pins.
+nearest 17,000 cells. The top is 13,000 cells over its estimate, because the
+measurement scheme needs two full-rate demodulators (runs/first_synthesis.rst),
+the top places 1,392 antenna diodes beside the partition pins, and it holds
+546 spare cells.
 
 ## Using the repository
 
@@ -69,10 +85,11 @@ The test command, which CI runs, is
 
 It runs the reference model's checks, `signoff run --only
 lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench`
-at the partition, the partition's flow through global placement with its
-floorplan and flow checks and an equivalence proof, the top's placement with
-the check of its south port registers (and that check on a planted fault),
-and `signoff run --early` at both levels. It took 5 minutes in a clean clone.
+at the partition, the partition's flow to its views with its floorplan, flow
+and spare-cell checks and an equivalence proof, the top's placement with the
+check of its south port registers and spares, each check of the spares and
+the south region on a planted fault, the library record and its failing
+case, and `signoff run --early` at both levels. It took 5 minutes in a clean clone.
 Other targets:
 
 | target | what it does |
@@ -80,9 +97,11 @@ Other targets:
 | `make bench` | builds the top-level testbench and runs its 12 runs (`RUNS="reset hyst"` for some) |
 | `make model` | the reference model's self-checks |
 | `make pae_quad-place`, `make chirripo_pae-place` | a level through global placement |
-| `make signoff` | every level from a clean checkout to GDS through the ECO stage, then `signoff run --release` on both levels, the project's own checks and the stricter antenna analysis |
+| `make signoff` | every level from a clean checkout to GDS through the ECO stage, then `signoff run --release` on both levels, the project's own checks, the library record and the stricter antenna analysis |
 | `make handoff` | the hand-off set in `build/handoff/`; `make handoff-readback` reads it back as a chip team would |
 | `make checks`, `make clock-reports`, `make cell-counts` | flat timing and the other own checks, clock reports of each level and flat, cells per level |
+| `make library-record`, `make library-record-bad` | the Liberty files and revisions that each step read, against the Liberty of record, and the record failing on the other copy |
+| `make spares-checks-faults` | the spare-cell check failing on a moved spare flop and on a connected spare |
 
 The project needs the sign-off command `signoff` (the machine's sign-off of
 record), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Python 3 and
@@ -92,12 +111,18 @@ equivalence tools, their versions and the step each one runs are listed in
 
 ## Closed and open
 
-Closed in this release: the flat skew (0.634 to 0.399 ns) and flat hold at
-fast (+0.007 to +0.069 ns) through a spine clock balanced against the
-partitions; the south port registers held at the south pins and checked in
-CI; an ECO stage between routing and finishing at both levels; every corner
-of the partition's clock budget measured flat; a hand-off set that reads on
-its own, with its read-back.
+Closed in this release: one Liberty revision for every step, with a record of
+what each step read that fails on the other copy (`make library-record`);
+spare-cell islands at both levels, checked for reach and ties on every placed
+and final layout; the top's placed timing (-1.142 to +0.586 ns); the trigger
+and apply registers, which release 1.0 held at the south pins through a
+reversed pattern search, now at mid-height as the plan says; the partition's
+clock budget re-measured flat (runs/top_placed_timing.rst,
+runs/release_1_1.rst).
+
+Utilization of the partition is 52.63% with its spares and 52.24% without
+them (the plan's 52% +/- 2). The spares take 1.83% of the partition's
+standard-cell area (22 islands) and 1.92% of the top's (42 islands).
 
 Open, or weak:
 
@@ -112,17 +137,16 @@ Open, or weak:
   during capture). No port-level test can see it, the bench may not reach
   inside the design, and the command's own proof that no output uses it ran
   out of time (runs/mutant_read_enable.rst).
-- The top's timing at the placement stage, with ideal clocks and before the
-  tree and repair, reads -1.142 ns on the read chain's return path into the
-  channel demodulator, through a string of buffers that timing-driven
-  placement leaves. Routed, the top meets timing with +1.261 ns.
-- The layout flow and the sign-off command time the standard cells with the
-  flow's copy of the Liberty (revision 0.1.3); the project's own timing, the
-  views and the hand-off read-back use the kit's (revision 0.1.4), which reads
-  0.28 ns less setup slack at slow on the top (runs/handoff_readback.rst).
 - Flat timing counts an output's minimum delay from the reference register's
   late arrival, where the sign-off takes its early one, so it reads output
   hold about 0.1 ns below the sign-off.
+- The spare cells have not been used in a metal-only change; the procedure in
+  the plan is untried. The top's placed figure of +0.586 ns is one placer
+  seed; two other seeds were run only before the last of the three fixes
+  (runs/top_placed_timing.rst).
+- The flow platform's technology LEF, which the router reads, lacks two of
+  the kit's rules (TopVia1 enclosure in Metal5, TopMetal2 wide-line spacing);
+  the kit's deck at the sign-off checks them and finds none broken.
 
 ## Documents
 

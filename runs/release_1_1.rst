@@ -234,10 +234,18 @@ library record of every step and the stricter antenna analysis::
    PASS antenna_strict: 446 gate inputs listed, none over the limit, 0 over the kit's rule, worst metal ratio 199.8
 
 Both runs passed ``record`` (within 2% of runs/signoff.csv), ``goals`` and,
-at the top, ``levels``. The clone lay outside the folder that holds the
-locked limits, so its ``lock`` check had nothing to compare and reads N/A;
-``signoff lock`` in the working tree compared both locked files and passed
-(``LOCK PASS``). The final DEFs of both levels are identical, byte for byte,
+at the top, ``levels``. This clone lay outside the folder that holds the
+locked limits, so its ``lock`` check had nothing to compare and reads N/A.
+The same sequence was therefore run once more from a second clean clone of
+cf116a6 beside that folder, again with an empty ``HOME``. It took 39 minutes,
+every step exited 0, every own check above passed with the same lines, and
+the lock was compared too::
+
+   SIGNOFF PASS pae_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS chirripo_pae: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its final DEFs equal those of the first clone and of the working tree, byte
+for byte. The final DEFs of both levels are identical, byte for byte,
 to those of the working tree that the figures above come from; the GDS files
 have the same size and differ only in their creation dates (about 1,300
 bytes of date records). The read-back of the rebuilt hand-off set gave the

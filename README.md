@@ -27,7 +27,7 @@ byte, from a clean clone with `make signoff` and `make handoff`, which ran
 | release | commit | what changed | sign-off |
 |---|---|---|---|
 | 1.0 | 1028142 | first sign-off of both levels, hand-off set | SIGNOFF PASS, `--release`, partition 30 checks, top 31 |
-| 1.1 | cf116a6 | one Liberty revision of record, spare cells, placed timing of the top, partition budget re-measured | SIGNOFF PASS, `--release`, partition 29 checks, top 30, the lock compared apart (LOCK PASS) |
+| 1.1 | cf116a6 | one Liberty revision of record, spare cells, placed timing of the top, partition budget re-measured | SIGNOFF PASS, `--release`, partition 30 checks, top 31 |
 
 Release 1.0 stays buildable from its commit:
 

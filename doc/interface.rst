@@ -217,8 +217,9 @@ All registers are 16 bits. Unused bits read 0 and ignore writes.
      - STATE
      - RO
      - 0
-     - bit 0 busy, bits 15:8 number of updates and apply commands completed,
-       modulo 256, counted at edge *P* + 1
+     - bit 0 busy, bit 1 ``refused`` (from release 1.2), bits 15:8 number of
+       updates and apply commands completed, modulo 256, counted at edge
+       *P* + 1
    * - 0x10 + k
      - CORR[k]
      - RW
@@ -238,6 +239,32 @@ All registers are 16 bits. Unused bits read 0 and ignore writes.
 
 The reset NCO step 0x5555 is one third of a turn per sample, the 38.4 MHz tone
 at 115.2 MHz to within 0.0015%.
+
+The refused bit
+^^^^^^^^^^^^^^^
+
+STATE bit 1, ``refused``, tells a host that polls STATE that a trigger or
+apply command was refused since the last one was taken, without reading every
+status message. *H* is the edge that takes the command's header byte.
+
+- It is set at edge *H* when the command is refused.
+- It is cleared at edge *H* when a trigger or apply command is taken.
+- It is cleared by reset, and reads 0 after reset (see Reset).
+- A read returns it under the READ_DATA rule, as it is just after the edge that
+  took the read command.
+
+A set and a clear never fall on the same edge, since each comes from its own
+header byte. No read is taken at a set or a clear either, since edge *H* takes
+the trigger or apply header itself. After a refusal ``cmd_ready`` is low from
+edge *H* until the REFUSED message has been sent (see Status messages), so the
+first read taken after it returns the bit set. A read taken at *H* + 1, the
+edge after a taken trigger or apply header, returns the bit clear, with busy
+set.
+
+A reset clears the bit, whatever came before: a read taken at the first edge
+that can take a command byte after reset, *F* + 268, returns it clear. A
+refused command whose header was taken at edge *E* - 1 or earlier, whose
+REFUSED message the reset abandons, leaves no trace in it either.
 
 Meeting requests
 ^^^^^^^^^^^^^^^^
@@ -497,3 +524,20 @@ In scan shift ``scan_en`` is 1 and ``smp_clk`` runs at up to 25 MHz. The 8
 chains run from ``scan_in[j]`` to ``scan_out[j]``. Every flip-flop is on a
 chain, and clock gates pass the clock while ``scan_en`` is 1. The chain
 lengths and order are given by the layout.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+   * - 1.0
+     - first release
+   * - 1.1
+     - no change at the ports
+   * - 1.2
+     - STATE bit 1, ``refused``: set by a refused trigger or apply command,
+       cleared by a taken one and by reset (The refused bit, under Registers).
+       It was 0 before. Made as a metal-only change at the top.

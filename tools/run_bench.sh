@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-runs_all="workload settle255 align sense floor hyst coef reset backpressure latency measure lodelay"
+# the runs that design.json gives the sign-off bench
+runs_all=$(python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"] if arg.startswith("+test=")))')
 runs="${*:-$runs_all}"
 out=build/bench
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

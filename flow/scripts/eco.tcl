@@ -1,42 +1,13 @@
 set started [clock milliseconds]
+set stage eco
 set report [open $::env(ECO_REPORT) w]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set rounds $::env(ECO_ROUNDS)
+source [file dirname [info script]]/routed_edit.tcl
 
-proc note {text} {
-  puts $text
-  puts $::report $text
-  flush $::report
-}
-
-proc stop {text} {
-  note "eco FAIL: $text"
-  close $::report
-  error $text
-}
-
-# corners, as the level's flow reads them
-source [file dirname [info script]]/libraries.tcl
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  file delete $::env(LIBRARY_RECORD_DIR)/$::env(DESIGN_NAME)_eco.$corner.txt
-  foreach file $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $file
-    record_library $::env(DESIGN_NAME)_eco $corner $file
-  }
-}
-read_db $::env(ECO_SOURCE)
-set block [ord::get_db_block]
-note "eco on $::env(ECO_SOURCE)"
-
-# functional constraints, with the port budgets against the built tree
-set ::clock_tree_built 1
-foreach sdc $::env(ECO_SDC) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+read_corners
+read_routed $::env(ECO_SOURCE) $::env(ECO_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc extract {} {
@@ -77,16 +48,7 @@ proc slack_summary {label} {
   expr {$misses + [tcl::mathop::+ {*}$electrical]}
 }
 
-# masters and places of the cells but fill, and the pins of each signal net
-proc cell_state {} {
-  set cells {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-
+# the pins of each signal net
 proc net_pins {} {
   set nets {}
   foreach net [$::block getNets] {
@@ -96,18 +58,6 @@ proc net_pins {} {
     dict set nets [$net getName] [lsort $pins]
   }
   return $nets
-}
-
-proc wire_shapes {} {
-  set wires {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set box [$wire getBBox]
-    dict set wires [$net getName] [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return $wires
 }
 
 extract
@@ -128,12 +78,12 @@ if {$misses == 0} {
 # Fill cells come out before any cell is sized or added, and go back once
 # the nets are routed again.
 remove_fillers
-set first_cells [cell_state]
+set first_cells [cell_state 1]
 set first_wires [wire_shapes]
 source $::env(FASTROUTE_TCL)
 
 for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
-  set cells [cell_state]
+  set cells [cell_state 1]
   set pins [net_pins]
   global_route -start_incremental
 
@@ -186,26 +136,7 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   note "round $round: [llength $changed] cells new, sized or moved, [dict size $touched] nets touched, $cleared wires removed"
   global_route -end_incremental
 
-  # A pin that the router finds no way into stops it, also on nets that the
-  # edit did not touch. Their wires are removed and the route is run again.
-  if {[catch {detailed_route -verbose 0} message]} {
-    set blocked [regexp -all -inline {No access point for (\S+)\.} $message]
-    if {![llength $blocked]} {
-      stop "detailed route: $message"
-    }
-    foreach {match pin} $blocked {
-      set net [[$block findITerm $pin] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    note "round $round: no access to [expr {[llength $blocked] / 2}] pins, their nets routed again"
-    detailed_route -verbose 0
-  }
-  set violations [drt::detailed_route_num_drvs]
-  if {$violations > 0} {
-    stop "$violations routing violations after round $round"
-  }
+  route_detail "round $round"
 
   extract
   set misses [slack_summary "round $round"]
@@ -216,25 +147,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# every net with two or more pins must be routed
-set open {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend open [$net getName]
-  }
-}
-if {[llength $open]} {
-  stop "[llength $open] nets without wires, first [lindex $open 0]"
-}
+check_open_nets
 set antennas [check_antennas]
 if {$antennas > 0} {
   stop "$antennas antenna violations"
 }
 
 # changes against the routed database
-set last_cells [cell_state]
+set last_cells [cell_state 1]
 set resized 0
 set added 0
 set removed 0

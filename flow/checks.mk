@@ -12,6 +12,7 @@ CHECK_TOP_DEF ?= build/chirripo_pae/chirripo_pae_final.def
 CHECK_QUAD_DEF ?= build/pae_quad/pae_quad_final.def
 CHECK_TOP_PLACED_DEF ?= build/chirripo_pae/chirripo_pae_placed.def
 CHECK_QUAD_PLACED_DEF ?= build/pae_quad/pae_quad_placed.def
+CHECK_TOP_SYNTH_LOG ?= build/chirripo_pae/synth/synth.log
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_LEFS = $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
              $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -158,14 +159,14 @@ $(CLOCK_REPORT_DIR)/%.txt: scripts/clock_report.tcl $(CHECK_QUAD_NETLIST) $(CHEC
 # cells per level and in all, after synthesis and in the routed layouts
 cell-counts:
 	python3 scripts/cell_counts.py --partition-log build/pae_quad/synth/synth.log \
-	  --top-log build/chirripo_pae/synth/synth.log --partition-def $(CHECK_QUAD_DEF) --top-def $(CHECK_TOP_DEF)
+	  --top-log $(CHECK_TOP_SYNTH_LOG) --partition-def $(CHECK_QUAD_DEF) --top-def $(CHECK_TOP_DEF)
 
 # Liberty record: the files that each step read, against the Liberty of
 # record. The sign-off corners are generated from the same names.
 LIBRARY_RECORD = build/library_record.txt
 LIBRARY_FLOW_STEPS = pae_quad_synthesis chirripo_pae_synthesis pae_quad_base chirripo_pae_base pae_quad_eco \
   placed_report chirripo_pae_report check_placed_flow check_top_floorplan pae_quad_views
-LIBRARY_SIGNOFF_STEPS = $(LIBRARY_FLOW_STEPS) chirripo_pae_eco pae_quad_clock_report chirripo_pae_clock_report \
+LIBRARY_SIGNOFF_STEPS = $(LIBRARY_FLOW_STEPS) chirripo_pae_patch pae_quad_clock_report chirripo_pae_clock_report \
   flat_timing clock_report_pae_quad clock_report_chirripo_pae clock_report_flat
 LIBRARY_STEPS ?= $(LIBRARY_FLOW_STEPS)
 LIBRARY_OTHER_COPY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -82,6 +82,27 @@ if {![llength $registers]} {
   fail "no standard-cell registers"
 }
 
+# A patched layout names its used spares, each pin with the net that it must
+# be on, in one list.
+set patch {}
+set used {}
+if {[info exists ::env(SPARE_PATCH)] && $::env(SPARE_PATCH) ne ""} {
+  if {![file readable $::env(SPARE_PATCH)]} {
+    fail "SPARE_PATCH: $::env(SPARE_PATCH) cannot be read"
+  }
+  source $::env(SPARE_PATCH)
+  if {![info exists patch_pins] || ![llength $patch_pins] || [llength $patch_pins] % 2} {
+    fail "$::env(SPARE_PATCH) holds no list of pins and nets"
+  }
+  foreach {pin name} $patch_pins {
+    dict set patch $pin $name
+    set owner [lindex [split $pin /] 0]
+    if {[string match spare_* $owner]} {
+      dict set used $owner 1
+    }
+  }
+}
+
 # planted faults, in memory only
 if {[info exists ::env(SPARE_FAULT)] && $::env(SPARE_FAULT) ne ""} {
   switch -- $::env(SPARE_FAULT) {
@@ -126,8 +147,26 @@ if {[info exists ::env(SPARE_FAULT)] && $::env(SPARE_FAULT) ne ""} {
       $output connect $live
       puts "fault: [$spare getName] [[$output getMTerm] getName] connected to [$live getName]"
     }
+    tied {
+      # the first input of a used spare goes back to its island's low tie
+      foreach {pin name} $patch_pins {
+        lassign [split $pin /] owner term
+        set inst [$block findInst $owner]
+        if {[string match spare_* $owner] && [[[$inst findITerm $term] getMTerm] getIoType] eq "INPUT"} break
+      }
+      regexp {^spare_(\d+)_} $owner -> island
+      set iterm [$inst findITerm $term]
+      set tie [$block findNet spare_${island}_low_0]
+      set old [$iterm getNet]
+      foreach object [list $inst $tie $old] {
+        $object setDoNotTouch 0
+      }
+      $iterm disconnect
+      $iterm connect $tie
+      puts "fault: $pin left on spare_${island}_low_0"
+    }
     default {
-      fail "SPARE_FAULT $::env(SPARE_FAULT) is neither far nor connected"
+      fail "SPARE_FAULT $::env(SPARE_FAULT) is neither far, connected nor tied"
     }
   }
 }
@@ -183,12 +222,22 @@ foreach inst $spares {
     if {[$mterm getSigType] in {POWER GROUND}} continue
     set pin "[$inst getName]/[$mterm getName]"
     set net [$iterm getNet]
+    if {[dict exists $patch $pin]} {
+      set now [expr {$net eq "NULL" ? "no net" : [string map {\\ {}} [$net getName]]}]
+      if {$now ne [dict get $patch $pin]} {
+        lappend faults "$pin is on $now, the patch puts it on [dict get $patch $pin]"
+        incr connection_faults
+      }
+      continue
+    }
     if {[$mterm getIoType] eq "OUTPUT"} {
       if {$net eq "NULL"} continue
       set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
       if {$master in $ties} {
         foreach load [$net getITerms] {
           if {$load eq $iterm} continue
+          set load_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+          if {[dict exists $patch $load_pin] && [dict get $patch $load_pin] eq [$net getName]} continue
           if {![string match spare_* [[$load getInst] getName]] || [[$load getMTerm] getIoType] ne "INPUT"} {
             lappend faults "$pin drives [plain [$load getInst]]/[[$load getMTerm] getName]"
             incr connection_faults
@@ -253,10 +302,20 @@ foreach {kind master} $expected {
 }
 set positions {}
 foreach kind $kinds { dict set positions $kind {} }
+set free {}
+foreach kind $kinds { dict set free $kind {} }
 foreach inst $spares {
-  if {[regexp {^spare_\d+_(\w+)$} [$inst getName] -> kind] && [dict exists $positions $kind]
+  if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> island kind] && [dict exists $positions $kind]
       && [[$inst getMaster] getName] eq [dict get $expected $kind]} {
     dict lappend positions $kind [centre $inst]
+    if {![dict exists $used [$inst getName]]} {
+      dict lappend free $kind [centre $inst]
+    }
+  }
+}
+foreach name [dict keys $used] {
+  if {![regexp {^spare_(\d+)_(\w+)$} $name -> island kind] || ![dict exists $islands $island $kind]} {
+    lappend faults "$name is named by the patch but is no spare"
   }
 }
 set misses {}
@@ -267,6 +326,7 @@ foreach kind $kinds {
     lappend faults "no spare $kind"
   }
 }
+set lost {}
 foreach register $registers {
   lassign [centre $register] x y
   foreach kind $kinds {
@@ -274,6 +334,14 @@ foreach register $registers {
     foreach position [dict get $positions $kind] {
       lassign $position sx sy
       set best [expr {min($best, hypot($x - $sx, $y - $sy))}]
+    }
+    set best_free Inf
+    foreach position [dict get $free $kind] {
+      lassign $position sx sy
+      set best_free [expr {min($best_free, hypot($x - $sx, $y - $sy))}]
+    }
+    if {$best <= $distance && $best_free > $distance} {
+      dict lappend lost $kind [format "%s (%.1f um)" [plain $register] [expr {$best_free / $dbu}]]
     }
     if {$best > [lindex [dict get $worst $kind] 0]} {
       dict set worst $kind [list $best [plain $register]]
@@ -303,6 +371,22 @@ puts "registers: [llength $registers] standard-cell registers, limit $::env(SPAR
 foreach kind $kinds {
   lassign [dict get $worst $kind] best name
   puts [format "  %-8s %3d spares, worst %6.1f um at %s" $kind [llength [dict get $positions $kind]] [expr {$best / $dbu}] $name]
+}
+if {[dict size $used]} {
+  puts "used: [dict size $used] spares by the patch, [dict keys $used]"
+  puts "unused: [expr {[llength $spares] - [dict size $used]}] spares"
+  foreach kind $kinds {
+    set count [expr {[dict exists $lost $kind] ? [llength [dict get $lost $kind]] : 0}]
+    puts [format "  %-8s %3d unused, %d registers lost one within %s um" $kind [llength [dict get $free $kind]] $count $::env(SPARE_DISTANCE)]
+    if {$count} {
+      foreach line [lrange [dict get $lost $kind] 0 4] {
+        puts "      $line"
+      }
+      if {$count > 5} {
+        puts "      and [expr {$count - 5}] more"
+      }
+    }
+  }
 }
 puts "connections: [llength $spares] spares, $connection_faults faults"
 puts "misses: [llength $misses] register and kind pairs out of reach"

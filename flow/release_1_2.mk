@@ -98,7 +98,7 @@ $(RELEASE_TOP_NETLIST): $(ECO_DESIGN) tools/synth.tcl $(CHIRRIPO_PAE_SDC) flow/l
 # Metal3, so that the patch and the neighbours that make way for it leave the
 # upper masks alone.
 RELEASE_TOP_LAYERS = Metal2-Metal3
-RELEASE_TOP_ENDPOINTS = spare_10_sdfrbp/D spare_10_sdfrbp/SCD u_status.reply_payload*13*$$_DFFE_PP_/SCD \
+RELEASE_TOP_ENDPOINTS = spare_36_sdfrbp/D spare_36_sdfrbp/SCD u_cmd_decoder.write_address*3*$$_DFFE_PP_/SCD \
   u_status.reply_payload*1*$$_DFFE_PP_/D
 $(RELEASE_TOP_PATCH_ODB): $(BASE_TOP_FINAL_DEF) flow/scripts/metal_patch.tcl $(RELEASE_TOP_PINS) \
   $(PATCH_ROUTING_HOOK) $(CHIRRIPO_PAE_SDC) $(QUAD_ABSTRACT) build/pae_quad/pae_quad_typ.lib
@@ -139,6 +139,7 @@ $(RELEASE_TOP)/clock_report.txt: $(RELEASE_TOP_FINAL_ODB) flow/scripts/chirripo_
 # patch's list: used ones wired as it says, the others tied, and the reach of
 # those left
 chirripo_pae-release-checks: $(RELEASE_TOP_DEF)
+	set -o pipefail; $(call check_top_floorplan,$(RELEASE_TOP_FINAL_ODB)) | grep -E '^(south|excepted|PASS|FAIL|MISS)'
 	python3 scripts/mask_diff.py $(BASE_TOP_FINAL_DEF) $(RELEASE_TOP_DEF) | tee $(RELEASE_TOP)/mask_diff.txt
 	SPARE_PATCH=$(RELEASE_TOP_PINS) $(call check_spares,$(RELEASE_TOP_FINAL_ODB),$(RELEASE_TOP)/check_spares_final.log)
 	grep -E '^(used|unused|  [a-z0-9_]+ +[0-9]+ unused)' $(RELEASE_TOP)/check_spares_final.log

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# release sign-off: every level from a clean build to GDS through the ECO
-# stage, then the sign-off command on each level with the release bars, the
-# project's own checks, the library record and the stricter antenna analysis
-# of the top
+# release sign-off: the partition from a clean build to GDS through the ECO
+# stage, release 1.1's layouts rebuilt from their commit and the top's
+# metal-only patch of release 1.2, then the sign-off command on each level
+# with the release bars, the project's own checks, the library record and
+# the stricter antenna analysis of the top
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,12 +16,14 @@ mkdir -p "$out"
 status=0
 
 make pae_quad-place pae_quad-route pae_quad-views pae_quad-checks \
-  chirripo_pae-place chirripo_pae-final chirripo_pae-checks > "$out/layout.log" 2>&1 || {
+  chirripo_pae-place chirripo_pae-checks eco-1.2-source chirripo_pae-release-synth chirripo_pae-release \
+  base-1.1-identity chirripo_pae-release-checks chirripo_pae-release-checks-faults release-checks-bad \
+  > "$out/layout.log" 2>&1 || {
   tail -30 "$out/layout.log"
   echo "signoff: the layout did not build"
   exit 1
 }
-grep -E '^(eco|south|PASS|FAIL)' "$out/layout.log"
+grep -E '^(eco|patch:|south|same|masks changed|used|PASS|FAIL|planted)' "$out/layout.log"
 
 # The antenna deck runs on one core, beside the sign-off runs.
 make checks-antenna > "$out/antenna.log" 2>&1 &

@@ -170,7 +170,8 @@ the next command that makes a message. ``cmd_ready`` is also low during and
 after reset, as given under Reset.
 
 Trigger and apply commands are refused while an update is busy. A refused
-command makes a REFUSED status message and changes nothing else. An update is
+command makes a REFUSED status message and sets STATE bit 1, and changes
+nothing else. An update is
 busy from the edge that takes its command until edge *P* + 6, where *P* is the
 edge that sets its apply register, so a new update is never taken before the
 previous apply has reached the east edge.
@@ -244,11 +245,12 @@ The refused bit
 ^^^^^^^^^^^^^^^
 
 STATE bit 1, ``refused``, tells a host that polls STATE that a trigger or
-apply command was refused since the last one was taken, without reading every
-status message. *H* is the edge that takes the command's header byte.
+apply command was refused since the last one was accepted, without reading
+every status message. *H* is the edge that takes the command's header byte.
 
 - It is set at edge *H* when the command is refused.
-- It is cleared at edge *H* when a trigger or apply command is taken.
+- It is cleared at edge *H* when a trigger or apply command is accepted, that
+  is, not refused.
 - It is cleared by reset, and reads 0 after reset (see Reset).
 - A read returns it under the READ_DATA rule, as it is just after the edge that
   took the read command.
@@ -256,10 +258,10 @@ status message. *H* is the edge that takes the command's header byte.
 A set and a clear never fall on the same edge, since each comes from its own
 header byte. No read is taken at a set or a clear either, since edge *H* takes
 the trigger or apply header itself. After a refusal ``cmd_ready`` is low from
-edge *H* until the REFUSED message has been sent (see Status messages), so the
-first read taken after it returns the bit set. A read taken at *H* + 1, the
-edge after a taken trigger or apply header, returns the bit clear, with busy
-set.
+edge *H* until the REFUSED message has been sent (see Status messages), so a
+read taken after it returns the bit set, unless a trigger or apply command was
+accepted or a reset came in between. A read taken at *H* + 1, the edge after
+an accepted trigger or apply header, returns the bit clear, with busy set.
 
 A reset clears the bit, whatever came before: a read taken at the first edge
 that can take a command byte after reset, *F* + 268, returns it clear. A
@@ -539,5 +541,5 @@ Revisions
      - no change at the ports
    * - 1.2
      - STATE bit 1, ``refused``: set by a refused trigger or apply command,
-       cleared by a taken one and by reset (The refused bit, under Registers).
+       cleared by an accepted one and by reset (The refused bit, under Registers).
        It was 0 before. Made as a metal-only change at the top.

@@ -9,6 +9,7 @@ ECO_PATCH = eco/release_1_2.patch
 ECO_SOURCE = build/eco_1_2
 ECO_COPIED = rtl tb model tests designs design.json tools/run_bench.sh
 ECO_DESIGN = $(ECO_SOURCE)/design_signoff.json
+ECO_QUAD_DESIGN = $(ECO_SOURCE)/pae_quad_signoff.json
 
 .PHONY: eco-1.2-source eco-1.2-bench eco-1.2-model
 eco-1.2-source: $(ECO_DESIGN)
@@ -21,7 +22,7 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCH) $(wildcard rtl/* tb/* tb/models/* model/
 	patch -p1 -s -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH)
 
 $(ECO_DESIGN): $(ECO_SOURCE)/design.json scripts/eco_design.py
-	python3 scripts/eco_design.py --copy $(ECO_SOURCE) --out $@
+	python3 scripts/eco_design.py --copy $(ECO_SOURCE) design.json=$@ designs/pae_quad.json=$(ECO_QUAD_DESIGN)
 
 eco-1.2-bench: $(ECO_DESIGN)
 	cd $(ECO_SOURCE) && $(run_bench)

@@ -21,23 +21,31 @@ def place(path, copy):
     return str(copy / path)
 
 
+def rewrite(copy, source, out):
+    design = json.loads((copy / source).read_text())
+    changed = []
+    design["files"] = [place(path, copy) for path in design["files"]]
+    bench = design.get("bench")
+    if bench:
+        bench["files"] = [place(path, copy) for path in bench["files"]]
+        bench["data"] = [str(copy / path) for path in bench.get("data", [])]
+        changed += bench["files"]
+    changed = [path for path in design["files"] + changed if path.startswith(str(copy))]
+    out.write_text(json.dumps(design, indent=2) + "\n")
+    print(f"wrote {out}: {len(changed)} files from the copy: {' '.join(changed)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--copy", required=True, type=pathlib.Path)
-    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("designs", nargs="+", help="SOURCE=OUT: a design file of the copy and the file to write")
     args = parser.parse_args()
 
-    design = json.loads((args.copy / "design.json").read_text())
-    changed = []
-    for key in ("files",):
-        design[key] = [place(path, args.copy) for path in design[key]]
-        changed += [path for path in design[key] if path.startswith(str(args.copy))]
-    bench = design["bench"]
-    bench["files"] = [place(path, args.copy) for path in bench["files"]]
-    changed += [path for path in bench["files"] if path.startswith(str(args.copy))]
-    bench["data"] = [str(args.copy / path) for path in bench.get("data", [])]
-    args.out.write_text(json.dumps(design, indent=2) + "\n")
-    print(f"wrote {args.out}: {len(changed)} files from the copy: {' '.join(changed)}")
+    for pair in args.designs:
+        source, _, out = pair.partition("=")
+        if not out:
+            raise SystemExit(f"FAIL {pair}: not SOURCE=OUT")
+        rewrite(args.copy, source, pathlib.Path(out))
     return 0
 
 

@@ -2,7 +2,8 @@
 # continuous integration: function checks of both levels, the partition's
 # flow with its own checks and equivalence, the top's placement with its
 # checks, the spare-cell and library record checks with their planted faults,
-# and the early constraint checks of both levels
+# the early constraint checks of both levels, and release 1.2's metal-only
+# patch on release 1.1's rebuilt top with its identity, mask and spare checks
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,11 +14,19 @@ mkdir -p "$out"
 # signoff needs its own time, so the function checks run beside the flow
 signoff lock
 
-python3 model/test_pae_model.py > "$out/model.log" 2>&1 || {
-  cat "$out/model.log"
+# release 1.2's sources: release 1.1's with the ECO's patch applied to a copy
+make eco-1.2-source > "$out/eco_source.log" 2>&1 || {
+  cat "$out/eco_source.log"
   exit 1
 }
-tail -1 "$out/model.log"
+
+for model in model/test_pae_model.py build/eco_1_2/model/test_pae_model.py; do
+  python3 "$model" > "$out/model.log" 2>&1 || {
+    cat "$out/model.log"
+    exit 1
+  }
+  echo "$model: $(tail -1 "$out/model.log")"
+done
 
 # The layout steps keep their pinned thread count on the first cores; the
 # function checks take the cores after them, or share every core of a
@@ -43,13 +52,15 @@ function_pid=$!
 layout_status=0
 make pae_quad-place pae_quad-checks pae_quad-equivalence pae_quad-early pae_quad-views \
   chirripo_pae-early chirripo_pae-checks chirripo_pae-checks-faults spares-checks-faults \
-  library-record library-record-bad > "$out/layout.log" 2>&1 || layout_status=$?
+  library-record library-record-bad \
+  chirripo_pae-release base-1.1-identity chirripo_pae-release-checks chirripo_pae-release-checks-faults \
+  release-checks-bad > "$out/layout.log" 2>&1 || layout_status=$?
 
 function_status=0
 wait "$function_pid" || function_status=$?
 
 grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures)|^ +(fail|note)' "$out/function.log" || true
-grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures|CHECK|utilization|wns|tns)|^ +fail|Error|error:' "$out/layout.log" || true
+grep -E '^(PASS|FAIL|N/A|SIGNOFF|figures|CHECK|utilization|wns|tns|masks changed|planted|used:)|^ +fail|Error|error:' "$out/layout.log" || true
 
 if [ "$function_status" -ne 0 ] || [ "$layout_status" -ne 0 ]; then
   tail -30 "$out/layout.log"

@@ -401,6 +401,70 @@ reports list their clock pins apart from the sinks. Any other unclocked pin
 still stops those checks. Chain lengths, flop counts and the clock sink counts
 of this document do not include them.
 
+Release 1.2 change
+^^^^^^^^^^^^^^^^^^
+
+Release 1.2 adds STATE bit 1 (``refused``) to the top as a metal-only change
+of release 1.1's final layout. The partition is unchanged. Nine spares of
+three islands are wired, and no cell is added, removed, moved or resized.
+``flow/chirripo_pae_patch.tcl`` lists every pin that moves and the net that it
+joins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+   * - ``spare_36_sdfrbp``
+     - the ``refused`` register
+     - ``D`` from ``spare_36_mux2``, ``RESET_B`` on the island's high tie
+   * - ``spare_36_nor2``
+     - no trigger or apply command taken
+     - the D nets of ``start_trigger`` and ``start_apply`` (``_17427_``,
+       ``_17343_``)
+   * - ``spare_36_a21o``
+     - set by a refusal, kept unless a command is taken
+     - the register, ``spare_36_nor2``, the D net of ``refuse_strobe``
+       (``_17331_``)
+   * - ``spare_36_mux2``
+     - synchronous reset
+     - ``rst_pipe[0]``, with its low input left on the tie
+   * - ``spare_10_buf``, ``spare_36_buf_4``
+     - the register's clock
+     - ``clknet_4_0__f_smp_clk``
+   * - ``spare_08_mux2``
+     - read address bits 3:0 equal 0101
+     - ``_01968_`` (bits 1:0 are 01), ``_02082_`` (bits 3:2 are 01)
+   * - ``spare_08_nand2``
+     - the register at that address, inverted
+     - ``spare_08_mux2``, the register
+   * - ``spare_08_a21o``
+     - read data bit 1 of addresses 0x00 to 0x07, inverted, with the register
+       at 0x05
+     - ``_02085_`` (the NCO_STEP term), ``spare_08_nand2``; it drives input C of
+       the NAND that joins that bank's terms
+
+The register takes the command decoder's D nets, so it changes at the edge
+that takes the header. It is a south port register by the floorplan's rule
+and sits 79 um above the core edge. Every ungated register leaf of the top
+holds eight sinks, Liberty's fanout limit, so the register gets a leaf of its
+own: island 10's ``buf_1`` joins ``clknet_4_0__f_smp_clk``, the one-load net
+that feeds the leaf buffer of the register file's clock gates, and island
+36's ``buf_4`` drives the register. At slow its clock arrives at 1.574 ns,
+31 ps ahead of its scan neighbours, and the new load delays the register
+file's clock gates by 15 ps, which moves the top's latest register arrival
+from 1.686 to 1.711 ns. This departs from the rule above, which has the clock
+join its neighbour's leaf. ``SCE`` joins
+``refuse_strobe``'s scan-enable net, and the register is spliced between
+``refuse_strobe`` and ``write_address[3]``, which lengthens that chain by one.
+The bank's terms are gated by read address bits 5:4 and by the refusal
+strobe downstream, so the register reaches read data only at address 0x05.
+
+Every touched net, and every net with no wire above Metal3, is held to Metal2
+and Metal3 while the patch is routed. The masks that differ from release 1.1
+are Metal1, Via1, Metal2, Via2 and Metal3; Via3 to TopMetal2 are unchanged.
+
 Floorplan
 ---------
 

@@ -327,6 +327,7 @@ foreach kind $kinds {
   }
 }
 set lost {}
+set worst_free {}
 foreach register $registers {
   lassign [centre $register] x y
   foreach kind $kinds {
@@ -339,6 +340,9 @@ foreach register $registers {
     foreach position [dict get $free $kind] {
       lassign $position sx sy
       set best_free [expr {min($best_free, hypot($x - $sx, $y - $sy))}]
+    }
+    if {![dict exists $worst_free $kind] || $best_free > [dict get $worst_free $kind]} {
+      dict set worst_free $kind $best_free
     }
     if {$best <= $distance && $best_free > $distance} {
       dict lappend lost $kind [format "%s (%.1f um)" [plain $register] [expr {$best_free / $dbu}]]
@@ -377,7 +381,8 @@ if {[dict size $used]} {
   puts "unused: [expr {[llength $spares] - [dict size $used]}] spares"
   foreach kind $kinds {
     set count [expr {[dict exists $lost $kind] ? [llength [dict get $lost $kind]] : 0}]
-    puts [format "  %-8s %3d unused, %d registers lost one within %s um" $kind [llength [dict get $free $kind]] $count $::env(SPARE_DISTANCE)]
+    puts [format "  %-8s %3d unused, %d registers lost one within %s um, worst %.1f um to an unused one" $kind \
+      [llength [dict get $free $kind]] $count $::env(SPARE_DISTANCE) [expr {[dict get $worst_free $kind] / $dbu}]]
     if {$count} {
       foreach line [lrange [dict get $lost $kind] 0 4] {
         puts "      $line"

@@ -11,7 +11,11 @@ findings on the signed-off layouts that changed the clock tree and the
 floorplan; that change was reviewed the same way, which gave rows C5 to C8.
 Rows S1 to S10 come from the same kind of review of release 1.1's two new
 parts of the plan, the Liberty of record and the spare cells, and rows L1 to
-L3 are findings of release 1.1's own runs.
+L3 are findings of release 1.1's own runs. Rows E1 to E8 come from a review
+of release 1.2's change, the specification of STATE bit 1 and the patch plan,
+by a reviewer who had only the requirements, the specification, the patch
+plan and the patch. It read a draft that had been routed in trial and put the
+register in island 10; the plan was then changed as rows E2 and E6 say.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +355,72 @@ L3 are findings of release 1.1's own runs.
        excepted registers within 200 um of mid-height.
      - ``make chirripo_pae-checks`` (36 and 40 um from the middle)
      - fixed, run
+   * - E1
+     - high
+     - The bench may hold twelve runs, so the refused bit's checks follow the
+       ``backpressure`` run. They set an absolute watchdog of 16,000 edges,
+       which that run had already passed at 20,160, so the run failed and the
+       refused checks never ran.
+     - Their watchdog counts from the edge at which they start.
+     - ``backpressure`` passes in 22,223 edges; with a scratch bench, a bit
+       that reset leaves, a bit that shows at 0x15 and a bit ORed into the
+       REFUSED payload each fail it
+     - fixed, run
+   * - E2
+     - medium
+     - The register takes the command ports' decode, so it is a south port
+       register, but the draft placed it in island 10, 185 um above the core
+       edge, against the 80 um limit; its input path fell to 0.585 ns of setup
+       slack.
+     - Its gates and flop use island 36, 79 um up, with ``rst_pipe[0]`` as
+       reset and a splice between ``refuse_strobe`` and ``write_address[3]``.
+     - ``make chirripo_pae-release-checks`` (south port registers pass);
+       setup 1.133 ns at slow in the patch stage
+     - fixed, run
+   * - E3
+     - medium
+     - "Cleared when a trigger or apply command is taken" can be read with the
+       sense of taking a header byte, so a refused header would both set and
+       clear the bit.
+     - The specification says accepted, that is, not refused.
+     - ``backpressure`` reads STATE after refused and accepted headers
+     - fixed, run
+   * - E4
+     - low
+     - The Commands section still said that a refused command changes
+       nothing but the REFUSED message.
+     - It now says that the refusal also sets STATE bit 1.
+     - document change
+     - fixed
+   * - E5
+     - low
+     - "The first read after a refusal returns the bit set" fails when an
+       apply is refused at *P* + 5 and a trigger is accepted after the
+       REFUSED message and before the read.
+     - The sentence now excepts an accepted command or a reset in between.
+     - the testbench's model judges every STATE read by the rule
+     - fixed, run
+   * - E6
+     - low
+     - The register's clock joins a higher net of the tree through two
+       buffers, not its neighbour's leaf as the plan's spare-cell rule says,
+       and the top's skew at slow rose from 0.276 to 0.352 ns in the draft.
+     - Every ungated register leaf holds eight sinks, Liberty's limit; the
+       plan now records the departure and its reason. In the final patch the
+       skew at slow is 0.302 ns, within the 0.7 ns limit.
+     - ``make chirripo_pae-release`` clock report, flat timing
+     - recorded, run
+   * - E7
+     - low
+     - The draft's route moved six nets that the patch did not touch.
+     - In the final patch every net without wire above Metal3 is held to
+       Metal2 and Metal3, and no untouched net moved.
+     - the patch stage's report (26 nets rerouted, all touched)
+     - fixed, run
+   * - E8
+     - low
+     - The draft's figures for shift-mode hold, the scan flush, the four-state
+       reset check and flat timing rested on no run of the 1.2 layout.
+     - They are taken from the runs of the final patch.
+     - ``make checks`` and the sign-off of both levels (runs/release_1_2.rst)
+     - to be run

@@ -477,6 +477,41 @@ The views leave out the following:
   minimum period are modelled, and arcs that pass through a partition, such
   as those of ``out_i`` and ``out_q``, rest on the partition's view.
 
+Release 1.2 and spare cells
+---------------------------
+
+Release 1.2 adds STATE bit 1, ``refused``, which is set when a trigger or
+apply command is refused and cleared when one is accepted and by reset
+(the interface specification, The refused bit). Software that polls STATE can
+read it instead of every status message. Bit 1 read 0 in releases 1.0 and 1.1.
+
+The change was made in metal alone on release 1.1's top layout: the
+partition's layout and views are 1.1's, byte for byte, and the top's masks
+Via3 to TopMetal2 are 1.1's. The top's cells, their places and the fill are
+unchanged. Nine of the top's spare cells now carry the change, in islands 08,
+10 and 36; flow/chirripo_pae_patch.tcl names them. These spares remain for a
+later change, each kind within 150 um of every register unless the count of
+registers that lost one is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - spare cells left of each kind
+     - registers that lost a kind within 150 um
+   * - ``pae_quad`` (in each of the four copies)
+     - 22
+     - 22 of every kind
+     - none
+   * - ``chirripo_pae``
+     - 42
+     - 42 inverters and XOR gates; 41 NAND, NOR, ``buf_1``, ``buf_4`` and
+       scan flops; 40 AND-OR and multiplexers
+     - 3 to 26 registers a kind for NAND, NOR, AND-OR, multiplexer, both
+       buffers and the flop; every register still has one of each kind
+       within 185 um (``make chirripo_pae-release-checks``)
+
 What was not run and what stays open
 ------------------------------------
 

@@ -93,6 +93,13 @@ chirripo_pae-release: $(RELEASE_TOP_DEF) $(RELEASE_TOP_GDS) $(RELEASE_TOP)/clock
 $(RELEASE_TOP_NETLIST): $(ECO_DESIGN) tools/synth.tcl $(CHIRRIPO_PAE_SDC) flow/libraries.mk
 	$(run_synthesis)
 
+# registers and fan-in cones of the new RTL's netlist against release 1.1's,
+# from which the patch is derived
+.PHONY: chirripo_pae-release-compare
+chirripo_pae-release-compare: $(RELEASE_TOP_NETLIST) $(BASE_TOP_FINAL_DEF)
+	python3 scripts/netlist_compare.py $(addprefix --lib ,$(LIB_STDCELL_SLOW) $(LIB_SRAM_SLOW) build/pae_quad/pae_quad_slow.lib) \
+	  $(BASE_TOP)/synth/chirripo_pae.v $(RELEASE_TOP_NETLIST) | grep -v '^    cells' | tee $(RELEASE_TOP)/netlist_compare.txt
+
 # The patch stage: the pins of the list join their nets, the router extends
 # the nets that gained a pin and trims those that lost one, and nothing else
 # changes. Every net that has no wire above Metal3 keeps to Metal2 and

@@ -6,7 +6,7 @@ doc/images/pae_quad_routed.png: build/pae_quad/pae_quad_final.def flow/scripts/r
 	DESIGN_DEF=$< EXTRA_LEFS= RESOLUTION=2.2 IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/scripts/routed_image.tcl
 
-doc/images/chirripo_pae_routed.png: build/chirripo_pae/chirripo_pae_final.def build/pae_quad/pae_quad.lef flow/scripts/routed_image.tcl
+doc/images/chirripo_pae_routed.png: $(RELEASE_TOP_DEF) build/pae_quad/pae_quad.lef flow/scripts/routed_image.tcl
 	DESIGN_DEF=$< EXTRA_LEFS=build/pae_quad/pae_quad.lef RESOLUTION=3.5 IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/scripts/routed_image.tcl
 

@@ -122,7 +122,7 @@ $(RELEASE_TOP_PATCH_ODB): $(BASE_TOP_FINAL_DEF) flow/scripts/metal_patch.tcl $(R
 	grep -E '^patch' $(BUILD_DIR)/patch_report.txt
 
 # the stock flow's final report and merged layout, from the patched database
-$(RELEASE_TOP_FINAL_ODB): $(RELEASE_TOP_PATCH_ODB)
+$(RELEASE_TOP_FINAL_ODB): $(RELEASE_TOP_PATCH_ODB) $(PAE_QUAD_GDS)
 	$(ORFS_MAKE) FLOW_VARIANT=$(RELEASE_TOP_VARIANT) \
 	  -o $(abspath $(RELEASE_TOP_PATCH_ODB)) -o $(abspath $(RELEASE_TOP_RESULTS))/6_1_fill.sdc \
 	  do-6_report do-gds > $(BUILD_DIR)/patch_finish.log 2>&1 || (tail -30 $(BUILD_DIR)/patch_finish.log; false)

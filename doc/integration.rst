@@ -57,7 +57,7 @@ reference out as figures for its corner. Read back in OpenSTA with the
 block's netlist, the partition's Liberty and the block's SPEF, the set
 reproduces the top's sign-off within 2 ps at every mode and corner, since
 the views, the layout flow and the sign-off all read the kit's standard-cell
-Liberty of revision 0.1.4 (runs/release_1_1.rst).
+Liberty of revision 0.1.4 (runs/release_1_1.rst, runs/release_1_2.rst).
 
 Placement and pins
 ------------------
@@ -264,7 +264,7 @@ the clock gates pass the clock while ``scan_en`` is 1. Chain *j* runs from
 chain's lockup latch, then through one eighth of the top's flip-flops, from
 north to south in the spine beside that partition, to ``scan_out[j]``. The
 lengths are the shift simulation's count on the signed-off netlists
-(``make checks-scan``, signoff_final.rst).
+(``make checks-scan``, runs/release_1_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +277,8 @@ lengths are the shift simulation's count on the signed-off netlists
    * - 0
      - ``u_quad0`` chain 0
      - 596
-     - 397
-     - 993
+     - 398
+     - 994
    * - 1
      - ``u_quad0`` chain 1
      - 595
@@ -315,8 +315,9 @@ lengths are the shift simulation's count on the signed-off netlists
      - 396
      - 991
 
-The 8 chains hold all 7,939 flip-flops, 1,191 in each partition and 3,175 in
-the top. Each partition chain ends in a lockup latch (sg13g2_dllrq_1,
+The 8 chains hold all 7,940 flip-flops, 1,191 in each partition and 3,176 in
+the top. Release 1.2 spliced the refused register into chain 0 between
+``u_cmd_decoder.refuse_strobe`` and ``u_cmd_decoder.write_address[3]``. Each partition chain ends in a lockup latch (sg13g2_dllrq_1,
 ``scan_lockup_0`` and ``scan_lockup_1`` in each partition), which is open
 while the clock is low. The chain's last bit therefore changes only in the
 second half of the cycle, so the top's flip-flops after it may be clocked
@@ -394,37 +395,37 @@ netlists and parasitics at the slow and fast corners.
      - run
    * - partition, setup WNS slow / hold WNS fast
      - +0.915 / +0.082 ns
-     - release_1_1.rst
+     - release_1_2.rst
    * - top, setup WNS slow / typical / fast (estimate)
-     - +1.373 / +2.554 / +3.078 ns
-     - release_1_1.rst
+     - +1.065 / +2.201 / +2.878 ns
+     - release_1_2.rst
    * - top, hold WNS slow / typical / fast (estimate)
-     - +0.319 / +0.172 / +0.072 ns
-     - release_1_1.rst
+     - +0.340 / +0.159 / +0.072 ns
+     - release_1_2.rst
    * - flat, functional setup WNS slow / fast
-     - +0.914 / +3.070 ns
-     - release_1_1.rst
+     - +0.914 / +2.870 ns
+     - release_1_2.rst
    * - flat, functional hold WNS slow / fast
      - +0.315 / +0.082 ns
-     - release_1_1.rst
+     - release_1_2.rst
    * - flat, shift setup WNS slow / fast
      - +18.361 / +19.176 ns
-     - release_1_1.rst
+     - release_1_2.rst
    * - flat, shift hold WNS slow / fast
      - +0.315 / +0.082 ns
-     - release_1_1.rst
+     - release_1_2.rst
    * - partition clock pin against its budget, slow / typical / fast
      - within 0.005 / 0.004 / 0.005 ns (limit 0.15)
-     - release_1_1.rst, doc/partition_budget.rst
+     - release_1_2.rst, doc/partition_budget.rst
    * - static IR drop, partition / top
      - 0.031% / 0.090% (limit 1.5% each)
-     - release_1_1.rst
+     - release_1_2.rst
    * - power on the testbench workload, typical (estimate)
      - 107.6 mW, 80.9 mW of it in the four partitions
-     - release_1_1.rst
+     - release_1_2.rst
    * - DRC, LVS, antennas
      - clean at both levels, with the kit's main rules
-     - release_1_1.rst
+     - release_1_2.rst
 
 Power
 -----

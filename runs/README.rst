@@ -260,13 +260,44 @@ without fill, in um2.
      -
      -
      - release_1_1.rst
+   * - top, 1.2: metal-only patch of 1.1's top, trials 1 to 6
+     - chirripo_pae
+     - patch stage, timed there
+     - +1.348 to +0.585
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 419,841
+     - release_1_2.rst
+   * - top, 1.2: the patch released
+     - chirripo_pae
+     - routed, whole sign-off with frozen
+     - +1.065
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 419,841
+     - release_1_2.rst
+   * - both levels flat, 1.2
+     - block
+     - routed, flat timing
+     - +0.914
+     - 0
+     - +0.082
+     -
+     -
+     -
+     - release_1_2.rst
 
 ``mutant_read_enable.rst`` records the read-enable mutant that no port test
 can see, ``handoff_readback.rst`` the read-back of the hand-off set, and
 ``antenna_strict.rst`` the stricter antenna analysis of the top.
 ``clean_rebuild.rst`` records ``make signoff`` from a clean checkout of the
-first signed-off layouts, and ``release_1_0.rst`` and ``release_1_1.rst`` the
-release runs from a clean clone of each release candidate, with ``signoff run
+first signed-off layouts, and ``release_1_0.rst``, ``release_1_1.rst`` and
+``release_1_2.rst`` the release runs from a clean clone of each release
+candidate, with ``signoff run
 --release`` on both levels and the hand-off set. ``top_placed_timing.rst``
 records the attempts on the top's placed timing, and ``library_record.txt`` is
 an excerpt of the library record of release 1.1.

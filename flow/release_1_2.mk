@@ -106,8 +106,8 @@ chirripo_pae-release-compare: $(RELEASE_TOP_NETLIST) $(BASE_TOP_FINAL_DEF)
 # Metal3, so that the patch and the neighbours that make way for it leave the
 # upper masks alone.
 RELEASE_TOP_LAYERS = Metal2-Metal3
-RELEASE_TOP_ENDPOINTS = spare_36_sdfrbp/D spare_36_sdfrbp/SCD u_cmd_decoder.write_address*3*$$_DFFE_PP_/SCD \
-  u_status.reply_payload*1*$$_DFFE_PP_/D
+RELEASE_TOP_ENDPOINTS = spare_36_sdfrbp/D spare_36_sdfrbp/SCD u_cmd_decoder.write_address?3?$$_DFFE_PP_/SCD \
+  u_status.reply_payload?1?$$_DFFE_PP_/D
 $(RELEASE_TOP_PATCH_ODB): $(BASE_TOP_FINAL_DEF) flow/scripts/metal_patch.tcl $(RELEASE_TOP_PINS) \
   $(PATCH_ROUTING_HOOK) $(CHIRRIPO_PAE_SDC) $(QUAD_ABSTRACT) build/pae_quad/pae_quad_typ.lib
 	mkdir -p $(RELEASE_TOP_RESULTS)
@@ -142,6 +142,16 @@ $(RELEASE_TOP)/clock_report.txt: $(RELEASE_TOP_FINAL_ODB) flow/scripts/chirripo_
 	    | grep -E '^(partition|registers|flat|slack)' >> $@ || exit 1; \
 	done
 	cat $@
+
+# flat slack of the patch's new connections, in each mode and corner
+.PHONY: chirripo_pae-release-timing
+chirripo_pae-release-timing:
+	mkdir -p $(CHECK_DIR)/patch
+	for mode in func shift; do for corner in slow fast; do \
+	  FLAT_ENDPOINTS='$(RELEASE_TOP_ENDPOINTS)' $(call flat_timing,$$mode,$$corner,$(CHECK_TOP_SPEF_DIR),$(CHECK_DIR)/patch/$${mode}_$${corner}.log) \
+	    || { tail -5 $(CHECK_DIR)/patch/$${mode}_$${corner}.log; exit 1; }; \
+	  grep '^endpoint' $(CHECK_DIR)/patch/$${mode}_$${corner}.log; \
+	done; done | tee $(RELEASE_TOP)/patch_timing.txt
 
 # the masks that differ from release 1.1, and the spare cells against the
 # patch's list: used ones wired as it says, the others tied, and the reach of

@@ -156,6 +156,25 @@ foreach {check min_max} {setup max hold min} {
   }
 }
 
+# slack at the pins that a change names, such as a patch's new connections
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+  foreach pattern $::env(FLAT_ENDPOINTS) {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+      error "no pin $pattern"
+    }
+    foreach pin $pins {
+      foreach {check min_max} {setup max hold min} {
+        set path [find_timing_paths -path_delay $min_max -to $pin -group_path_count 1]
+        if {![llength $path]} {
+          error "no $check path to [get_full_name $pin]"
+        }
+        puts [format "endpoint %s %s %s %.3f %s" $mode $corner $check [get_property [lindex $path 0] slack] [get_full_name $pin]]
+      }
+    }
+  }
+}
+
 # clock pins of every flop and SRAM
 set sinks [all_registers -edge_triggered -clock_pins]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {

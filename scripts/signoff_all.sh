@@ -35,7 +35,7 @@ for level in pae_quad chirripo_pae; do
   tail -1 "$out/$level.log"
 done
 
-make THREADS="$threads" CPUS="$cpus" checks clock-reports cell-counts library-record-signoff > "$out/checks.log" 2>&1 || status=1
+make THREADS="$threads" CPUS="$cpus" checks chirripo_pae-release-timing clock-reports cell-counts library-record-signoff > "$out/checks.log" 2>&1 || status=1
 grep -E '^(PASS|FAIL|MISS)' "$out/checks.log" || true
 tail -1 "$out/checks.log"
 

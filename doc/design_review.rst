@@ -414,13 +414,15 @@ register in island 10; the plan was then changed as rows E2 and E6 say.
      - low
      - The draft's route moved six nets that the patch did not touch.
      - In the final patch every net without wire above Metal3 is held to
-       Metal2 and Metal3, and no untouched net moved.
-     - the patch stage's report (26 nets rerouted, all touched)
-     - fixed, run
+       Metal2 and Metal3; one untouched net (``net2298``) still moved, within
+       those layers.
+     - the patch stage's report (25 touched nets and ``net2298`` rerouted)
+     - reduced from six to one, run
    * - E8
      - low
      - The draft's figures for shift-mode hold, the scan flush, the four-state
        reset check and flat timing rested on no run of the 1.2 layout.
      - They are taken from the runs of the final patch.
-     - ``make checks`` and the sign-off of both levels (runs/release_1_2.rst)
-     - to be run
+     - ``make checks``, ``make chirripo_pae-release-timing`` and the
+       sign-off of both levels (runs/release_1_2.rst)
+     - run, every check passed

@@ -74,6 +74,16 @@ Metal3. It took 9 seconds::
    patch: 20057 nets held to Metal2-Metal3, touched nets left free: 0
    patch: 26 nets rerouted, 26 touched
 
+The 26 nets rerouted are the 25 touched nets that have wires (the tie net
+``spare_36_low_2`` has none left) and one untouched neighbour, ``net2298``,
+which the router moved within Metal1 to Metal3. The sign-off's ``frozen``
+check counts 27 nets rerouted. The touched nets are the decoder's D nets
+``_17331_``, ``_17343_`` and ``_17427_``, ``u_cmd_decoder.refuse_strobe``,
+``u_reset_pipe.rst_pipe[0]``, the scan-enable net ``net34414``,
+``clknet_4_0__f_smp_clk``, the read path's ``_01968_``, ``_02082_`` and
+``_02085_``, six tie nets of islands 08, 10 and 36, and the nine new nets
+``u_regfile.*``.
+
 The spare check on the patched layout (``make chirripo_pae-release-checks``)
 found every listed pin on its net, every other spare input on its tie, and
 every register with a spare of each kind within 150 um when the used ones
@@ -177,7 +187,7 @@ release.
      - islands 36, 10 and 08, as 5 but the register and its gates beside the
        decoder
      - as 5
-     - 5, no untouched net moved
+     - 5; one untouched net moved, within Metal1 to Metal3
      - +1.133
 
 Sign-off
@@ -293,3 +303,37 @@ with a worst metal ratio of 199.8, as in release 1.1; it took 26 minutes on
 one core::
 
    PASS antenna_strict: 446 gate inputs listed, none over the limit, 0 over the kit's rule, worst metal ratio 199.8
+
+The refused register
+--------------------
+
+The register's clock joins ``clknet_4_0__f_smp_clk`` through
+``spare_10_buf`` and ``spare_36_buf_4``; it is spliced into chain 0 between
+``u_cmd_decoder.refuse_strobe`` and ``u_cmd_decoder.write_address[3]``.
+``make chirripo_pae-release-timing`` times its connections flat, with both
+levels' netlists and the sign-off's parasitics, one mode and corner a
+session (excerpt, ns)::
+
+   endpoint func slow setup 1.035 spare_36_sdfrbp/D
+   endpoint func fast hold 0.285 spare_36_sdfrbp/D
+   endpoint func fast hold 0.254 spare_36_sdfrbp/SCD
+   endpoint func fast hold 0.203 u_cmd_decoder.write_address[3]$_DFFE_PP_/SCD
+   endpoint func fast hold 0.291 u_status.reply_payload[1]$_DFFE_PP_/D
+   endpoint shift fast hold 0.285 spare_36_sdfrbp/D
+   endpoint shift fast hold 0.254 spare_36_sdfrbp/SCD
+   endpoint shift fast hold 0.203 u_cmd_decoder.write_address[3]$_DFFE_PP_/SCD
+   endpoint shift fast hold 0.291 u_status.reply_payload[1]$_DFFE_PP_/D
+
+Both scan connections, into the register from ``refuse_strobe`` and out of
+it to ``write_address[3]``, hold by at least 0.203 ns at fast in both modes.
+At slow the register's clock arrives at 1.574 ns, 31 ps ahead of its two
+scan neighbours.
+
+The register changes at the edge that takes the header, from the decoder's
+D nets, rather than one edge later from the registered strobes
+``start_trigger``, ``start_apply`` and ``refuse_strobe``. The ports cannot
+tell the two apart, since no read can be taken at either edge. The strobes
+of trials 1 to 3 ran on Metal4 and Metal5, and every tap on them changed
+those masks; the D nets have no wire above Metal3. The RTL therefore takes
+the decoder's refusal decode as an output, ``command_refused``, beside
+``command_accept``.

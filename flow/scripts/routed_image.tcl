@@ -15,8 +15,22 @@ read_def -continue_on_errors $::env(DESIGN_DEF)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
+# a patch: the nets of its list over dimmed cells, its cells marked
+if {[info exists ::env(PATCH_PINS)]} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  source $::env(PATCH_PINS)
+  foreach {pin name} $patch_pins {
+    select -type Net -name $name -highlight 0
+    select -type Inst -name [lindex [split $pin /] 0] -highlight 1
+  }
+}
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-  -resolution $::env(RESOLUTION) $::env(IMAGE)
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+if {[info exists ::env(AREA)]} {
+  set area $::env(AREA)
+}
+save_image -area $area -resolution $::env(RESOLUTION) $::env(IMAGE)

@@ -134,14 +134,7 @@ $(RELEASE_TOP_GDS): $(RELEASE_TOP_FINAL_ODB)
 	cp $(RELEASE_TOP_RESULTS)/6_final.gds $@
 
 $(RELEASE_TOP)/clock_report.txt: $(RELEASE_TOP_FINAL_ODB) flow/scripts/chirripo_pae_clock_report.tcl
-	rm -f $@
-	for corner in slow fast; do \
-	  REPORT_CORNER=$$corner QUAD_DIR=$(QUAD_DIR) DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) \
-	    DESIGN_SPEF=$(RELEASE_TOP_RESULTS)/6_final.spef \
-	    $(LAYOUT_SCRIPT) flow/scripts/chirripo_pae_clock_report.tcl 2>&1 \
-	    | grep -E '^(partition|registers|flat|slack)' >> $@ || exit 1; \
-	done
-	cat $@
+	$(call chirripo_pae_clock_report,$<,$(RELEASE_TOP_RESULTS)/6_final.spef)
 
 # flat slack of the patch's new connections, in each mode and corner
 .PHONY: chirripo_pae-release-timing

@@ -106,16 +106,20 @@ $(CHIRRIPO_PAE_FINAL_DEF): $(CHIRRIPO_PAE_FINAL_ODB)
 $(CHIRRIPO_PAE_GDS): $(CHIRRIPO_PAE_FINAL_ODB)
 	cp $(CHIRRIPO_PAE_ECO_RESULTS)/6_final.gds $@
 
-# partition pin arrivals, register spread and slack, one corner a session
-build/chirripo_pae/clock_report.txt: $(CHIRRIPO_PAE_FINAL_ODB) flow/scripts/chirripo_pae_clock_report.tcl
+# partition pin arrivals, register spread and slack, one corner a session:
+# $(1) final database, $(2) its parasitics
+define chirripo_pae_clock_report
 	rm -f $@
 	for corner in slow fast; do \
-	  REPORT_CORNER=$$corner QUAD_DIR=$(QUAD_DIR) DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) \
-	    DESIGN_SPEF=$(CHIRRIPO_PAE_ECO_RESULTS)/6_final.spef \
+	  REPORT_CORNER=$$corner QUAD_DIR=$(QUAD_DIR) DESIGN_ODB=$(1) DESIGN_SPEF=$(2) DESIGN_SDC=$(FUNC_SDC) \
 	    $(LAYOUT_SCRIPT) flow/scripts/chirripo_pae_clock_report.tcl 2>&1 \
 	    | grep -E '^(partition|registers|flat|slack)' >> $@ || exit 1; \
 	done
 	cat $@
+endef
+
+build/chirripo_pae/clock_report.txt: $(CHIRRIPO_PAE_FINAL_ODB) flow/scripts/chirripo_pae_clock_report.tcl
+	$(call chirripo_pae_clock_report,$<,$(CHIRRIPO_PAE_ECO_RESULTS)/6_final.spef)
 
 chirripo_pae-early: $(CHIRRIPO_PAE_PLACED_DEF)
 	signoff run signoff/chirripo_pae.toml --early $(CHIRRIPO_PAE_PLACED_DEF) --out build/signoff_early_top

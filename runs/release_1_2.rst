@@ -49,10 +49,11 @@ register's cone gains it as a source::
    changed cone u_status.reply_payload[1]/D
        source added u_regfile.refused/Q
 
-Four more cones, in the measurement engine whose RTL did not change, lose a
-source that synthesis no longer keeps in a clock-gated register's hold arm.
-The sign-off's ``equiv`` check proves the patched layout equal to the new
-netlist, register by register, these four included.
+Four more cones, in the measurement engine, whose RTL did not change, each
+lose a source, because synthesis simplified them differently this time. The
+sign-off's ``equiv`` check proves the patched layout, which keeps release
+1.1's gates there, equal to the new netlist register by register, these four
+included.
 
 The patch is the list in flow/chirripo_pae_patch.tcl: 31 pins, 9 new nets,
 26 nets touched. doc/plan.rst (Spare cells, Release 1.2 change) gives the
@@ -115,9 +116,9 @@ and 1.2's final DEF, and requires every other section to be equal::
    nets: 26211 at the start, 26220 at the end, 9 added, 0 removed
    mask Metal1     differs: 27 nets
    mask Via1       differs: 27 nets
-   mask Metal2     differs: 30 nets
-   mask Via2       differs: 28 nets
-   mask Metal3     differs: 29 nets
+   mask Metal2     differs: 27 nets
+   mask Via2       differs: 25 nets
+   mask Metal3     differs: 25 nets
    mask Via3       same
    mask Metal4     same
    mask Via4       same

@@ -12,7 +12,8 @@ Base rebuild
 
 ``make base-1.1`` extracts commit cf116a6 into build/base_1_1/tree and runs
 its own make there, with none of this tree's flags, for the partition's flow
-and views and the top's flow to its final layout. It took 3 minutes.
+and views and the top's flow to its final layout. It took 4 minutes in the
+clean clone below.
 ``make base-1.1-identity`` compares the result with the checksums of release
 1.1's layouts in flow/base_1_1.sha256 (GDS files with their date records set
 to zero), and this tree's partition with the same list::
@@ -338,3 +339,56 @@ of trials 1 to 3 ran on Metal4 and Metal5, and every tap on them changed
 those masks; the D nets have no wire above Metal3. The RTL therefore takes
 the decoder's refusal decode as an output, ``command_refused``, beside
 ``command_accept``.
+
+Release run from a clean clone
+------------------------------
+
+Commit de2a820, the release candidate, was cloned beside the folder that
+holds the locked limits and built with an empty ``HOME`` and an empty build
+folder: ``make signoff``, then ``make handoff``, ``make handoff-readback``,
+``make doc-pins-check`` and ``make handoff-bad``. Every step exited 0, in 38
+minutes::
+
+   SIGNOFF PASS pae_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS chirripo_pae: 32 passed; not applicable: rebuilt, faults
+   PASS flat_timing func slow
+   PASS flat_timing func fast
+   PASS flat_timing shift slow
+   PASS flat_timing shift fast
+   PASS hold_buffers pae_quad
+   PASS hold_buffers chirripo_pae
+   PASS utilization
+   PASS scan_shift
+   PASS reset_xcheck
+   PASS reset_xcheck
+   libraries of record: revision 0.1.4, 42 steps, 181 reads
+   PASS antenna_strict: 446 gate inputs listed, none over the limit, 0 over the kit's rule, worst metal ratio 199.8
+
+Both levels passed ``--release`` with the lock compared, and the top passed
+``frozen``, ``equiv``, ``rtl``, ``levels``, ``goals`` and ``record``. The
+rebuild of release 1.1 and this tree's partition matched 1.1's checksums,
+every check of the patched top passed and failed on its planted fault, and
+``make chirripo_pae-release-timing`` gave the figures of the refused register
+above. The clone's final DEFs of both levels equal the working tree's byte
+for byte, and its top GDS equals it with the dates set to zero.
+
+The read-back of the rebuilt hand-off set gives the top's sign-off within
+1 ps at every mode and corner::
+
+   slack (ns)                       read-back  sign-off              flat      read-back less
+   mode  corner check            WNS      TNS       WNS      WNS      TNS  sign-off      flat
+   func  slow   setup         +1.065   +0.000    +1.065   +0.914   +0.000    +0.000    +0.151
+   func  slow   hold          +0.341   +0.000    +0.340   +0.315   +0.000    +0.001    +0.026
+   func  fast   setup         +2.878   +0.000    +2.878   +2.870   +0.000    +0.000    +0.008
+   func  fast   hold          +0.073   +0.000    +0.072   +0.082   +0.000    +0.001    -0.009
+   shift slow   setup        +18.436   +0.000   +18.436  +18.361   +0.000    +0.000    +0.075
+   shift slow   hold          +0.341   +0.000    +0.340   +0.315   +0.000    +0.001    +0.026
+   shift fast   setup        +19.203   +0.000   +19.203  +19.176   +0.000    -0.000    +0.027
+   shift fast   hold          +0.073   +0.000    +0.072   +0.082   +0.000    +0.001    -0.009
+
+A first clean-clone run, of commit 3d67c75, passed both sign-offs and every
+other step, but ``make signoff`` exited 2 on its library record: the
+partition's clock report, which the top's clock-tree stage used to build,
+had not run, because release 1.2's top takes no clock-tree stage in this
+tree. Commit de2a820 builds the report in ``make signoff``.
+

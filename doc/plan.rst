@@ -420,11 +420,11 @@ joins.
      - the ``refused`` register
      - ``D`` from ``spare_36_mux2``, ``RESET_B`` on the island's high tie
    * - ``spare_36_nor2``
-     - no trigger or apply command taken
+     - no trigger or apply command accepted
      - the D nets of ``start_trigger`` and ``start_apply`` (``_17427_``,
        ``_17343_``)
    * - ``spare_36_a21o``
-     - set by a refusal, kept unless a command is taken
+     - set by a refusal, kept unless a command is accepted
      - the register, ``spare_36_nor2``, the D net of ``refuse_strobe``
        (``_17331_``)
    * - ``spare_36_mux2``
@@ -451,11 +451,10 @@ and sits 79 um above the core edge. Every ungated register leaf of the top
 holds eight sinks, Liberty's fanout limit, so the register gets a leaf of its
 own: island 10's ``buf_1`` joins ``clknet_4_0__f_smp_clk``, the one-load net
 that feeds the leaf buffer of the register file's clock gates, and island
-36's ``buf_4`` drives the register. At slow its clock arrives at 1.574 ns,
-31 ps ahead of its scan neighbours, and the new load delays the register
-file's clock gates by 15 ps, which moves the top's latest register arrival
-from 1.686 to 1.711 ns. This departs from the rule above, which has the clock
-join its neighbour's leaf. ``SCE`` joins
+36's ``buf_4`` drives the register. The new load delays the register file's
+clock gates, and the top's register arrivals at slow now span 1.409 to 1.711
+ns, against 1.409 to 1.686 ns in release 1.1. This departs from the rule
+above, which has the clock join its neighbour's leaf. ``SCE`` joins
 ``refuse_strobe``'s scan-enable net, and the register is spliced between
 ``refuse_strobe`` and ``write_address[3]``, which lengthens that chain by one.
 The bank's terms are gated by read address bits 5:4 and by the refusal

@@ -294,8 +294,10 @@ the command port's 4.3 ns input delay, the decoder, and the register's three
 gates. Flat setup is unchanged, since its worst path lies inside the
 partitions. Fast hold is unchanged at both levels and flat (+0.082 ns, over
 the 0.03 ns margin). The new clock branch adds load to the net that feeds the
-register file's clock gates and delays them by 15 ps at slow; the top's own
-register skew rose from 0.276 to 0.302 ns, and the flat figure is unchanged.
+register file's clock gates: the top's latest register arrival at slow moved
+from 1.686 to 1.711 ns and its own register skew from 0.276 to 0.302 ns
+(the clock reports of ``make base-1.1`` and ``make chirripo_pae-release``),
+and the flat figure is unchanged.
 The scan shift simulation flushed all eight chains through the netlists
 (``make checks-scan``), chain 0 with the spliced register.
 
@@ -328,8 +330,6 @@ session (excerpt, ns)::
 
 Both scan connections, into the register from ``refuse_strobe`` and out of
 it to ``write_address[3]``, hold by at least 0.203 ns at fast in both modes.
-At slow the register's clock arrives at 1.574 ns, 31 ps ahead of its two
-scan neighbours.
 
 The register changes at the edge that takes the header, from the decoder's
 D nets, rather than one edge later from the registered strobes

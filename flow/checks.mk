@@ -205,25 +205,50 @@ define check_spares
 	grep -E '^(spares|registers|connections|misses|PASS)' $(2)
 endef
 
-# the check on each level's placed layout with a spare flop moved away and
-# with a spare's output joined to a live net, and on the top with a spare
-# flop's clock tied, which passes only if the check reports each
+# the check on each level's placed layout with a spare flop moved away, with
+# a spare's output joined to a live net and with a spare flop's clock tied,
+# which passes only if the check reports each
 .PHONY: spares-checks-faults
 spares-checks-faults: $(PAE_QUAD_PLACED_ODB) $(CHIRRIPO_PAE_PLACED_ODB)
 	mkdir -p $(CHECK_DIR)/bad
 	for level in pae_quad chirripo_pae; do \
 	  odb=build/$$level/orfs/results/ihp-sg13g2/$$level/base/3_place.odb; \
-	  clock=$$([ $$level = chirripo_pae ] && echo $(SPARE_CLOCK_chirripo_pae)); \
+	  clock=$$([ $$level = chirripo_pae ] && echo $(SPARE_CLOCK_chirripo_pae) || echo $(SPARE_CLOCK_pae_quad)); \
 	  ! SPARE_CLOCK=$$clock SPARE_FAULT=far DESIGN_ODB=$$odb $(LAYOUT_SCRIPT) scripts/check_spares.tcl \
 	    > $(CHECK_DIR)/bad/spares_far_$$level.log 2>&1 || exit 1; \
 	  grep -q '^  .* has no sdfrbp within $(SPARE_DISTANCE) um' $(CHECK_DIR)/bad/spares_far_$$level.log || exit 1; \
 	  ! SPARE_CLOCK=$$clock SPARE_FAULT=connected DESIGN_ODB=$$odb $(LAYOUT_SCRIPT) scripts/check_spares.tcl \
 	    > $(CHECK_DIR)/bad/spares_connected_$$level.log 2>&1 || exit 1; \
 	  grep -q '^  spare_.* shares net .* with .* other pins' $(CHECK_DIR)/bad/spares_connected_$$level.log || exit 1; \
+	  ! SPARE_CLOCK=$$clock SPARE_FAULT=unclocked DESIGN_ODB=$$odb $(LAYOUT_SCRIPT) scripts/check_spares.tcl \
+	    > $(CHECK_DIR)/bad/spares_unclocked_$$level.log 2>&1 || exit 1; \
+	  grep -q "^  spare_[0-9]*_sdfrbp/CLK is not on the $$clock tree$$" $(CHECK_DIR)/bad/spares_unclocked_$$level.log || exit 1; \
 	  sed -nE "s/^(fault: .*|misses: .*|connections: .*)/planted fault reported, $$level: \\1/p" \
-	    $(CHECK_DIR)/bad/spares_far_$$level.log $(CHECK_DIR)/bad/spares_connected_$$level.log; \
+	    $(CHECK_DIR)/bad/spares_far_$$level.log $(CHECK_DIR)/bad/spares_connected_$$level.log \
+	    $(CHECK_DIR)/bad/spares_unclocked_$$level.log; \
 	done
-	! SPARE_CLOCK=$(SPARE_CLOCK_chirripo_pae) SPARE_FAULT=unclocked DESIGN_ODB=$(CHIRRIPO_PAE_PLACED_ODB) \
-	  $(LAYOUT_SCRIPT) scripts/check_spares.tcl > $(CHECK_DIR)/bad/spares_unclocked.log 2>&1
-	grep -q '^  spare_[0-9]*_sdfrbp/CLK is not on the $(SPARE_CLOCK_chirripo_pae) tree$$' $(CHECK_DIR)/bad/spares_unclocked.log
-	sed -nE 's/^(fault: .*)/planted fault reported, chirripo_pae: \1/p' $(CHECK_DIR)/bad/spares_unclocked.log
+
+# Power by unit, clock gate and SRAM, from the last sign-off of both levels
+POWER_DIR = build/power
+POWER_LEVELS = --level pae_quad build/signoff/pae_quad $(PAE_QUAD_FINAL_DEF) \
+  --level chirripo_pae build/signoff/chirripo_pae $(CHIRRIPO_PAE_FINAL_DEF)
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py --title "Power of the working tree" \
+	  --source "the last sign-off runs in build/signoff" $(POWER_LEVELS) --out $(POWER_DIR)/power.rst
+	sed -n '/^sum /p' $(POWER_DIR)/power.rst
+
+# the breakdown on a partition whose instance table lost its SRAMs, which
+# passes only if the breakdown refuses to sum to the sign-off's figure
+power-breakdown-bad:
+	rm -rf $(POWER_DIR)/bad && mkdir -p $(POWER_DIR)/bad/power $(POWER_DIR)/bad/activity
+	cp build/signoff/pae_quad/report.json $(POWER_DIR)/bad/
+	cp build/signoff/pae_quad/activity/activity.tcl $(POWER_DIR)/bad/activity/
+	grep -v RM_IHPSG13 build/signoff/pae_quad/power/instances.tsv > $(POWER_DIR)/bad/power/instances.tsv
+	! python3 scripts/power_breakdown.py --title bad --source bad \
+	  --level pae_quad $(POWER_DIR)/bad $(PAE_QUAD_FINAL_DEF) --out $(POWER_DIR)/bad/power.rst \
+	  2> $(POWER_DIR)/bad/power.log
+	grep -q '^power_breakdown: units sum to .* against power_mw' $(POWER_DIR)/bad/power.log
+	sed 's/^/planted fault reported: /' $(POWER_DIR)/bad/power.log

@@ -17,6 +17,7 @@ SPARE_GROUPS_chirripo_pae = ports g_port* ports u_port_ref* staging g_staging* \
   read_chain u_meas.u_read_chain* measurement u_meas* loop u_track_loop* \
   control u_cmd_decoder* control u_status* control u_regfile* control u_reset*
 
-# the top's spare flops are sinks of this clock's tree from the start, while
-# the partition's keep their clock pins tied
+# spare flops are sinks of this clock's tree from the start, so that a change
+# after tape-out needs no new clock branch
+SPARE_CLOCK_pae_quad = smp_clk
 SPARE_CLOCK_chirripo_pae = smp_clk

@@ -46,6 +46,7 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/pae_quad_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SPARE_GROUPS = $(SPARE_GROUPS_pae_quad)
+export SPARE_CLOCK = $(SPARE_CLOCK_pae_quad)
 
 # clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves too. The skew bound keeps

@@ -12,14 +12,21 @@ module pae_rotator #(
 );
 
   localparam int PRODUCT_WIDTH = COEF_WIDTH + 12;
-  localparam int SUM_WIDTH = COEF_WIDTH + 13;
+  localparam int LOW_WIDTH = COEF_WIDTH - 2;
 
-  logic signed [PRODUCT_WIDTH-1:0] product_i_cos;
-  logic signed [PRODUCT_WIDTH-1:0] product_q_sin;
-  logic signed [PRODUCT_WIDTH-1:0] product_i_sin;
-  logic signed [PRODUCT_WIDTH-1:0] product_q_cos;
-  logic signed [SUM_WIDTH-1:0]     exact_i;
-  logic signed [SUM_WIDTH-1:0]     exact_q;
+  logic signed [PRODUCT_WIDTH-1:0] full_i_cos;
+  logic signed [PRODUCT_WIDTH-1:0] full_q_sin;
+  logic signed [PRODUCT_WIDTH-1:0] full_i_sin;
+  logic signed [PRODUCT_WIDTH-1:0] full_q_cos;
+  logic [LOW_WIDTH:0]              low_sum_q;
+  logic signed [13:0]              product_i_cos;
+  logic signed [13:0]              product_q_sin;
+  logic signed [13:0]              product_i_sin;
+  logic signed [13:0]              product_q_cos;
+  logic                            borrow_i;
+  logic                            carry_q;
+  logic signed [14:0]              exact_i;
+  logic signed [14:0]              exact_q;
   logic signed [14:0]              sum_i;
   logic signed [14:0]              sum_q;
 
@@ -40,31 +47,45 @@ module pae_rotator #(
   endfunction
 
   // stage 3: products
+  assign full_i_cos = sample_i * cosine;
+  assign full_q_sin = sample_q * sine;
+  assign full_i_sin = sample_i * sine;
+  assign full_q_cos = sample_q * cosine;
+
+  // Below the rounding half the two products of a sum meet only through one
+  // borrow or carry, so stage 3 registers that bit beside the high parts. It
+  // is formed from the low product bits, which settle well before the top bits.
+  assign low_sum_q = (LOW_WIDTH+1)'(full_i_sin[LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(full_q_cos[LOW_WIDTH-1:0]);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       product_i_cos <= '0;
       product_q_sin <= '0;
       product_i_sin <= '0;
       product_q_cos <= '0;
+      borrow_i <= 1'b0;
+      carry_q <= 1'b0;
     end else begin
-      product_i_cos <= sample_i * cosine;
-      product_q_sin <= sample_q * sine;
-      product_i_sin <= sample_i * sine;
-      product_q_cos <= sample_q * cosine;
+      product_i_cos <= full_i_cos[PRODUCT_WIDTH-1:LOW_WIDTH];
+      product_q_sin <= full_q_sin[PRODUCT_WIDTH-1:LOW_WIDTH];
+      product_i_sin <= full_i_sin[PRODUCT_WIDTH-1:LOW_WIDTH];
+      product_q_cos <= full_q_cos[PRODUCT_WIDTH-1:LOW_WIDTH];
+      borrow_i <= full_i_cos[LOW_WIDTH-1:0] < full_q_sin[LOW_WIDTH-1:0];
+      carry_q <= low_sum_q[LOW_WIDTH];
     end
   end
 
   // stage 4: sums
-  assign exact_i = SUM_WIDTH'(product_i_cos) - SUM_WIDTH'(product_q_sin);
-  assign exact_q = SUM_WIDTH'(product_i_sin) + SUM_WIDTH'(product_q_cos);
+  assign exact_i = 15'(product_i_cos) - 15'(product_q_sin) - 15'(borrow_i);
+  assign exact_q = 15'(product_i_sin) + 15'(product_q_cos) + 15'(carry_q);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sum_i <= '0;
       sum_q <= '0;
     end else begin
-      sum_i <= exact_i[SUM_WIDTH-1:COEF_WIDTH-2];
-      sum_q <= exact_q[SUM_WIDTH-1:COEF_WIDTH-2];
+      sum_i <= exact_i;
+      sum_q <= exact_q;
     end
   end
 

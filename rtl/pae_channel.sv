@@ -31,8 +31,12 @@ module pae_channel #(
   logic [8:0]                   capture_address;
   logic                         sram_enable;
   logic                         sram_write;
+  logic                         read_issued;
+  logic                         address_enable;
+  logic                         address_clk;
   logic [8:0]                   sram_address;
   logic [31:0]                  sram_rdata;
+  logic                         read_clk;
 
   // stage 2: input register
   always_ff @(posedge clk) begin
@@ -106,13 +110,25 @@ module pae_channel #(
     if (!reset_n) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
+      read_issued <= 1'b0;
     end else begin
       sram_enable <= capture_write | read_request;
       sram_write <= capture_write;
+      read_issued <= sram_enable & !sram_write;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // sram address, loaded only for an access
+  assign address_enable = capture_write | read_request;
+
+  pae_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (capture_write)
       sram_address <= capture_address;
     else
@@ -129,7 +145,15 @@ module pae_channel #(
   );
 
   // read register at the macro pins
-  always_ff @(posedge clk) begin
+  // the macro output changes only after a read, so the register loads only then
+  pae_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_word <= sram_rdata[23:0];
   end
 

@@ -23,12 +23,17 @@ module pae_quad #(
   logic        reset_n;
   logic        trigger;
   logic        request_enable;
+  logic        request_clk;
   logic [1:0]  request_channel;
   logic [8:0]  request_address;
   logic [3:0]  read_request;
-  logic [2:0]  pending_enable;
+  logic [4:0]  pending_enable;
+  logic        pending_shift;
+  logic        pending_clk;
   logic [1:0]  pending_channel [3];
   logic [23:0] read_word [4];
+  logic        return_enable;
+  logic        return_clk;
   logic [23:0] selected_word;
 
   // chains are stitched after placement
@@ -55,7 +60,14 @@ module pae_quad #(
       request_enable <= meas_en;
   end
 
-  always_ff @(posedge smp_clk) begin
+  pae_clock_gate u_request_gate (
+    .clk         (smp_clk),
+    .enable      (meas_en),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     request_channel <= meas_channel;
     request_address <= meas_addr;
   end
@@ -87,29 +99,49 @@ module pae_quad #(
   end
 
   // request delay, matching the sram control, macro and pin registers
+  // bits 3 and 4 follow the select and return registers, whose gate stays
+  // open until both have loaded the zero after the last word
   always_ff @(posedge smp_clk) begin
     if (!reset_n)
       pending_enable <= '0;
     else
-      pending_enable <= {pending_enable[1:0], request_enable};
+      pending_enable <= {pending_enable[3:0], request_enable};
   end
 
-  always_ff @(posedge smp_clk) begin
+  assign pending_shift = request_enable | pending_enable[0] | pending_enable[1];
+
+  pae_clock_gate u_pending_gate (
+    .clk         (smp_clk),
+    .enable      (pending_shift),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     pending_channel[0] <= request_channel;
     pending_channel[1] <= pending_channel[0];
     pending_channel[2] <= pending_channel[1];
   end
 
-  // channel select register
-  always_ff @(posedge smp_clk) begin
+  // channel select and return registers
+  // the gate also opens during reset, because the reset value is loaded through D
+  assign return_enable = |pending_enable[4:2] | !reset_n;
+
+  pae_clock_gate u_return_gate (
+    .clk         (smp_clk),
+    .enable      (return_enable),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     if (!reset_n || !pending_enable[2])
       selected_word <= '0;
     else
       selected_word <= read_word[pending_channel[2]];
   end
 
-  // return register
-  always_ff @(posedge smp_clk) begin
+  always_ff @(posedge return_clk) begin
     if (!reset_n)
       meas_data <= '0;
     else

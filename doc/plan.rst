@@ -318,8 +318,21 @@ Clock gating and scan
 Clock gates are the wrapper ``pae_clock_gate`` around sg13g2_slgcp_1, with
 ``scan_en`` on its test enable. They serve enable-loaded banks: coefficient
 staging and active registers, tracking state, configuration registers, capture
-counters and the measurement accumulators. The stage 1 to 6 sample registers
-run every cycle and are not gated.
+counters and the measurement accumulators. From release 2.1 they also serve
+the banks that the workload shows idle in most cycles (see Power):
+
+* in each channel, the SRAM address register (open for a capture write or a
+  read request) and the read register at the macro pins (open in the cycle
+  after a read, marked by the flag ``read_issued``);
+* in each partition, the request registers (open while ``meas_en`` is
+  high), the pending-channel chain (open while a request is in its first
+  stages) and the select and return registers (open from the first word
+  until both have loaded the zero after the last, and in reset).
+
+A gated register loads the same value as a free one in every cycle in which
+anything reads it, and ``meas_data`` is the same in every cycle, because the
+top ORs the four partitions' words. The stage 1 to 6 sample registers run
+every cycle and are not gated.
 
 Every flip-flop is a scan flip-flop. The partition has 2 chains and the block
 8, each passing through at most one partition chain. Flip-flops are swapped
@@ -788,3 +801,109 @@ TopMetal1 pairs where it had six. The reference SRAM's own straps are
 described with its placement. The drops of the two levels add, so
 each level has half of the 3% limit. Signals route on Metal1 to Metal5 at both
 levels.
+
+Power
+-----
+
+Power is the sign-off's figure on the bench's workload (``test=workload``) at
+the typical corner in the functional mode. In release 2.0 a partition takes
+20.22 mW and the top 107.39 mW, of which 80.88 mW are its four partitions and
+26.51 mW its own cells (runs/power_2_0.rst). The goals of release 2.1 are
+18.2 mW and 96.6 mW, 10% below.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+A scan flop on the free clock takes about 4.1 uW for its clock pin alone
+(4.8 uW at the top, with longer clock wires), and 7 to 8 uW once its data
+moves. Gated flops take almost nothing, so the flops on the free clock set
+the sequential power: 1,039 flops take 7.92 mW in a partition and 1,738 take
+11.31 mW at the top. The clock tree's buffers and gates take 2.30 and
+4.37 mW.
+
+* In a partition the rotators take 10.99 mW (54%), including their 416
+  stage-3 product flops (3.31 mW) and the multipliers. The sample pipeline
+  and port registers take 2.28 mW, the SRAMs 2.39 mW, the read return
+  0.83 mW. Of the free flops, 779 keep their value in most cycles (5.61 mW),
+  but most of them are rotator and sample registers, which take a new sample
+  every cycle.
+* The read return's registers (``read_word``, ``sram_address``,
+  ``selected_word``, ``meas_data``, the request registers) hold in 79 to
+  100% of the cycles, because a partition's SRAMs are read in 11% of them.
+* At the top the reference SRAM takes 3.97 mW. It is read in 95.5% of the
+  cycles at 36 pJ a read, because every one of the 16 passes reads all 512
+  reference words again. The reference demodulator takes another 2.89 mW and
+  computes the same sums in every pass unless the NCO step changes.
+* The phase estimate, the read chain and the loop, status and decoder
+  registers hold in 72 to 100% of the cycles on the free clock (about
+  3.2 mW together).
+* Leakage is under 0.01 mW at either level.
+
+Levers
+^^^^^^
+
+The levers are listed in order of their saving, as the breakdown predicts it.
+A flop taken off the free clock saves its own power and about 0.4 uW of
+tree power for each clock pin that the leaf buffers no longer drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - predicted saving
+     - evidence
+     - cost
+   * - top: the reference correlation is computed once per update, and again
+       only in a pass whose NCO step differs from the held one; the reference
+       SRAM is read and the reference demodulator clocked only in such a pass,
+       and its multipliers see a still word otherwise
+     - 5.5 mW at the top (15/16 of the SRAM's 3.97 mW, most of the
+       demodulator's 2.89 mW)
+     - SRAM enable high in 95.5% of the cycles; 16 identical reference sums
+       per update
+     - a 16-bit compare and a flag on the path to the SRAM's enable
+       register; about 20 flops and two clock gates
+   * - partition: stage 3 of the rotator keeps each product's upper 14 bits
+       and one carry per sum, instead of the full 26-bit products
+     - 1.7 mW per partition (184 flops and their share of the tree)
+     - the stage-4 sums keep bits 26:12 only, and the low bits reach them
+       through one carry; 416 product flops take 3.31 mW
+     - two 12-bit carry chains after the multipliers' low bits, away from the
+       worst path (+0.915 ns into product bits 24 and 25); about 9,000 um2
+       less cell area
+   * - partition: clock gates on the read return's registers and the SRAM
+       address, open only for the cycles that load them
+     - 1.1 mW per partition (197 flops)
+     - Q unchanged in 79 to 100% of the cycles
+     - five gates per channel and partition, one flag register per channel
+   * - top: clock gates on the phase estimate, the read chain's per-partition
+       stages and the idle loop, status and decoder banks
+     - 2.0 mW at the top
+     - estimate active in about 30 of each pass's 520 cycles; three of four
+       partitions' return stages idle in every pass
+     - gate enables from the request pipeline; no change on the data paths
+   * - the clock tree: leaf clusters and buffer sizes
+     - under 0.3 mW per level
+     - clusters are already at the Liberty fanout limit of 8
+     - skew
+   * - SRAM clock gating in idle cycles
+     - 0.03 mW per SRAM
+     - 0.32 pJ per idle clock edge (Liberty), 89% idle cycles in a partition
+     - a gate in each SRAM's clock path and its own insertion delay
+   * - sizing recovery on paths with slack, and shorter nets
+     - a few percent of the combinational and switching power
+     - switching power 6.95 mW per partition and 7.52 mW at the top
+     - setup margin, which has to stay at +0.43 ns
+   * - operand isolation
+     - none beyond the reference demodulator
+     - the rotators and the channel demodulator use their results in every
+       active cycle
+
+The first four levers are taken. With the partition's spare flops on its
+clock tree (0.1 mW), they predict about 17.5 mW per partition and 19.0 mW of
+the top's own, 89 mW with the four partitions, so both goals are within reach
+without the smaller levers. The function, the ports and the
+pass schedule do not change: every register that is gated loads the value
+that it would have loaded in every cycle that is read, and the registers
+that drive the partition's ``meas_data`` and the reference sums are bit-exact
+in every cycle. The sample registers of stages 1 to 6 stay on the free clock.

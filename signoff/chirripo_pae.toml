@@ -15,6 +15,12 @@ gds = "build/chirripo_pae/chirripo_pae.gds"
 figure = "die_area_um2"
 max = 5400000
 
+# release 2.1: 10% below release 2.0's 107.39 mW on the workload, with the
+# four partitions at their own sign-off's figure
+[[goal]]
+figure = "power_mw"
+max = 96.6
+
 [decks]
 # as at a release of over 10,000 cells; the extra rules took over 20 minutes
 # on one core each on a single partition

@@ -7,6 +7,11 @@ synth = "build/pae_quad/synth/pae_quad.v"
 def = "build/pae_quad/pae_quad_final.def"
 gds = "build/pae_quad/pae_quad.gds"
 
+# release 2.1: 10% below release 2.0's 20.22 mW on the workload
+[[goal]]
+figure = "power_mw"
+max = 18.2
+
 [decks]
 # as at a release of over 10,000 cells; the extra rules took over 20 minutes
 # on one core each at this size

@@ -4,6 +4,7 @@ module pae_demod (
   input  logic [23:0] word,
   input  logic [11:0] nco_cos,
   input  logic [11:0] nco_sin,
+  input  logic        datapath_enable,
   input  logic        accumulate,
   input  logic        continue_sum,
   output logic [34:0] sum_re,
@@ -18,13 +19,21 @@ module pae_demod (
   logic signed [23:0] product_is;
   logic signed [24:0] term_re;
   logic signed [24:0] term_im;
+  logic               datapath_clk;
   logic               sum_clk;
 
   assign sample_i = word[11:0];
   assign sample_q = word[23:12];
 
   // products
-  always_ff @(posedge clk) begin
+  pae_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     product_ic <= sample_i * $signed(nco_cos);
     product_qs <= sample_q * $signed(nco_sin);
     product_qc <= sample_q * $signed(nco_cos);
@@ -32,7 +41,7 @@ module pae_demod (
   end
 
   // terms
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     term_re <= 25'(product_ic) + 25'(product_qs);
     term_im <= 25'(product_qc) - 25'(product_is);
   end

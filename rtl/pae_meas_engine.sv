@@ -23,6 +23,12 @@ module pae_meas_engine (
   logic [3:0]  request_channel;
   logic [8:0]  request_addr;
   logic [19:1] read_valid;
+  logic        pass_start;
+  logic [15:0] pass_step;
+  logic        reference_needed;
+  logic        reference_pass;
+  logic        reference_request;
+  logic        channel_datapath;
   logic [23:0] channel_word;
   logic [23:0] reference_word;
   logic [11:0] nco_cos;
@@ -40,7 +46,8 @@ module pae_meas_engine (
     .cap_trigger  (cap_trigger),
     .ref_i        (ref_i),
     .ref_q        (ref_q),
-    .read_request (read_valid[13]),
+    .read_request (reference_request),
+    .word_load    (read_valid[15] && reference_pass),
     .capture_last (capture_last),
     .ref_word     (reference_word)
   );
@@ -77,36 +84,60 @@ module pae_meas_engine (
     else
       read_valid <= {read_valid[18:1], request_en};
 
+  // the NCO takes the pass's step in its first request cycle
+  assign pass_start = read_valid[13] && !read_valid[14];
+
   pae_nco u_nco (
-    .clk      (clk),
-    .running  (read_valid[14]),
-    .nco_step (nco_step),
-    .nco_cos  (nco_cos),
-    .nco_sin  (nco_sin)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .load_step (pass_start),
+    .running   (read_valid[14]),
+    .nco_step  (nco_step),
+    .step      (pass_step),
+    .nco_cos   (nco_cos),
+    .nco_sin   (nco_sin)
   );
 
+  // The reference sums depend only on the captured reference and the step,
+  // so they are made in channel 0's pass and again only when a write has
+  // changed the step since the pass before. Other passes leave the reference
+  // memory, its read register and its demodulator idle and keep the sums.
+  assign reference_needed = request_channel == 4'd0 || nco_step != pass_step;
+  assign reference_request = read_valid[13] && (pass_start ? reference_needed : reference_pass);
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reference_pass <= 1'b0;
+    else if (pass_start)
+      reference_pass <= reference_needed;
+
+  // demodulators
+  assign channel_datapath = read_valid[16] || read_valid[17];
+
   pae_demod u_channel_demod (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .word         (channel_word),
-    .nco_cos      (nco_cos),
-    .nco_sin      (nco_sin),
-    .accumulate   (read_valid[18]),
-    .continue_sum (read_valid[19]),
-    .sum_re       (channel_re),
-    .sum_im       (channel_im)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .word            (channel_word),
+    .nco_cos         (nco_cos),
+    .nco_sin         (nco_sin),
+    .datapath_enable (channel_datapath),
+    .accumulate      (read_valid[18]),
+    .continue_sum    (read_valid[19]),
+    .sum_re          (channel_re),
+    .sum_im          (channel_im)
   );
 
   pae_demod u_reference_demod (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .word         (reference_word),
-    .nco_cos      (nco_cos),
-    .nco_sin      (nco_sin),
-    .accumulate   (read_valid[18]),
-    .continue_sum (read_valid[19]),
-    .sum_re       (reference_re),
-    .sum_im       (reference_im)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .word            (reference_word),
+    .nco_cos         (nco_cos),
+    .nco_sin         (nco_sin),
+    .datapath_enable (channel_datapath && reference_pass),
+    .accumulate      (read_valid[18] && reference_pass),
+    .continue_sum    (read_valid[19]),
+    .sum_re          (reference_re),
+    .sum_im          (reference_im)
   );
 
   // sums hold for 9 cycles after the last word

@@ -1,12 +1,15 @@
 module pae_nco (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        load_step,
   input  logic        running,
   input  logic [15:0] nco_step,
+  output logic [15:0] step,
   output logic [11:0] nco_cos,
   output logic [11:0] nco_sin
 );
 
-  logic [15:0] step;
+  logic        step_clk;
   logic [15:0] phase;
   logic [8:0]  near_index;
   logic [8:0]  far_index;
@@ -16,11 +19,20 @@ module pae_nco (
   logic [10:0] far;
   logic [1:0]  quadrant;
 
+  // step of the pass, kept until the next pass starts
+  pae_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (load_step),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk)
+    step <= nco_step;
+
   // phase of address a is a * step, so it restarts with every pass
-  always_ff @(posedge clk) begin
-    step <= running ? step : nco_step;
+  always_ff @(posedge clk)
     phase <= running ? phase + step : 16'd0;
-  end
 
   // quarter-wave lookup
   assign near_index = {1'b0, phase[13:6]};

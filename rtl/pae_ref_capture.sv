@@ -6,6 +6,7 @@ module pae_ref_capture (
   input  logic [11:0] ref_i,
   input  logic [11:0] ref_q,
   input  logic        read_request,
+  input  logic        word_load,
   output logic        capture_last,
   output logic [23:0] ref_word
 );
@@ -17,6 +18,7 @@ module pae_ref_capture (
   logic [31:0] sram_rdata;
   logic        control_enable;
   logic        control_clk;
+  logic        word_clk;
 
   assign capture_last = capturing && (sram_addr == 9'd511);
 
@@ -63,7 +65,14 @@ module pae_ref_capture (
   );
 
   // read register at the macro pins
-  always_ff @(posedge clk)
+  pae_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk)
     ref_word <= sram_rdata[23:0];
 
 endmodule

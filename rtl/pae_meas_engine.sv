@@ -146,6 +146,7 @@ module pae_meas_engine (
   pae_phase_estimate u_estimate (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (pass_done),
     .channel_re      (channel_re),
     .channel_im      (channel_im),

@@ -1,6 +1,7 @@
 module pae_phase_estimate (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [34:0] channel_re,
   input  logic [34:0] channel_im,
@@ -45,6 +46,9 @@ module pae_phase_estimate (
   logic [3:0]  iteration;
   logic [15:0] angle;
   logic [7:0]  exponent_sum;
+  logic        datapath_clk;
+  logic        result_enable;
+  logic        result_clk;
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -53,6 +57,15 @@ module pae_phase_estimate (
       step <= '0;
     else if (step != '0 || start)
       step <= step + 5'd1;
+
+  // datapath clocked in steps 1 to 29, whose last edge loads the values
+  // that an idle cycle would
+  pae_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (step != '0),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
 
   // C in steps 1 and 2, R in 3 and 4, P otherwise, so that eP holds to the result
   always_comb
@@ -68,7 +81,7 @@ module pae_phase_estimate (
     end
 
   pae_normalize u_normalize (
-    .clk       (clk),
+    .clk       (datapath_clk),
     .value_re  (norm_re),
     .value_im  (norm_im),
     .exponent  (norm_exponent),
@@ -77,7 +90,7 @@ module pae_phase_estimate (
     .scaled_im (scaled_im)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (step == STEP_CHANNEL) begin
       channel_scaled_re <= scaled_re;
       channel_scaled_im <= scaled_im;
@@ -97,13 +110,13 @@ module pae_phase_estimate (
   assign operand_b = (step == 5'd5 || step == 5'd7) ? reference_scaled_re : reference_scaled_im;
 
   pae_multiply_16x16 u_multiply (
-    .clk       (clk),
+    .clk       (datapath_clk),
     .operand_a (operand_a),
     .operand_b (operand_b),
     .product   (product)
   );
 
-  always_ff @(posedge clk)
+  always_ff @(posedge datapath_clk)
     case (step)
       STEP_PRODUCT_FIRST: correlation_re <= 33'($signed(product));
       STEP_PRODUCT_FIRST + 5'd1: correlation_re <= correlation_re + 33'($signed(product));
@@ -118,7 +131,7 @@ module pae_phase_estimate (
   assign iteration = step[3:0] + 4'd3;
 
   pae_cordic_vector u_cordic (
-    .clk       (clk),
+    .clk       (datapath_clk),
     .load      (vector_load),
     .iterate   (vector_iterate),
     .iteration (iteration),
@@ -130,7 +143,17 @@ module pae_phase_estimate (
   // E = eP + eC + eR - 28, with eP still in the normalizer
   assign exponent_sum = 8'(norm_exponent) + 8'(channel_exponent) + 8'(reference_exponent) - 8'd28;
 
-  always_ff @(posedge clk)
+  // result registers, also clocked in the cycle after the result so that valid falls
+  assign result_enable = !rst_n || step == STEP_RESULT || result_valid;
+
+  pae_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk)
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_phase <= '0;

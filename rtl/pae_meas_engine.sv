@@ -65,9 +65,11 @@ module pae_meas_engine (
   pae_read_chain u_read_chain (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request_en      (request_en),
     .request_channel (request_channel),
     .request_addr    (request_addr),
+    .read_valid      (read_valid[16:8]),
     .meas_en         (meas_en),
     .meas_channel    (meas_channel),
     .meas_addr       (meas_addr),

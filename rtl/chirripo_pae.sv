@@ -180,6 +180,7 @@ module chirripo_pae (
     .clk            (smp_clk),
     .rst_n          (core_rst_n),
     .rst_pin        (rst_n),
+    .scan_en        (scan_en),
     .read_load      (read_strobe),
     .read_data      (read_data),
     .refuse_load    (refuse_strobe),

@@ -2,6 +2,7 @@ module pae_status (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_pin,
+  input  logic        scan_en,
   input  logic        read_load,
   input  logic [15:0] read_data,
   input  logic        refuse_load,
@@ -33,6 +34,9 @@ module pae_status (
   logic        done_full_next;
   logic        sending_next;
   logic [15:0] payload;
+  logic        reply_load;
+  logic        reply_clk;
+  logic        done_clk;
 
   assign transfer = sts_valid && sts_ready && rst_pin;
   assign finish = transfer && byte_index == 2'd2;
@@ -53,17 +57,30 @@ module pae_status (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_load || refuse_load) begin
-      reply_refused <= refuse_load;
-      reply_payload <= refuse_load ? {8'h00, refused_header} : read_data;
-    end
+  // slot contents
+  assign reply_load = read_load || refuse_load;
+
+  pae_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (reply_load),
+    .test_enable (scan_en),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    reply_refused <= refuse_load;
+    reply_payload <= refuse_load ? {8'h00, refused_header} : read_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (done_load)
-      done_held_mask <= done_payload;
-  end
+  pae_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (done_load),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk)
+    done_held_mask <= done_payload;
 
   // message being sent, a reply first when both slots wait
   assign sending_next = start || (sending && !finish);

@@ -84,6 +84,12 @@ module pae_track_loop #(
   logic               lo_enable;
   logic [7:0]         settle_count;
   logic [2:0]         hold_count;
+  logic               result_take;
+  logic               result_clk;
+  logic               mask_clear;
+  logic               mask_enable;
+  logic               mask_clk;
+  logic               read_clk;
 
   assign job_last = job_channel == 4'd15;
 
@@ -162,12 +168,19 @@ module pae_track_loop #(
   end
 
   // measurement result
-  always_ff @(posedge clk) begin
-    if (state == WAIT && result_valid) begin
-      theta <= result_phase;
-      exponent <= result_exponent;
-      zero <= result_zero;
-    end
+  assign result_take = state == WAIT && result_valid;
+
+  pae_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_take),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    theta <= result_phase;
+    exponent <= result_exponent;
+    zero <= result_zero;
   end
 
   // loop step
@@ -181,23 +194,39 @@ module pae_track_loop #(
   assign measure_held = held_now;
   assign measure_exponent = exponent;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || (state == IDLE && (start_trigger || start_apply)))
+  // held channels of this update, reset through D
+  assign mask_clear = state == IDLE && (start_trigger || start_apply);
+  assign mask_enable = !rst_n || mask_clear || state == STEP;
+
+  pae_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (!rst_n || mask_clear)
       held_mask <= '0;
-    else if (state == STEP)
+    else
       held_mask[job_channel] <= held_now;
   end
 
   // split into divider step and fine angle
-  always_ff @(posedge clk) begin
-    if (state == READ) begin
-      corr_sample <= corr_value;
-      coarse_sample <= coarse[job_channel];
-      if (hysteresis > HYSTERESIS_LIMIT)
-        margin <= HALF_STEP + 16'(HYSTERESIS_LIMIT);
-      else
-        margin <= HALF_STEP + 16'(hysteresis);
-    end
+  pae_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (state == READ),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    corr_sample <= corr_value;
+    coarse_sample <= coarse[job_channel];
+    if (hysteresis > HYSTERESIS_LIMIT)
+      margin <= HALF_STEP + 16'(HYSTERESIS_LIMIT);
+    else
+      margin <= HALF_STEP + 16'(hysteresis);
   end
 
   assign fine_kept = corr_sample - {coarse_sample, 13'd0};

@@ -192,12 +192,20 @@ meet the same NCO phase, which the measurement depends on, because at a
 38.4 MHz tone the NCO turns 120 degrees a cycle.
 
 Two demodulators share the NCO, and their sums are the channel and reference
-phasors. At the end of a pass the phasors are normalized, multiplied, normalized
-again and passed to a vectoring CORDIC, while the next pass is read. The loop
-step, the divider split and the rotating CORDIC for the coefficients follow,
-and the coefficients are written into the channel's staging registers over a
-narrow write bus. After the 16th channel the LO command is sent, the settling
-count runs, and the apply register is set.
+phasors. The reference phasor depends only on the captured reference and on
+the NCO step, which the NCO takes in the first request cycle of each pass and
+from which its phase restarts at 0. The reference buffer is therefore read and
+demodulated in channel 0's pass, and again only in a pass whose step differs
+from the step of the pass before it, after a write to NCO_STEP. In the other
+passes the reference buffer is not enabled and the reference sums are kept, so
+every result is the same as with a reference read in every pass.
+
+At the end of a pass the phasors are normalized, multiplied, normalized again
+and passed to a vectoring CORDIC, while the next pass is read. The loop step,
+the divider split and the rotating CORDIC for the coefficients follow, and the
+coefficients are written into the channel's staging registers over a narrow
+write bus. After the 16th channel the LO command is sent, the settling count
+runs, and the apply register is set.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +219,7 @@ count runs, and the apply register is set.
    * - capture, 17 buffers at once
      - 512
      - *T* + 518
-   * - 16 passes, channel and reference read together
+   * - 16 passes, the reference read with channel 0
      - 16 x (512 + 8)
      - *T* + 8,842
    * - last correlation, CORDIC, loop and coefficients
@@ -317,9 +325,20 @@ Clock gating and scan
 
 Clock gates are the wrapper ``pae_clock_gate`` around sg13g2_slgcp_1, with
 ``scan_en`` on its test enable. They serve enable-loaded banks: coefficient
-staging and active registers, tracking state, configuration registers, capture
-counters and the measurement accumulators. The stage 1 to 6 sample registers
-run every cycle and are not gated.
+staging and active registers, tracking state, configuration registers, status
+message slots, capture counters and the measurement accumulators. In the
+measurement engine they also serve registers that are used in part of a pass
+only: the NCO step, the reference read register, the demodulators' products
+and terms, the phase estimate, which is clocked in its 29 steps, and the read
+chain's return registers, each clocked while its partition's words and the
+zero after them pass. A register whose reset is taken through D has its gate
+open during reset. The stage 1 to 6 sample registers run every cycle and are
+not gated.
+
+The partitions clear the words still in flight only at their own reset, which
+comes later than the top's. The read chain's return registers are therefore
+clocked through the top's reset and for 8 cycles after it, so that a reset of a
+single cycle in the middle of a pass still leaves them at zero.
 
 Every flip-flop is a scan flip-flop. The partition has 2 chains and the block
 8, each passing through at most one partition chain. Flip-flops are swapped

@@ -2,8 +2,8 @@
 # release sign-off: both levels from a clean build to GDS through the ECO
 # stage, the partition's identity with its record and the metal-only patch
 # machinery on the top, then the sign-off command on each level with the
-# release bars, the project's own checks, the library record and the
-# stricter antenna analysis of the top
+# release bars, the project's own checks, the power breakdown, the library
+# record and the stricter antenna analysis of the top
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,7 +35,8 @@ for level in pae_quad chirripo_pae; do
   tail -1 "$out/$level.log"
 done
 
-make THREADS="$threads" CPUS="$cpus" checks clock-reports cell-counts library-record-signoff > "$out/checks.log" 2>&1 || status=1
+make THREADS="$threads" CPUS="$cpus" checks clock-reports cell-counts library-record-signoff \
+  power-breakdown power-breakdown-bad > "$out/checks.log" 2>&1 || status=1
 grep -E '^(PASS|FAIL|MISS)' "$out/checks.log" || true
 tail -1 "$out/checks.log"
 

@@ -344,9 +344,9 @@ reset.
   chain's return registers, each clocked while its partition's words and the
   zero after them pass.
 
-A gated register loads the same value as a free one in every cycle in which
-anything reads it, and ``meas_data`` is the same in every cycle, because the
-top ORs the four partitions' words. The stage 1 to 6 sample registers run
+A gated register holds the same value as a free one in every cycle in which
+anything reads it. The select and return registers load the zero after the
+last word, because the top ORs the four partitions' ``meas_data``. The stage 1 to 6 sample registers run
 every cycle and are not gated.
 
 The partitions clear the words still in flight only at their own reset, which
@@ -923,7 +923,10 @@ The first four levers are taken. With the partition's spare flops on its
 clock tree (0.1 mW), they predict about 17.5 mW per partition and 19.0 mW of
 the top's own, 89 mW with the four partitions, so both goals are within reach
 without the smaller levers. The function, the ports and the
-pass schedule do not change: every register that is gated loads the value
-that it would have loaded in every cycle that is read, and the registers
-that drive the partition's ``meas_data`` and the reference sums are bit-exact
-in every cycle. The sample registers of stages 1 to 6 stay on the free clock.
+pass schedule do not change. Every register that is gated holds the value
+that it would have loaded in every cycle in which it is read. The
+partition's ``meas_data`` equals release 2.0's in every cycle as long as no
+read meets a capture write, which the top never issues. The reference sums
+are held through the passes that skip the reference, so they differ from
+release 2.0's there, but they are equal in the two estimate steps that read
+them. The sample registers of stages 1 to 6 stay on the free clock.

@@ -22,9 +22,11 @@ CHECK_CASES = tests/cases/checks
 CHECK_TIMEOUT = 1800
 
 .PHONY: checks checks-flat checks-hold checks-utilization checks-scan checks-reset checks-reset-rtl checks-reset-netlist
+.PHONY: checks-lockstep checks-rotator
 .PHONY: checks-bad checks-flat-bad checks-hold-bad checks-utilization-bad checks-scan-bad checks-reset-bad
+.PHONY: checks-lockstep-bad checks-rotator-bad
 
-checks: checks-flat checks-hold checks-utilization checks-scan checks-reset
+checks: checks-flat checks-hold checks-utilization checks-scan checks-reset checks-lockstep checks-rotator
 
 # flat timing, one session for each mode and corner
 define flat_timing
@@ -64,9 +66,52 @@ checks-reset-netlist:
 	python3 scripts/reset_xcheck.py --simulator "$(SIMULATE_CELLS)" --timeout $(CHECK_TIMEOUT) \
 	  --top-netlist $(CHECK_TOP_NETLIST) --quad-netlist $(CHECK_QUAD_NETLIST) --out $(CHECK_DIR)/reset_netlist
 
+# Release 2.0 against the working tree, which must behave the same at the
+# ports for every input sequence. Release 2.0 comes from git with its module
+# names prefixed, so that both elaborate together.
+RELEASE_COMMIT = 9f46226
+RELEASE_PREFIX = release_2_0_
+RELEASE_SOURCES = python3 scripts/release_compare.py sources --commit $(RELEASE_COMMIT) --prefix $(RELEASE_PREFIX)
+LOCKSTEP = python3 scripts/release_compare.py lockstep --simulator "$(SIMULATE_RUN)" \
+  --commit $(RELEASE_COMMIT) --prefix $(RELEASE_PREFIX)
+LOCKSTEP_DIR = $(CHECK_DIR)/lockstep
+LOCKSTEP_FAULTS = tests/lockstep/reference_by_channel.patch tests/lockstep/short_flush.patch
+ROTATOR_DIR = $(shell realpath -m build)/checks/rotator
+ROTATOR_WIDTHS = 10 12 14
+ROTATOR_FAULT = tests/rotator/carry_bit_zero.patch
+
+# both releases side by side, every output port compared after every edge
+checks-lockstep:
+	$(LOCKSTEP) --out $(LOCKSTEP_DIR)
+
+checks-rotator:
+	$(RELEASE_SOURCES) --out $(ROTATOR_DIR)
+	@$(call prove_rotator,$(ROTATOR_DIR),$(ROTATOR_WIDTHS),$(RELEASE_PREFIX)pae_rotator)
+
 # Each check must fail on a bad input: these run them on planted faults and
 # pass only when the check reports the fault.
-checks-bad: checks-flat-bad checks-hold-bad checks-utilization-bad checks-scan-bad checks-reset-bad
+checks-bad: checks-flat-bad checks-hold-bad checks-utilization-bad checks-scan-bad checks-reset-bad \
+  checks-lockstep-bad checks-rotator-bad
+
+# each fault must give mismatches at the ports, not a failed build or run
+checks-lockstep-bad:
+	for fault in $(LOCKSTEP_FAULTS); do \
+	  out=$(LOCKSTEP_DIR)_bad/$$(basename $$fault .patch); \
+	  mkdir -p $$out; \
+	  ! (set -o pipefail; $(LOCKSTEP) --out $$out --patch $$fault | tee $$out/summary.log) || exit 1; \
+	  grep -q '^planted: ' $$out/summary.log && grep -q ': MISMATCH edge ' $$out/summary.log \
+	    && grep -q '^FAIL lockstep: ' $$out/summary.log || exit 1; \
+	  echo "planted fault reported: $$(basename $$fault)"; \
+	done
+
+# the release's proof must fail where the netlist still matches its own RTL
+checks-rotator-bad:
+	$(RELEASE_SOURCES) --out $(ROTATOR_DIR)_bad --patch $(ROTATOR_FAULT)
+	@! (set -o pipefail; ($(call prove_rotator,$(ROTATOR_DIR)_bad,$(ROTATOR_WIDTHS),$(RELEASE_PREFIX)pae_rotator)) \
+	  | tee $(ROTATOR_DIR)_bad/summary.log)
+	test $$(grep -c 'against the release RTL: not equal' $(ROTATOR_DIR)_bad/summary.log) = $(words $(ROTATOR_WIDTHS))
+	test $$(grep -c 'against the current RTL: equal' $(ROTATOR_DIR)_bad/summary.log) = $(words $(ROTATOR_WIDTHS))
+	echo "planted fault reported: $(notdir $(ROTATOR_FAULT))"
 
 checks-flat-bad:
 	mkdir -p $(CHECK_DIR)/bad/parasitics

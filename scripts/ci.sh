@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# continuous integration: function checks of both levels, the partition's
-# flow with its own checks and equivalence, the top's placement with its
-# checks, the spare-cell and library record checks with their planted faults,
+# continuous integration: function checks of both levels, the comparisons
+# with release 2.0 (both releases in lockstep and the rotator by proof), the
+# partition's flow with its own checks and equivalence, the top's placement
+# with its checks, the spare-cell, library record and release comparison
+# checks with their planted faults,
 # the early constraint checks of both levels, the partition's identity with
 # its record, a metal-only patch of the routed top with its mask and spare
 # checks, the top's outline, and the content stamps of the stages
@@ -38,6 +40,8 @@ function_checks() {
     --only lock,design,bench,coverage,mutants --out "$out/chirripo_pae_function"
   taskset -c "$function_cpus" signoff run signoff/pae_quad.toml \
     --only lock,design,bench --out "$out/pae_quad_function"
+  make --no-print-directory checks-lockstep checks-lockstep-bad checks-rotator checks-rotator-bad \
+    CPUS="$function_cpus" THREADS=4
 }
 function_checks > "$out/function.log" 2>&1 &
 function_pid=$!

@@ -19,7 +19,13 @@ register in island 10; the plan was then changed as rows E2 and E6 say. Rows
 F1 to F10 come from a review of release 2.0's new top outline (the plan's
 Floorplan, Clock tree, Power grid and spare-cell changes, and their scripts),
 made before the first placement on that outline by a reviewer who had the
-requirements, the plan and a floorplan-only database.
+requirements, the plan and a floorplan-only database. Rows P1 to P6 come from
+a review of release 2.1's Power section and RTL changes against the
+specification and the locked testbench. The reviewer had the requirements,
+the specification, the plan, the RTL changes and the bench. The review ran
+beside the first layouts of 2.1's netlists, not before them: the partition
+had been laid out once and the top's layout ran during the review. No
+finding changed the RTL or a layout.
 
 .. list-table::
    :header-rows: 1
@@ -532,3 +538,76 @@ requirements, the plan and a floorplan-only database.
        figure is corrected.
      - the sign-off's goals and ``make checks-utilization``
      - fixed, run: 5,367,550 um2 against both goals
+   * - P1
+     - medium
+     - The locked testbench never writes NCO_STEP during an update and never
+       resets inside a pass, so it cannot see the reference being computed
+       again after a step change, nor the read chain's flush after reset.
+       Hand-made faults in either (the recompute decided by the channel
+       alone; the flush cut to 2 cycles or removed) pass all 12 runs but give
+       wrong phases, for instance 0xacb8 for 0x72b8 after a one-cycle reset
+       inside a pass.
+     - A lockstep check runs release 2.0's RTL (from history) and 2.1's from
+       power-up X and compares every output port after every edge, through
+       NCO_STEP writes at offsets -12 to +8 of every pass start with and
+       without a change, 1- and 2-cycle resets inside passes of all four
+       partitions, back-to-back updates and mixed traffic. It fails if a
+       scenario falls short of its count. The two faults are planted.
+     - ``make checks-lockstep``, ``make checks-lockstep-bad`` (in CI)
+     - fixed, run: 2,938,900 edges, 0 mismatches; both planted faults fail
+   * - P2
+     - low
+     - The plan said the reference sums are bit-exact in every cycle. In a
+       pass that skips the reference they are held, where release 2.0
+       restarted them (channel 1's pass: 55,489,066 against 212,888). The
+       estimate reads them only in its steps 3 and 4, where they are equal.
+       The partition's ``meas_data`` differs from 2.0's only when a read
+       meets a capture write, which the top never issues.
+     - The plan's Power and clock-gating text now says where the registers
+       are equal, and under which condition ``meas_data`` is.
+     - the lockstep check (P1) at the ports
+     - fixed
+   * - P3
+     - low
+     - Two faults in the rotator's new carry logic survive the sign-off's
+       mutants: the carry add's bit 0 stuck at 0 (i = 453, q = -927,
+       c = 1965, s = 5079 gives ``out_q`` 58 for 59) and the borrow compare's
+       bit 2 stuck at 0 (i = -1706, q = 1969, c = 8041, s = -2509 gives
+       ``out_i`` -1072 for -1071). The carry out of the low product bits
+       arises in about one sample in several thousand of the bench.
+     - A proof that 2.1's rotator equals release 2.0's from reset at
+       COEF_WIDTH 10, 12 and 14, with a stuck carry bit planted. Both
+       survivors stay listed in the release record.
+     - ``make checks-rotator``, ``make checks-rotator-bad`` (in CI)
+     - fixed, run: equal at all three widths; the planted fault is not
+   * - P4
+     - low
+     - The mutant that inverts ``state == IDLE`` in the loop's mask clear
+       survives: FLOOR = 0x7F, a trigger (all 16 channels held, UPDATE_DONE
+       0xFFFF), then an apply reports 0xFFFF where 0x0000 is right. Release
+       2.0's bench had the same gap.
+     - The locked bench cannot be changed. The lockstep check (P1) fails on
+       this mutant in its mixed traffic.
+     - ``make checks-lockstep`` with the mutant applied by hand
+     - run: the mutant fails the mixed run at edge 31,601 (``sts_data``);
+       listed as a survivor of the sign-off's draw
+   * - P5
+     - low
+     - A fault in a power-saving enable that only opens a gate for an extra
+       cycle changes no output (``pending_enable`` bit 4 set at reset), so no
+       test can catch it, and the partition's mutant margin is two above its
+       bar. Release 2.1 adds about 30 such enable terms.
+     - None in the design. The sign-off's proof replaces such a mutant when
+       it settles in time; a survivor is listed, and a draw that falls under
+       the bar would stand in the open list.
+     - sign-off ``mutants``
+     - recorded: partition 29 of 30 and 19 of 20 in the recorded run (28 of
+       30 in the run before it, where this mutant stayed undecided), top 29
+       of 30 and 19 of 20
+   * - P6
+     - low
+     - Both levels failed the sign-off's ``record`` (and the top ``levels``)
+       while runs/signoff.csv held release 2.0's figures.
+     - The figures of 2.1's layouts are recorded.
+     - sign-off ``record``
+     - fixed: both levels SIGNOFF PASS

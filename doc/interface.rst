@@ -541,7 +541,10 @@ Revisions
      - no change at the ports
    * - 1.2
      - STATE bit 1, ``refused``: set by a refused trigger or apply command,
-       cleared by an accepted one and by reset (The refused bit, under Registers).
+       cleared by an accepted one and by reset (The refused bit, under
+       Registers). It was 0 before. Made as a metal-only change at the top.
    * - 2.0
      - no change at the ports; a new outline of the block
-       It was 0 before. Made as a metal-only change at the top.
+   * - 2.1
+     - no change at the ports or in the behaviour at them; new layouts of
+       both levels with the same outlines, at lower power

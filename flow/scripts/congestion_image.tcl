@@ -3,7 +3,9 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 read_lef $platform/sg13g2_tech.lef
 read_lef $platform/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-read_lef $::env(QUAD_LEF)
+foreach lef $::env(EXTRA_LEFS) {
+  read_lef $lef
+}
 read_def -continue_on_errors $::env(DESIGN_DEF)
 
 # global routing again, with the flow's layers and adjustments, for the

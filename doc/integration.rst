@@ -73,7 +73,9 @@ partition that produces them. Reset, the command and status streams, the LO
 command and the scan ports lie on the south edge, below the spine. The north
 edge has no pins.
 
-Release 2.0 is a new footprint. The outline is 1,815.84 x 2,955.96 um
+Release 2.1 keeps release 2.0's footprint, pins and views' form: both levels
+are laid out anew at lower power, with the same outlines, ports, function and
+timing targets. Release 2.0 was a new footprint. The outline is 1,815.84 x 2,955.96 um
 (5,367,550 um2), 120 um narrower than release 1.2's 1,935.84 um, because the
 spine is sized to its cells. The west edge's pins for the samples and the
 clock, and every pin of the east edge, keep their heights from the south-west
@@ -187,20 +189,20 @@ the partitions' (the plan's clock tree section).
      - 20.7
      - signoff_final.rst (the same)
    * - mean arrival at the top's registers, midway between early and late (ns)
-     - 1.591
-     - 1.017
-     - 0.690
-     - release_2_0.rst (the hand-off set's reference register)
-   * - insertion delay, flat, to 7,998 flop and SRAM clock pins (ns)
-     - 1.825
+     - 1.597
+     - 1.024
+     - 0.701
+     - release_2_1.rst (the hand-off set's reference register)
+   * - insertion delay, flat, to 7,380 flop and SRAM clock pins (ns)
+     - 1.788
      - not timed flat
-     - 0.786
-     - release_2_0.rst
+     - 0.799
+     - release_2_1.rst
    * - skew, flat over both levels (ns)
-     - 0.432
+     - 0.468
      - not timed flat
-     - 0.193
-     - release_2_0.rst
+     - 0.220
+     - release_2_1.rst
 
 Sign-off reserved 0.26 ns of setup uncertainty and 0.05 ns of hold
 uncertainty, in which the chip clock's jitter must fit. The Liberty views
@@ -278,7 +280,7 @@ the clock gates pass the clock while ``scan_en`` is 1. Chain *j* runs from
 chain's lockup latch, then through one eighth of the top's flip-flops, from
 north to south in the spine beside that partition, to ``scan_out[j]``. The
 lengths are the shift simulation's count on the signed-off netlists
-(``make checks-scan``, runs/release_2_0.rst).
+(``make checks-scan``, runs/release_2_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -290,46 +292,46 @@ lengths are the shift simulation's count on the signed-off netlists
      - length (flops)
    * - 0
      - ``u_quad0`` chain 0
-     - 596
-     - 397
-     - 993
+     - 507
+     - 398
+     - 905
    * - 1
      - ``u_quad0`` chain 1
-     - 595
-     - 397
-     - 992
+     - 506
+     - 398
+     - 904
    * - 2
      - ``u_quad1`` chain 0
-     - 596
-     - 397
-     - 993
+     - 507
+     - 398
+     - 905
    * - 3
      - ``u_quad1`` chain 1
-     - 595
-     - 397
-     - 992
+     - 506
+     - 398
+     - 904
    * - 4
      - ``u_quad2`` chain 0
-     - 596
-     - 397
-     - 993
+     - 507
+     - 398
+     - 905
    * - 5
      - ``u_quad2`` chain 1
-     - 595
-     - 397
-     - 992
+     - 506
+     - 398
+     - 904
    * - 6
      - ``u_quad3`` chain 0
-     - 596
-     - 397
-     - 993
+     - 507
+     - 398
+     - 905
    * - 7
      - ``u_quad3`` chain 1
-     - 595
+     - 506
      - 397
-     - 992
+     - 903
 
-The 8 chains hold all 7,940 flip-flops, 1,191 in each partition and 3,176 in
+The 8 chains hold all 7,235 flip-flops, 1,013 in each partition and 3,183 in
 the top; the spare flops stay off them. Each partition chain ends in a
 lockup latch (sg13g2_dllrq_1,
 ``scan_lockup_0`` and ``scan_lockup_1`` in each partition), which is open
@@ -408,38 +410,38 @@ netlists and parasitics at the slow and fast corners.
      - value
      - run
    * - partition, setup WNS slow / hold WNS fast
-     - +0.915 / +0.082 ns
-     - release_2_0.rst
+     - +1.203 / +0.085 ns
+     - release_2_1.rst
    * - top, setup WNS slow / typical / fast (estimate)
-     - +0.590 / +2.228 / +2.891 ns
-     - release_2_0.rst
+     - +0.935 / +2.404 / +3.006 ns
+     - release_2_1.rst
    * - top, hold WNS slow / typical / fast (estimate)
-     - +0.393 / +0.212 / +0.095 ns
-     - release_2_0.rst
+     - +0.298 / +0.165 / +0.087 ns
+     - release_2_1.rst
    * - flat, functional setup WNS slow / fast
-     - +0.586 / +2.880 ns
-     - release_2_0.rst
+     - +0.934 / +3.020 ns
+     - release_2_1.rst
    * - flat, functional hold WNS slow / fast
-     - +0.315 / +0.082 ns
-     - release_2_0.rst
+     - +0.310 / +0.085 ns
+     - release_2_1.rst
    * - flat, shift setup WNS slow / fast
-     - +18.365 / +19.179 ns
-     - release_2_0.rst
+     - +18.038 / +19.097 ns
+     - release_2_1.rst
    * - flat, shift hold WNS slow / fast
-     - +0.315 / +0.082 ns
-     - release_2_0.rst
-   * - partition clock pin against its budget, slow / typical / fast
-     - within 0.004 / 0.008 / 0.015 ns (limit 0.15)
-     - release_2_0.rst, doc/partition_budget.rst
+     - +0.310 / +0.085 ns
+     - release_2_1.rst
+   * - partition clock pin against its budget, slow / fast
+     - within 0.034 / 0.032 ns (limit 0.15)
+     - release_2_1.rst, doc/partition_budget.rst
    * - static IR drop, partition / top
-     - 0.031% / 0.142% (limit 1.5% each)
-     - release_2_0.rst
-   * - power on the testbench workload, typical (estimate)
-     - 107.4 mW, 80.9 mW of it in the four partitions
-     - release_2_0.rst
+     - 0.033% / 0.171% (limit 1.5% each)
+     - release_2_1.rst
+   * - power on the testbench workload, typical
+     - 88.9 mW, 70.9 mW of it in the four partitions
+     - release_2_1.rst, runs/power_2_1.rst
    * - DRC, LVS, antennas
      - clean at both levels, with the kit's main rules
-     - release_2_0.rst
+     - release_2_1.rst
 
 Power
 -----
@@ -453,8 +455,41 @@ block's drop figures unproven.
 
 The block's static drop is limited to 3% of the supply. The drops of its two
 levels add, so the partition and the top are each held to 1.5%, and they
-measured 0.031% and 0.090%. The chip's drop up to the block's pins comes on
-top of that. The power on the workload draws about 90 mA from 1.2 V.
+measured 0.033% and 0.171%. The chip's drop up to the block's pins comes on
+top of that.
+
+The power below is the sign-off's, on the testbench's workload at the typical
+corner (1.20 V, 25 C) in the functional mode, from activity without cell
+delays, so glitch power is left out. The average current is the power over
+1.20 V, and it flows in VDD and out of VSS alike. A chip grid sized for the
+block should allow for bursts above the average, since the workload's
+measurement engine runs in about 90% of its cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - leakage
+     - average current, VDD and VSS
+   * - ``pae_quad``, each copy
+     - 17.73 mW (20.22 mW in release 2.0)
+     - 0.004 mW
+     - 14.8 mA
+   * - ``chirripo_pae``, its own cells and the reference SRAM
+     - 17.97 mW (26.51 mW)
+     - 0.005 mW
+     - 15.0 mA
+   * - ``chirripo_pae`` with its four partitions
+     - 88.88 mW (107.39 mW)
+     - 0.020 mW
+     - 74.1 mA
+
+Release 2.1 changed the layouts of both levels with the same footprint,
+ports, function and timing targets. Its power falls because registers that
+hold their value in most cycles are clock-gated, the reference SRAM is read
+once per update instead of in all 16 passes, and the rotators keep fewer
+product bits (runs/release_2_1.rst).
 
 Liberty views
 -------------
@@ -505,8 +540,8 @@ it is part of the synthesized logic, and every spare cell is free again.
 Both levels carry islands of spare cells for a later change in metal alone,
 one of each kind within 150 um of every standard-cell register (the plan's
 Spare cells section). The top's spare flops are sinks of its register tree
-from release 2.0, so a change at the top needs no new clock wire. The
-partition's spare flops keep their clock pins tied low, as in release 1.1.
+from release 2.0, and the partition's from release 2.1, so a change at
+either level needs no new clock wire.
 
 .. list-table::
    :header-rows: 1
@@ -520,15 +555,15 @@ partition's spare flops keep their clock pins tied low, as in release 1.1.
    * - ``pae_quad`` (in each of the four copies)
      - 22
      - 286, 22 of each kind
-     - 1.83% of the standard cells
-     - tied low
-     - 144.1 um
+     - 1.93% of the standard cells
+     - on the ``smp_clk`` tree
+     - 142.9 um
    * - ``chirripo_pae``
-     - 41
-     - 533, 41 of each kind
-     - 1.86% of the standard cells
+     - 40
+     - 520, 40 of each kind
+     - 1.81% of the standard cells
      - on the ``smp_clk`` register tree
-     - 141.8 um
+     - 138.5 um
 
 What was not run and what stays open
 ------------------------------------

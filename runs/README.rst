@@ -331,16 +331,78 @@ without fill, in um2.
      -
      -
      - release_2_0.rst
+   * - partition, 2.1: trial of the rotator and channel changes
+     - pae_quad
+     - routed, flow report and power-only sign-off (18.138 mW)
+     - +0.837
+     - 0
+     - +0.074
+     -
+     -
+     -
+     - release_2_1.rst
+   * - partition, 2.1: routed
+     - pae_quad
+     - routed, whole sign-off (17.727 mW)
+     - +1.203
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 215,322
+     - release_2_1.rst
+   * - top, 2.1: placement with a region for the NCO and demodulators
+     - chirripo_pae
+     - placed, flow estimate
+     - -0.001
+     - -0.001
+     -
+     -
+     -
+     - 388,846
+     - release_2_1.rst
+   * - top, 2.1: placement with release 2.0's regions
+     - chirripo_pae
+     - placed, flow estimate
+     - +0.733
+     - 0
+     -
+     -
+     -
+     - 387,440
+     - release_2_1.rst
+   * - top, 2.1: routed
+     - chirripo_pae
+     - routed, whole sign-off (88.879 mW)
+     - +0.935
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 416,838
+     - release_2_1.rst
+   * - both levels flat, 2.1
+     - block
+     - routed, flat timing
+     - +0.934
+     - 0
+     - +0.085
+     -
+     -
+     -
+     - release_2_1.rst
 
 ``mutant_read_enable.rst`` records the read-enable mutant that no port test
 can see, ``handoff_readback.rst`` the read-back of the hand-off set, and
 ``antenna_strict.rst`` the stricter antenna analysis of the top.
 ``clean_rebuild.rst`` records ``make signoff`` from a clean checkout of the
 first signed-off layouts, and ``release_1_0.rst``, ``release_1_1.rst``,
-``release_1_2.rst`` and ``release_2_0.rst`` the release runs from a clean clone of each release
+``release_1_2.rst``, ``release_2_0.rst`` and ``release_2_1.rst`` the release runs from a clean clone of each release
 candidate, with ``signoff run
 --release`` on both levels and the hand-off set. ``top_placed_timing.rst``
 records the attempts on the top's placed timing, and ``library_record.txt`` is
-an excerpt of the library record of release 1.1.
+an excerpt of the library record of release 1.1. ``power_2_0.rst`` and
+``power_2_1.rst`` are power breakdowns generated from each release's sign-off
+runs by scripts/power_breakdown.py.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, which the sign-off command's record check compares against.

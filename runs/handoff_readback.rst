@@ -215,3 +215,26 @@ netlist and parasitics (scripts/handoff_reference.tcl):
      - -0.006 / -0.007
      - 0.007
 
+
+Release 2.1
+-----------
+
+The set was rebuilt from release 2.1's layouts and read back in OpenSTA as
+before. The reference register is now
+``u_regfile.g_channel[12].corr_held[15]`` (1.479 ns early, 1.715 ns late at
+slow), behind a clock gate of the register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-back less sign-off (ns)
+     - slow, setup / hold
+     - fast, setup / hold
+     - worst port path
+   * - set as delivered
+     - +0.000 / -0.010
+     - +0.005 / +0.005
+     - 0.010
+
+The hold figure at slow is the largest difference, at the edge of the
+10 ps allowed; the port paths of every bus are within 0.010 ns.

@@ -419,11 +419,11 @@ island's ``buf_1`` or ``buf_4``.
   top spare flop's ``CLK`` is on the ``smp_clk`` tree. A new register that
   must hold its state takes the island's ``mux2`` for the hold, since its
   clock is ungated, and the ``a21o`` or ``nor2`` for the synchronous reset.
-- Clock, in the partition: its layout is release 1.1's, with the flops'
-  ``CLK`` tied low. A change cuts the tie, and ``CLK`` joins the leaf net that
-  clocks the register next to it in the new logic or in its chain, with the
-  same clock gate, never an SRAM's leaf. The change is timed flat, for hold
-  at fast above all, since the new pin adds load and skew to that leaf.
+- Clock, in the partition: from release 2.1 its spare flops are sinks of its
+  tree too, in the same way as the top's, and the spare check holds it. A
+  register that needs a gated clock moves ``CLK`` to the leaf of that gate,
+  never an SRAM's leaf. The change is timed flat, for hold at fast above
+  all, since the moved pin changes the load and skew of both leaves.
 - Reset: every register of the design has its ``RESET_B`` tied high and takes
   its reset synchronously, through its D input, from its unit's reset
   register (``rst_pipe`` at the top). The spare flop does the same:
@@ -440,14 +440,12 @@ holds in all four instances: four block chains grow by one flop each, and the
 top gains four clock sinks. The change's own targets count them so, and flat
 timing covers all four instances.
 
-Spare flops join no scan chain: their ``SCE`` and ``SCD`` are tied low. The
-partition's flops, whose clocks are tied, are set apart by name
-(``spare_*``) and by the tie, and listed where a count leaves them out: the
-floorplan check counts them off the chains, the placed-flow check counts
-their unclocked pins apart from its warnings, and flat timing and the clock
-reports list their clock pins apart from the sinks. Any other unclocked pin
-still stops those checks. The top's spare flops are clock sinks and count as
-such in the clock figures, but stay out of chain lengths and flop counts.
+Spare flops join no scan chain: their ``SCE`` and ``SCD`` are tied low. They
+are set apart by name (``spare_*``) where a count leaves them out: the
+floorplan check counts them off the chains. From release 2.1 the spare flops
+of both levels are clock sinks and count as such in the clock figures, but
+stay out of chain lengths and flop counts. Any unclocked pin stops the
+floorplan, placed-flow and flat timing checks.
 
 Floorplan
 ---------

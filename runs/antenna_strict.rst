@@ -169,6 +169,9 @@ layout for comparison.
    * - signed-off top
      - passes (sign-off ``antenna``)
      - passes, worst 199.7
+   * - release 2.1's top, in its release run
+     - passes (sign-off ``antenna``)
+     - passes: 402 inputs listed, worst 195.9
 
 Not checked
 -----------

@@ -12,20 +12,21 @@ strobe. The design has two levels: four copies of the hardened partition
 
 ![routed top level: the spine on the west, four partitions stacked against the east edge](doc/images/chirripo_pae_routed.png)
 
-**Release 2.0.** The top is laid out anew on a smaller outline, a new
-footprint for chip integration: the spine is sized to its cells (320 um, 53%
-full, where release 1.2's 440 um spine was 39% full), so the block is
-1,815.84 x 2,955.96 um (5,367,550 um2, 6.2% below release 1.2, 1.63 times as
-tall as wide). The reference SRAM stands turned in the spine's north-west
-corner, the regions fill the spine, the trunk is balanced against the
-partition's budget latency, and the top's spare flops are sinks of its
-register tree. The ports, the function and every timing target are release
-1.2's; release 1.2's change (STATE bit 1, `refused`) is now in the sources of
-record. The partition's layout and views are release 1.2's, byte for byte.
+**Release 2.1.** Both levels are laid out anew at lower power, with release
+2.0's outlines, ports, function and timing targets. On the testbench's
+workload at the typical corner the partition takes 17.73 mW (20.22 mW in
+release 2.0, 12.3% less) and the block with its four partitions 88.88 mW
+(107.39 mW, 17.2% less). Registers that hold their value in most cycles are
+clock-gated, the reference SRAM is read and demodulated once per update
+instead of in all 16 passes, and the rotators' stage-3 registers keep only
+the products' upper bits and one carry per sum. The partition's spare flops
+are now sinks of its clock tree, as the top's are. The plan's Power section
+derives the levers from a breakdown of release 2.0 (runs/power_2_0.rst).
 Both levels are signed off by the machine's `signoff` command, the sign-off
-of record. The figures below come from commit 9fe7b58, the release candidate
-(runs/release_2_0.rst). Later commits change the content-stamp check's
-watched files, documents and run records.
+of record. The figures below come from commit b0e87e7, the release candidate,
+whose clean-clone run gave the same layouts and figures as the working tree
+(runs/release_2_1.rst). Later commits change documents, run records and the
+content stamp check's watched files.
 
 | release | commit | what changed | masks changed | sign-off |
 |---|---|---|---|---|
@@ -33,6 +34,7 @@ watched files, documents and run records.
 | 1.1 | cf116a6 | one Liberty revision of record, spare cells, placed timing of the top, partition budget re-measured | all (new base layers) | SIGNOFF PASS, `--release`, partition 30 checks, top 31 |
 | 1.2 | de2a820 | STATE bit 1 (`refused`), so that a host that polls STATE sees a refused trigger or apply command without reading every status message; a metal-only change of 1.1's top from nine spare cells | Metal1, Via1, Metal2, Via2, Metal3 of the top; none of the partition | SIGNOFF PASS, `--release`, partition 30 checks, top 32 with `frozen` |
 | 2.0 | 9fe7b58 | a new footprint: the top laid out anew on a 120 um narrower outline, with the die-area goal of 5,400,000 um2; pins of the west and east edges at their heights, reference and south pins moved | all of the top; none of the partition | SIGNOFF PASS, `--release`, partition 30 checks, top 31 with the new die-area goal |
+| 2.1 | b0e87e7 | power recovered at both levels (partition 17.73 mW, block 88.88 mW, goals 18.2 and 96.6 mW); the same footprint, ports, function and timing targets | all of both levels (a new base for metal-only changes) | SIGNOFF PASS, `--release`, partition 30 checks, top 31 with both power goals |
 
 Earlier releases stay buildable from their commits:
 
@@ -44,6 +46,9 @@ Earlier releases stay buildable from their commits:
 
     git worktree add ../chirripo-pae-1.2 de2a820
     cd ../chirripo-pae-1.2 && make signoff && make handoff
+
+    git worktree add ../chirripo-pae-2.0 9fe7b58
+    cd ../chirripo-pae-2.0 && make signoff && make handoff
 
 Release 1.2's own make rebuilds 1.1's layouts from commit cf116a6 as its
 base and patches them, so its run needs the full history of the repository.
@@ -61,38 +66,39 @@ no function).
 ## Targets and results
 
 Figures of the top's own sign-off read the partitions by their Liberty views;
-flat figures read both levels' netlists and parasitics. The top's power rests
-on the partitions' views and is an estimate.
+flat figures read both levels' netlists and parasitics. The top's power counts
+each partition at its own sign-off's figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, WNS >= 0 | partition +0.915 ns, top +0.590 ns, flat +0.586 ns | whole sign-off of each level, `make checks-flat` (runs/release_2_0.rst) |
-| hold at slow and fast, 50 ps uncertainty | WNS >= 0, flat +0.03 ns | partition +0.082 ns, top +0.095 ns, flat +0.082 ns (at fast) | the same |
-| scan shift, 25 MHz | met | partition +9.189 ns, top +18.439 ns setup; 8 chains of 992 to 993 flops flush in simulation | sign-off, `make checks-scan` |
+| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, WNS >= 0; +0.43 ns (5%) kept for the hand-off | partition +1.203 ns, top +0.935 ns, flat +0.934 ns | whole sign-off of each level, `make checks-flat` (runs/release_2_1.rst) |
+| hold at slow and fast, 50 ps uncertainty | WNS >= 0, flat +0.03 ns | partition +0.085 ns, top +0.087 ns, flat +0.085 ns (at fast) | the same |
+| scan shift, 25 MHz | met | partition +9.077 ns, top +18.112 ns setup; 8 chains of 903 to 905 flops flush in simulation | sign-off, `make checks-scan` |
 | update time, trigger to apply | 9,600 cycles | 8,946 at N = 40, 9,161 at N = 255 | `make bench` (workload, settle255) |
-| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.825 ns at slow | `make checks-flat`, `make clock-reports` |
-| skew, flat over both levels | 0.7 ns | 0.432 ns at slow, 0.193 ns at fast | the same |
-| partition pin latency against its budget | within 0.15 ns | 0.004 ns at slow, 0.008 ns at typical, 0.015 ns at fast | `make checks-flat`, doc/partition_budget.rst |
-| port registers against their mean arrival | 500 ps (with macros) | partition 0.049 ns, top 0.114 ns | sign-off `clocks` |
-| hold buffers | under 10% of standard-cell area | partition 2.80%, top 2.47% | `make checks-hold` |
-| utilization per partition | 52% | 52.63% with spares, 52.24% without | sign-off `placement`, `make checks-utilization` |
+| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.788 ns at slow | `make checks-flat`, `make clock-reports` |
+| skew, flat over both levels | 0.7 ns | 0.468 ns at slow, 0.220 ns at fast | the same |
+| partition pin latency against its budget | within 0.15 ns | 0.034 ns at slow, 0.032 ns at fast | `make checks-flat`, doc/partition_budget.rst |
+| port registers against their mean arrival | 500 ps (with macros) | partition 0.051 ns, top 0.053 ns | sign-off `clocks` |
+| hold buffers | under 10% of standard-cell area | partition 3.02%, top 2.66% | `make checks-hold` |
+| utilization per partition | 52% +/- 2 | 51.58% with spares | sign-off `placement`, `make checks-utilization` |
 | channels between partitions | 20 um or less | 10.08 um | `make checks-utilization` |
-| the top's outline | die 5,400,000 um2 at most, 1.55 to 1.67 times as tall as wide | 5,367,550 um2 (1,815.84 x 2,955.96 um), 1.628; spine 52.69% full | sign-off `goals`, `make checks-utilization` |
-| static IR drop | 1.5% per level (3% in all) | partition 0.031%, top 0.142% | sign-off `ir` |
+| the top's outline | die 5,400,000 um2 at most, 1.55 to 1.67 times as tall as wide | 5,367,550 um2 (1,815.84 x 2,955.96 um), 1.628; spine 52.87% full | sign-off `goals`, `make checks-utilization` |
+| static IR drop | 1.5% per level (3% in all) | partition 0.033%, top 0.171% | sign-off `ir` |
 | DRC, LVS | clean, no waiver | partition clean, top clean (the kit's main rules) | sign-off `drc`, `lvs` |
 | coverage | 90% of lines and branches | 100% and 100% after written exclusions | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 19 of 20; partition 28 of 30, 17 of 20 | sign-off `mutants` (runs/mutant_read_enable.rst) |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 19 of 20 | sign-off `mutants` (runs/release_2_1.rst) |
 | die area goals | 1,054,000 and 5,723,000 um2 (locked), 5,400,000 um2 (release 2.0) | 1,053,455 and 5,367,550 um2 | sign-off `goals` |
-| cells | about 17,000 per partition, 14,000 top, 82,000 placed in all | 17,295 per partition, 26,554 top, 95,734 in all, 1,677 spares among them (routed, without fill) | `make cell-counts` |
-| top's setup at placement, ideal clock | about 5% of the period (-0.43 ns) | +0.579 ns | `make chirripo_pae-place` (runs/release_2_0.rst) |
-| spare cells within reach of every register | one of each kind within 150 um | met at both levels, placed and final: at most 144.1 um in the partition and 141.8 um at the top | `make pae_quad-checks`, `make chirripo_pae-checks` |
+| power on the workload, typical | 18.2 mW per partition, 96.6 mW with the four partitions (release 2.1's goals) | partition 17.727 mW, block 88.879 mW (top's own cells 17.969 mW) | sign-off `power` and `goals`, `make power-breakdown` (runs/power_2_1.rst) |
+| cells | about 17,000 per partition, 14,000 top, 82,000 placed in all | 16,833 per partition, 26,675 top, 94,007 in all, 1,664 spares among them (routed, without fill) | `make cell-counts` |
+| top's setup at placement, ideal clock | about 5% of the period (-0.43 ns) | +0.733 ns | `make chirripo_pae-place` (runs/release_2_1.rst) |
+| spare cells within reach of every register | one of each kind within 150 um | met at both levels, placed and final: at most 142.9 um in the partition and 138.5 um at the top; spare flops on the clock tree at both levels | `make pae_quad-checks`, `make chirripo_pae-checks` |
 | metal-only change on the routed top | masks as few as the change needs | the probe list: 0 cells added, Metal1 to Metal3 and Via1, Via2 changed, the eight upper masks kept | `make chirripo_pae-patch-checks` |
 
 The sizes are COEF_WIDTH = 14, the accepted width whose partition comes
 nearest 17,000 cells. The top is 13,000 cells over its estimate, because the
 measurement scheme needs two full-rate demodulators (runs/first_synthesis.rst),
 the top places 1,392 antenna diodes beside the partition pins, and it holds
-533 spare cells.
+520 spare cells.
 
 ## Using the repository
 
@@ -104,28 +110,33 @@ It runs both reference models' checks, `signoff run --only
 lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench`
 at the partition, the partition's flow to its views with its floorplan, flow
 and spare-cell checks, an equivalence proof and its identity with release
-1.2's checksums, the top's flow to its final layout with the check of its
+2.1's checksums, the top's flow to its final layout with the check of its
 south port registers and spares, each check of the spares and the south
 region on a planted fault, the library record and its failing case, and
 `signoff run --early` at both levels. It then patches the routed top from
 the probe list, checks its masks and spares, and sees each of those checks
 fail on a planted fault, checks the top's outline (and its failure on
-release 1.2's width), and runs the content stamp check and its failing case.
-It took 7 minutes in a clean clone with an empty HOME. Other targets:
+release 1.2's width), runs the content stamp check and its failing case, and
+compares release 2.1 with release 2.0 in a lockstep simulation and a proof of
+the rotator, each with its planted faults. It took 6 minutes in a
+clean clone with an empty HOME. Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | builds the top-level testbench (release 1.2's, with the refused-bit checks) and runs its 12 runs (`RUNS="reset hyst"` for some) |
 | `make chirripo_pae-patch`, `make chirripo_pae-patch-checks`, `make chirripo_pae-patch-faults` | a metal-only patch of the routed top from a list (`PATCH_PINS`, the probe list by default), its masks against the base with the upper eight held and its spares against the list, and those checks failing on planted faults |
-| `make pae_quad-identity` | the partition's final DEF, GDS, LEF and Liberty against release 1.2's checksums (flow/base_1_1.sha256) |
+| `make pae_quad-identity` | the partition's final DEF, GDS, LEF and Liberty against release 2.1's checksums (flow/pae_quad_2_1.sha256) |
 | `make model` | the reference model's self-checks |
 | `make pae_quad-place`, `make chirripo_pae-place` | a level through global placement |
-| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, the partition's identity, the patch machinery on the top, then `signoff run --release` on both levels, the project's own checks, the library record and the stricter antenna analysis |
+| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, the partition's identity, the patch machinery on the top, then `signoff run --release` on both levels, the project's own checks, the power breakdown, the library record and the stricter antenna analysis |
 | `make handoff` | the hand-off set in `build/handoff/`; `make handoff-readback` reads it back as a chip team would |
 | `make checks`, `make clock-reports`, `make cell-counts` | flat timing and the other own checks, clock reports of each level and flat, cells per level |
 | `make library-record`, `make library-record-bad` | the Liberty files and revisions that each step read, against the Liberty of record, and the record failing on the other copy |
-| `make spares-checks-faults` | the spare-cell check failing on a moved spare flop, on a connected spare and on a top spare flop whose clock is tied |
-| `make images` | the routed pictures of both levels and the spine's congestion map |
+| `make spares-checks-faults` | the spare-cell check failing, at each level, on a moved spare flop, on a connected spare and on a spare flop whose clock is tied |
+| `make checks-lockstep`, `make checks-lockstep-bad` | release 2.1's RTL against release 2.0's (taken from history) in lockstep from X, every output port after every edge, through NCO_STEP writes around pass starts, resets inside passes and mixed traffic; and the check failing on two planted faults |
+| `make checks-rotator`, `make checks-rotator-bad` | a proof that release 2.1's rotator equals release 2.0's from reset at COEF_WIDTH 10, 12 and 14, and the proof failing on a planted fault |
+| `make power-breakdown`, `make power-breakdown-bad` | power by unit, clock gate and SRAM from the last sign-off of both levels (build/power/power.rst), and its sum check failing on a partition without its SRAMs |
+| `make images` | the routed pictures and congestion maps of both levels |
 | `make content-check`, `make content-check-bad` | every tracked file touched with none of make signoff's layout stages redone, a changed constraint rerunning only the stages that read it, and the check failing on a stage judged by date |
 
 Each stage is judged by the content of the committed files that it reads,
@@ -153,39 +164,50 @@ equivalence tools, their versions and the step each one runs are listed in
 
 ## Closed and open
 
-Closed in this release: the top on an outline sized to its cells, with the
-die-area goal of 5,400,000 um2 met at 5,367,550 um2 and the aspect at 1.628;
-the plan's changes reviewed before the first placement (rows F1 to F10 of
-doc/design_review.rst); release 1.2's function rolled into the sources of
-record, with the locked testbench; the partition's layout and views equal to
-release 1.2's; the metal-only machinery kept on the new top with its planted
-faults; the top's spare flops on the register tree; and every stage judged
-by the content of its inputs, so that a checkout laid over a kept build
-folder rebuilds no layout (runs/release_2_0.rst).
+Closed in this release: power recovered at both levels from a measured
+breakdown (runs/power_2_0.rst), with both goals met (partition 17.727 mW
+against 18.2, block 88.879 mW against 96.6); the plan's Power section with
+each lever's predicted and measured saving; the RTL changes reviewed (rows
+P1 to P6 of doc/design_review.rst) and compared with release 2.0 in a
+lockstep simulation and a proof of the rotator; both levels laid out anew as
+a new base for metal-only changes, with the patch machinery and its planted
+faults kept; the partition's spare flops on its clock tree; the placed,
+congestion and routed pictures of both levels (runs/release_2_1.rst).
 
-Utilization of the partition is 52.63% with its spares and 52.24% without
-them (the plan's 52% +/- 2). The spares take 1.83% of the partition's
-standard-cell area (22 islands) and 1.86% of the top's (41 islands).
+The spares take 1.93% of the partition's standard-cell area (22 islands) and
+1.81% of the top's (40 islands).
 
 Open, or weak:
 
-- The top's setup margin at slow fell from +1.065 ns to +0.590 ns (flat
-  +0.914 to +0.586 ns). The worst path runs from the NCO to the channel
-  demodulator's product register inside the measurement engine, whose region
-  is now 243 um wide and about 1,400 um tall (release 1.2: 326 um and
-  1,060 um), and the register tree clocks its capture 0.2 ns before its
-  launch. The same endpoint had +1.42 ns in release 1.1.
-- Flat skew at slow rose from 0.345 to 0.432 ns, because the spine's
-  register tree spreads over 0.383 ns (0.277 ns in release 1.1) in the
-  narrower and taller regions; the limit is 0.7 ns. The top's port registers
-  spread 0.114 ns about their mean (0.059 ns), within 0.5 ns.
-- The top's static IR drop rose from 0.090% to 0.142%: the spine holds four
-  TopMetal1 pairs where it held six, and the strip at the reference SRAM's
-  pins is fed from a VSS strap up to 69 um away. The share is 1.5%.
+- The review of the RTL changes ran beside the first layouts of 2.1's
+  netlists, not before them; no finding changed the RTL or a layout.
+- The locked testbench cannot see the reference recomputed after an NCO step
+  change, the read chain's flush after a reset inside a pass, nor the loop's
+  mask clear after an apply with held channels (a survivor of the sign-off's
+  mutants since 2.0). `make checks-lockstep` covers all three against
+  release 2.0, so it holds 2.1 to 2.0's behaviour, not to the specification
+  on its own.
+- Survivors of the sign-off's mutants: the rotator's low-bit carry and
+  borrow (each caught by `make checks-rotator`), the loop's mask clear (caught
+  by `make checks-lockstep`), and `sram_enable` stuck at 1 in a channel,
+  which only costs power. About 30 new power-saving enable terms can only
+  survive when drawn; the partition's overall margin over the bar is 3 in
+  the recorded run, 2 in the run before.
+- The reference demodulator still takes 1.26 mW, because its multipliers see
+  the NCO move in every cycle while its word is held. Holding its operands
+  still was weighed and not taken.
+- A region of its own for the NCO and demodulators placed the NCO nearer
+  them but cost setup at placement (-0.001 ns against +0.733 ns), so the
+  engine keeps release 2.0's region; its worst path shortened from 335 to
+  243 um without it.
+- Flat skew at slow rose from 0.432 to 0.468 ns (limit 0.7 ns), and the
+  partition pins' latency differs from the budget by up to 0.034 ns (0.004 ns
+  in 2.0; limit 0.15 ns), with ``u_quad2`` and ``u_quad3`` 0.03 ns early. Hold
+  buffers rose to 2.66% of the top's area and 3.02% of the partition's. The
+  top's static IR drop rose from 0.142% to 0.171% of its 1.5% share; its
+  worst point, at the south-west input buffers, was not investigated.
 - The trunk aims 0.05 ns above the budget's latency, a figure taken from the
-  placement estimate against flat timing in release 1.1 and this layout.
-- The partition's spare flops keep their clock pins tied (its layout is
-  frozen), so a change inside the partition still needs a clock branch.
+  placement estimate against flat timing in releases 1.1 and 2.0.
 - DRC runs the kit's main rules. The extra rules are left out, as a release
   run of over 10,000 cells does; they ran for over 20 minutes on one core
   each on the partition without finishing.
@@ -193,15 +215,13 @@ Open, or weak:
   partitions' clocked scan inputs. It is listed as a crossing of scheme
   `other` with its reason, which the sign-off command takes without
   verifying.
-- One mutant survives (`A_REN` stuck high in the SRAM wrapper: write-through
-  during capture). No port-level test can see it, the bench may not reach
-  inside the design, and the command's own proof that no output uses it ran
-  out of time (runs/mutant_read_enable.rst).
+- The `A_REN` mutant of the SRAM wrapper (write-through during capture) is
+  now set aside by the sign-off's rule for a RAM's idle pins, without proof
+  (runs/mutant_read_enable.rst).
 - Flat timing counts an output's minimum delay from the reference register's
   late arrival, where the sign-off takes its early one, so it reads output
   hold about 0.1 ns below the sign-off.
-- The top's placement figure of +0.579 ns is one placer seed; densities of
-  0.52 and 0.56 gave +0.579 and +0.538 ns.
+- The top's placement figure is one placer seed.
 - Outputs passed from one stage to the next are judged by their dates, so a
   stage that reruns and writes the same bytes still reruns the stages after
   it.

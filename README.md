@@ -118,7 +118,7 @@ the probe list, checks its masks and spares, and sees each of those checks
 fail on a planted fault, checks the top's outline (and its failure on
 release 1.2's width), runs the content stamp check and its failing case, and
 compares release 2.1 with release 2.0 in a lockstep simulation and a proof of
-the rotator, each with its planted faults. It took 6 minutes in a
+the rotator, each with its planted faults. It took 6 to 7 minutes in a
 clean clone with an empty HOME. Other targets:
 
 | target | what it does |

@@ -21,12 +21,12 @@ CHECK_LEFS = $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 CHECK_CASES = tests/cases/checks
 CHECK_TIMEOUT = 1800
 
-.PHONY: checks checks-flat checks-hold checks-utilization checks-scan checks-reset checks-reset-rtl checks-reset-netlist
+.PHONY: checks checks-speed checks-flat checks-hold checks-utilization checks-scan checks-reset checks-reset-rtl checks-reset-netlist
 .PHONY: checks-lockstep checks-rotator
-.PHONY: checks-bad checks-flat-bad checks-hold-bad checks-utilization-bad checks-scan-bad checks-reset-bad
+.PHONY: checks-bad checks-speed-bad checks-flat-bad checks-hold-bad checks-utilization-bad checks-scan-bad checks-reset-bad
 .PHONY: checks-lockstep-bad checks-rotator-bad
 
-checks: checks-flat checks-hold checks-utilization checks-scan checks-reset checks-lockstep checks-rotator
+checks: checks-speed checks-flat checks-hold checks-utilization checks-scan checks-reset checks-lockstep checks-rotator
 
 # flat timing, one session for each mode and corner
 define flat_timing
@@ -36,6 +36,10 @@ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_S
 endef
 FLAT_LINES = '^(parasitics|slack|insertion|skew|  |latency|port registers|MISS|PASS|FAIL|Error|\[ERROR)'
 
+# The grade's period first; the specification's 8.68 ns is timed on the same
+# layout too, into logs of its own.
+SPEC_PERIOD = 8.68
+
 checks-flat:
 	mkdir -p $(CHECK_DIR)/flat
 	status=0; \
@@ -44,7 +48,41 @@ checks-flat:
 	  $(call flat_timing,$$mode,$$corner,$(CHECK_TOP_SPEF_DIR),$$log) || status=1; \
 	  grep -E $(FLAT_LINES) $$log; \
 	done; done; \
+	for corner in slow fast; do \
+	  log=$(CHECK_DIR)/flat/func_$${corner}_$(SPEC_PERIOD).log; \
+	  SMP_PERIOD=$(SPEC_PERIOD) $(call flat_timing,func,$$corner,$(CHECK_TOP_SPEF_DIR),$$log) || status=1; \
+	  grep -E $(FLAT_LINES) $$log; \
+	done; \
 	exit $$status
+
+# Worst setup path of each path class at slow, at the specification's period
+# and at the grade's, from the sign-off's netlists and parasitics; a class
+# under the floor of 5% of the grade's period fails.
+SPEED_DIR = $(CHECK_DIR)/speed
+SPEED_LEVELS = pae_quad chirripo_pae flat
+SPEED_GRADE = 7.8125
+SPEED_FLOOR = 0.39
+define speed_paths
+SPEED_LEVEL=$(1) SPEED_PERIOD=$(2) SPEED_MODE=func SPEED_OUT=$(3) \
+	  SPEED_QUAD_NETLIST=$(CHECK_QUAD_NETLIST) SPEED_QUAD_SPEF=$(CHECK_QUAD_SPEF_DIR)/slow_1p08V_125C.spef \
+	  SPEED_TOP_NETLIST=$(CHECK_TOP_NETLIST) SPEED_TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/slow_1p08V_125C.spef \
+	  SPEED_QUAD_LIB=build/pae_quad/pae_quad_slow.lib \
+	  timeout $(CHECK_TIMEOUT) $(LAYOUT_SCRIPT) scripts/speed_paths.tcl > $(basename $(3)).log 2>&1
+endef
+define speed_classes
+python3 scripts/speed_classes.py --level $(1) --base $(2)/$(1)_$(SPEC_PERIOD).tsv \
+	  --fast $(2)/$(1)_$(SPEED_GRADE).tsv --base-period $(SPEC_PERIOD) --fast-period $(SPEED_GRADE) \
+	  --floor $(SPEED_FLOOR) --judge --rst $(2)/$(1).rst
+endef
+
+checks-speed:
+	mkdir -p $(SPEED_DIR)
+	for level in $(SPEED_LEVELS); do for period in $(SPEC_PERIOD) $(SPEED_GRADE); do \
+	  $(call speed_paths,$$level,$$period,$(SPEED_DIR)/$${level}_$$period.tsv) \
+	    || { tail -5 $(SPEED_DIR)/$${level}_$$period.log; exit 1; }; \
+	  tail -1 $(SPEED_DIR)/$${level}_$$period.log; \
+	done; done
+	status=0; for level in $(SPEED_LEVELS); do $(call speed_classes,$$level,$(SPEED_DIR)) || status=1; done; exit $$status
 
 checks-hold:
 	python3 scripts/hold_buffers.py --level pae_quad --def $(CHECK_QUAD_DEF) --before $(CHECK_QUAD_PLACED_DEF) --lef $(CHECK_LEFS)
@@ -90,7 +128,7 @@ checks-rotator:
 
 # Each check must fail on a bad input: these run them on planted faults and
 # pass only when the check reports the fault.
-checks-bad: checks-flat-bad checks-hold-bad checks-utilization-bad checks-scan-bad checks-reset-bad \
+checks-bad: checks-speed-bad checks-flat-bad checks-hold-bad checks-utilization-bad checks-scan-bad checks-reset-bad \
   checks-lockstep-bad checks-rotator-bad
 
 # each fault must give mismatches at the ports, not a failed build or run
@@ -112,6 +150,15 @@ checks-rotator-bad:
 	test $$(grep -c 'against the release RTL: not equal' $(ROTATOR_DIR)_bad/summary.log) = $(words $(ROTATOR_WIDTHS))
 	test $$(grep -c 'against the current RTL: equal' $(ROTATOR_DIR)_bad/summary.log) = $(words $(ROTATOR_WIDTHS))
 	echo "planted fault reported: $(notdir $(ROTATOR_FAULT))"
+
+# one rotator path of the partition moved under the floor
+checks-speed-bad:
+	mkdir -p $(SPEED_DIR)_bad
+	cp $(SPEED_DIR)/pae_quad_$(SPEC_PERIOD).tsv $(SPEED_DIR)_bad/
+	awk -F '\t' 'BEGIN { OFS = "\t" } /u_rotator/ && !done { $$1 = "0.200"; done = 1 } { print }' \
+	  $(SPEED_DIR)/pae_quad_$(SPEED_GRADE).tsv > $(SPEED_DIR)_bad/pae_quad_$(SPEED_GRADE).tsv
+	! $(call speed_classes,pae_quad,$(SPEED_DIR)_bad) > $(SPEED_DIR)_bad/classes.log
+	grep -E '^rotators .* 0\.200  miss' $(SPEED_DIR)_bad/classes.log
 
 checks-flat-bad:
 	mkdir -p $(CHECK_DIR)/bad/parasitics

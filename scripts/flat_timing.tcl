@@ -135,9 +135,12 @@ if {$loaded != 0 || $partial != 0} {
   miss "parasitics $mode $corner: loaded nets without extracted parasitics"
 }
 
-# slack; hold keeps the plan's margin, so that no path of the delivered
-# block sits a few picoseconds from its limit
+# slack; setup keeps 5% of the functional period and hold the plan's margin,
+# so that no path of the delivered block sits a few picoseconds from its limit
 set margins {setup 0.0 hold 0.03}
+if {$mode eq "func"} {
+  dict set margins setup [expr {0.05 * [get_property [get_clocks smp_clk] period]}]
+}
 if {[info exists ::env(FLAT_HOLD_MARGIN)]} {
   dict set margins hold $::env(FLAT_HOLD_MARGIN)
 }

@@ -37,5 +37,17 @@ ci:
 signoff:
 	bash scripts/signoff_all.sh
 
+# design files at the specification's 115.2 MHz for the second sign-off
+.PHONY: grade-115-designs
+grade-115-designs: build/grade_115/pae_quad.json build/grade_115/chirripo_pae.json
+
+build/grade_115/pae_quad.json: $(call content,designs/pae_quad.json scripts/design_period.py)
+	mkdir -p $(dir $@)
+	python3 scripts/design_period.py designs/pae_quad.json 8.68 $@
+
+build/grade_115/chirripo_pae.json: $(call content,design.json scripts/design_period.py)
+	mkdir -p $(dir $@)
+	python3 scripts/design_period.py design.json 8.68 $@
+
 clean:
 	rm -rf build/*

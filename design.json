@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "smp_clk",
-      "period_ns": 8.68,
-      "target_ns": 8.68
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
     }
   ],
   "reset": {

@@ -1,4 +1,10 @@
-create_clock -name smp_clk -period 8.680 [get_ports smp_clk]
+# 128 MHz grade; the same layout is also signed off at the specification's
+# 115.2 MHz (8.68 ns) with SMP_PERIOD set
+set smp_period 7.8125
+if {[info exists ::env(SMP_PERIOD)]} {
+  set smp_period $::env(SMP_PERIOD)
+}
+create_clock -name smp_clk -period $smp_period [get_ports smp_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks smp_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks smp_clk]
 

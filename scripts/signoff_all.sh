@@ -2,7 +2,7 @@
 # release sign-off: both levels from a clean build to GDS through the ECO
 # stage, the partition's identity with its record and the metal-only patch
 # machinery on the top, then the sign-off command on each level with the
-# release bars, the project's own checks, the power breakdown, the library
+# release bars at both rates, the project's own checks, the power breakdown, the library
 # record and the stricter antenna analysis of the top
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -29,13 +29,15 @@ grep -E '^(eco|patch:|south|same|masks changed|used|PASS|FAIL|planted)' "$out/la
 make checks-antenna > "$out/antenna.log" 2>&1 &
 antenna_pid=$!
 
-for level in pae_quad chirripo_pae; do
+# the 128 MHz grade, then the same layouts at the specification's 115.2 MHz
+make grade-115-designs > "$out/grade_115.log" 2>&1 || status=1
+for config in pae_quad chirripo_pae pae_quad_115 chirripo_pae_115; do
   # shellcheck disable=SC2086
-  taskset -c "$cpus" signoff run "signoff/$level.toml" $flags > "$out/$level.log" 2>&1 || status=1
-  tail -1 "$out/$level.log"
+  taskset -c "$cpus" signoff run "signoff/$config.toml" $flags > "$out/$config.log" 2>&1 || status=1
+  tail -1 "$out/$config.log"
 done
 
-make THREADS="$threads" CPUS="$cpus" checks clock-reports cell-counts library-record-signoff \
+make THREADS="$threads" CPUS="$cpus" checks checks-speed-bad clock-reports cell-counts library-record-signoff \
   power-breakdown power-breakdown-bad > "$out/checks.log" 2>&1 || status=1
 grep -E '^(PASS|FAIL|MISS)' "$out/checks.log" || true
 tail -1 "$out/checks.log"

@@ -1,21 +1,16 @@
-include = ["signoff/pae_quad.limits.toml", "signoff/libraries.toml"]
+include = ["signoff/pae_quad.limits.toml", "signoff/libraries.toml", "signoff/pae_quad.common.toml"]
 design = "designs/pae_quad.json"
 
-[files]
-# the final DEF and GDS are written from the database of the ECO stage
-synth = "build/pae_quad/synth/pae_quad.v"
-def = "build/pae_quad/pae_quad_final.def"
-gds = "build/pae_quad/pae_quad.gds"
+# release 3.0: the 128 MHz grade
+[[goal]]
+figure = "period_ns"
+max = 7.8125
 
-# release 2.1: 10% below release 2.0's 20.22 mW on the workload
+# release 3.0: release 2.1's 18.2 mW at the same energy a cycle, now that the
+# workload runs at 128 MHz (18.2 x 128 / 115.2); replaces release 2.1's goal
 [[goal]]
 figure = "power_mw"
-max = 18.2
-
-[decks]
-# as at a release of over 10,000 cells; the extra rules took over 20 minutes
-# on one core each at this size
-extra_rules = false
+max = 20.2
 
 [[mode]]
 name = "func"
@@ -24,50 +19,3 @@ sdc = ["constraints/pae_quad_func.sdc", "constraints/pae_quad_budget.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pae_quad_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "each scan chain ends in a lockup latch where it leaves the partition"
-
-[[timing.port]]
-name = ["cap_trigger", "coef_apply", "rst_n"]
-modes = ["func"]
-input_ns = [0.0, 2.6]
-
-[[timing.port]]
-name = ["out_i", "out_q"]
-modes = ["func"]
-output_ns = [0.0, 3.9]
-
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 1.6]
-output_ns = [0.0, 1.6]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["smp_clk"]
-modes = ["func", "shift"]
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name = ["*"]
-modes = ["func", "shift"]
-driver = "sg13g2_buf_2"
-load_ff = 20.0

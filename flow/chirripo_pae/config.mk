@@ -100,6 +100,8 @@ export CLOCK_ESTIMATE_BIAS = 0.05
 # figure at the fast corner, so repair aims 0.15 ns above zero, as in the
 # partition.
 export HOLD_SLACK_MARGIN = 0.15
+# repair to the grade's setup floor of 5% of the period, not to zero
+export SETUP_SLACK_MARGIN = 0.4
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -1,0 +1,17 @@
+include = ["signoff/pae_quad.limits.toml", "signoff/libraries.toml", "signoff/pae_quad.common.toml"]
+name = "pae_quad-115"
+# the design file with the specification's period, written by make from
+# designs/pae_quad.json
+design = "build/grade_115/pae_quad.json"
+
+# The release 3.0 layout at the specification's 115.2 MHz. The budget is the
+# 128 MHz grade's, since its latencies and port delays do not depend on the
+# period.
+[[mode]]
+name = "func"
+sdc = ["constraints/pae_quad_func.sdc", "constraints/pae_quad_budget.sdc"]
+vars = { SMP_PERIOD = "8.68" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pae_quad_shift.sdc"]

@@ -250,7 +250,7 @@ Clocks and modes
    * - ``func``
      - ``smp_clk``
      - port ``smp_clk``
-     - 8.680 ns
+     - 7.8125 ns (128 MHz grade); 8.680 ns with ``SMP_PERIOD`` = 8.68
      - 0.26 / 0.05 ns
      - ``scan_en`` = 0
    * - ``shift``
@@ -263,6 +263,160 @@ Clocks and modes
 There is one clock domain and no crossing. Setup is signed off at the slow
 corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV on
 cells and nets.
+
+Speed grade
+^^^^^^^^^^^
+
+From release 3.0 the block is built and signed off as a 128 MHz grade
+(7.8125 ns), on release 2.1's outlines, pins and function. The same layouts are
+also signed off at the specification's 8.68 ns. The port delays, uncertainty
+and derates keep their values in nanoseconds, so the absolute port budgets
+leave 0.8675 ns less of the period inside the block. The setup floor is 5% of
+the period at each level and flat, +0.39 ns at 7.8125 ns (+0.43 ns at
+8.68 ns), and flat hold keeps +0.03 ns.
+
+Every path class of release 2.1 was timed at slow at both periods on its
+signed-off netlists and parasitics (``make checks-speed``; the tables are in
+runs/speed_2_1.rst). The classes under the floor at 7.8125 ns are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - level
+     - slack at 8.68 ns
+     - data delay
+     - slack at 7.8125 ns
+   * - demodulators (NCO to the product registers)
+     - top
+     - +0.934
+     - 7.000 ns
+     - +0.066
+   * - estimate correlation (step to ``correlation_im``)
+     - top
+     - +0.976
+     - 6.957 ns
+     - +0.109
+   * - vectoring CORDIC (step to ``x``)
+     - top
+     - +1.030
+     - 6.910 ns
+     - +0.162
+   * - coefficient generation (step to ``y``)
+     - top
+     - +1.036
+     - 6.975 ns
+     - +0.168
+   * - normalizer
+     - top
+     - +1.121
+     - 6.808 ns
+     - +0.253
+   * - estimate multiply
+     - top
+     - +1.141
+     - 6.787 ns
+     - +0.273
+   * - reference SRAM read
+     - top
+     - +1.171
+     - 7.022 ns
+     - +0.304
+   * - rotators (stage 2 to the product registers)
+     - partition
+     - +1.202
+     - 6.753 ns
+     - +0.335
+   * - command decoder to the status reply
+     - top
+     - +1.229
+     - 6.580 ns
+     - +0.361
+
+Every other class keeps the floor unchanged: the capture SRAM read +0.617 ns,
+the south inputs +0.444 ns, the east outputs +1.812 ns flat, the LO command
++1.697 ns, partition to spine +4.9 ns, and spine to partition by its budget
++4.6 ns and more. The capture trigger and the apply strobe each leave one top
+register in ``u_track_loop`` and reach all four partitions in one cycle. The
+trigger is registered at each partition's entry and has +4.622 ns at the
+partition pins (+4.651 ns flat). The apply strobe loads all 384 coefficient
+bits directly and has +2.603 ns at the pins, +2.513 ns flat and +1.866 ns
+against its 2.6 ns budget inside the partition. Scan shift at 25 MHz keeps
++9.077 ns in the partition and +18.112 ns at the top.
+
+The misses share one cause. Release 2.1's netlists were synthesized against
+8.68 ns, and the repairs after placement and after the clock tree stopped at
+zero slack, so no path was pushed below about 7.4 ns of data delay. The
+misses are long carry and multiplier chains with weak drivers on their select
+and operand nets (``buf_1`` and ``inv_1`` cells of 0.25 to 0.35 ns each in the
+CORDIC's shift select and the estimate's step decode), and for the reference
+SRAM a 32 fF output net with a buffer on the way to ``ref_word``. The fixes,
+in the order of preference:
+
+* RTL: none needed. Synthesis at 7.8125 ns and repair to the floor recover
+  every class in a trial layout (below), so no pipeline stage and no cycle of
+  the update time is spent. The stages held in reserve, with their costs, are
+  a register on the NCO outputs beside each demodulator (24 flops, one cycle a
+  pass, 16 cycles of the 439 left at N = 255), a step decode registered one
+  step ahead in the estimate and both CORDICs (about 30 flops, no cycle), and
+  nothing for the rotators, whose stages are fixed by the 6-cycle sample path.
+* Floorplan and placement: none beyond release 2.1's regions. The reference
+  SRAM's read register is placed at its pins by timing-driven placement once
+  the path is critical.
+* Clock: no useful skew. The capture SRAM's read register sits behind the
+  read clock gate, whose clock arrives about 0.25 ns after the SRAM's; this is
+  the tree's, not an added skew.
+* Synthesis and sizing: the functional SDC's period is 7.8125 ns for
+  synthesis, placement and every repair, and the repairs keep
+  ``SETUP_SLACK_MARGIN`` = 0.4 ns, just above the floor, instead of zero.
+
+A trial layout of both levels with these settings, timed the same way
+(runs/release_3_0.rst), predicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - predicted slack at 7.8125 ns
+   * - rotators, partition and flat
+     - +0.500
+   * - reference SRAM read
+     - +0.552
+   * - demodulators
+     - +0.634
+   * - capture SRAM read
+     - +0.670
+   * - estimate multiply
+     - +0.678
+   * - south inputs
+     - +0.736
+   * - coefficient generation
+     - +0.786
+   * - vectoring CORDIC
+     - +0.807
+   * - command decoder to the status reply
+     - +1.046
+   * - estimate correlation
+     - +1.093
+   * - normalizer
+     - +1.208
+
+The cost is no cycle, 130 cells more in each partition and 794 at the top
+(about 1.4% of the block's cells), and the power of the faster clock. The
+workload's power scales with the clock to about 19.7 mW per partition and
+98.7 mW for the block; the repairs' extra cells are expected to add under
+0.4 mW per partition.
+
+The SRAM bounds the grade. Its Liberty gives a clock-to-output at slow of
+6.38 ns (8 ps clock slew, 0.8 fF) to 6.69 ns (0.6 ns, 64 fF), and 6.43 ns at
+the layouts' 0.1 ns clock slew and 5 fF, which is 6.75 ns with the 5% late
+derate. With the capturing flop's setup of about 0.34 ns and 0.26 ns of
+uncertainty, a single-cycle read keeps the floor down to a period of 7.75 ns
+when the SRAM and its read register are clocked together, and 7.8125 ns leaves
+0.06 ns for the wire. In the partition the read register's gated clock
+arrives about 0.25 ns after the SRAM's, so the capture read keeps the floor
+down to about 7.53 ns. The reference SRAM at the top keeps it down to about
+7.65 ns in the trial.
 
 Corners and libraries
 ---------------------

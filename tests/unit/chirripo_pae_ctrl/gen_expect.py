@@ -6,10 +6,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
 import pae_model as model
 
-WIDTH = 12
+WIDTH = 14
 
 
 def run_update(port, results):
+    port.refused = False
     block = port.block
     for channel, (theta, exponent, zero) in enumerate(results):
         value = None if zero else exponent
@@ -28,6 +29,7 @@ def run_update(port, results):
 
 
 def run_apply(port):
+    port.refused = False
     lo_phase = port.block.apply()
     port.lo_commands.append(lo_phase)
     port.updates += 1
@@ -80,7 +82,10 @@ def main():
         exponent = 0 if zero else rng.choice([5, 15, 16, 17, 30, 60])
         chosen.append((rng.randrange(-32768, 32768), exponent, zero))
     results()
-    outcome(*run_update(port, chosen))
+    mask, lo_phase = run_update(port, chosen)
+    # the trigger and apply sent while busy and the trigger at P + 6 are refused
+    port.refused = True
+    outcome(mask, lo_phase)
 
     # apply command with the opposite sense and corrections near the step boundaries
     corrections = [4096 + 1024, 4096 + 1025, -4096 - 1024, -4096 - 1025, 8192 * 3 + 100,

@@ -1,7 +1,10 @@
 module tb_chirripo_pae_ctrl;
 
-  localparam int W = 12;
+  localparam int W = 14;
   localparam int WORDS = 1024;
+
+  // sample 0x7ff through the reset coefficients
+  localparam logic [11:0] FIRST_Q = 12'((2047 * ((1 << (W - 1)) - 1) + (1 << (W - 2))) >>> (W - 1));
 
   logic         smp_clk = 1'b0;
   logic [191:0] smp_i = '0;
@@ -241,7 +244,7 @@ module tb_chirripo_pae_ctrl;
       if (edge_count >= edge_e + 4 && edge_count <= edge_f + 7)
         check(out_i == '0 && out_q == '0, $sformatf("%s: outputs nonzero after edge %0d", label, edge_count));
       if (edge_count == edge_f + 8)
-        check(out_q[11:0] == 12'h7fe, $sformatf("%s: first sample 0x%03x", label, out_q[11:0]));
+        check(out_q[11:0] == FIRST_Q, $sformatf("%s: first sample 0x%03x", label, out_q[11:0]));
     end
     #1;
     check(lo_edges.size() == lo_before + 1, $sformatf("%s: %0d lo commands", label, lo_edges.size() - lo_before));
@@ -269,6 +272,8 @@ module tb_chirripo_pae_ctrl;
   logic [15:0] value;
 
   initial begin
+    if ($bits(dut.staged_cos) != 16 * W)
+      $fatal(1, "FAIL chirripo_pae_ctrl: the block's coefficients are %0d bits wide, not %0d", $bits(dut.staged_cos) / 16, W);
     $readmemh({`EXPECT_DIR, "/expect.hex"}, expect_word);
 
     // power-up reset
@@ -437,7 +442,7 @@ module tb_chirripo_pae_ctrl;
     if (errors == 0)
       $display("PASS chirripo_pae_ctrl");
     else
-      $display("FAIL chirripo_pae_ctrl: %0d errors", errors);
+      $fatal(1, "FAIL chirripo_pae_ctrl: %0d errors", errors);
     $finish;
   end
 

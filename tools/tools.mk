@@ -62,6 +62,10 @@ define run_bench
 	$(PINNED) bash tools/run_bench.sh $(RUNS)
 endef
 
+# a unit testbench, built and run by the simulator: $(1) bench, $(2) folder,
+# $(3) parameters, more sources and plusargs
+run_unit = $(PINNED) bash tools/run_unit.sh $(1) $(2) $(3)
+
 # Equivalence of a netlist with the RTL: $(1) folder, $(2) libraries, $(3)
 # netlist, $(4) ports left out of the reference, $(5) clocks, $(6) inputs held
 # constant. The checker refuses a path through a link and inputs in its

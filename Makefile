@@ -12,6 +12,7 @@ include flow/pae_quad/pae_quad.mk
 include flow/chirripo_pae/chirripo_pae.mk
 include flow/metal_patch.mk
 include flow/checks.mk
+include flow/unit.mk
 include flow/handoff.mk
 include flow/doc.mk
 include flow/images.mk

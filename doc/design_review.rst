@@ -100,7 +100,8 @@ finding changed the RTL or a layout.
        gain error.
      - ``coef``: outputs bit for bit from model vectors at W = 12; the
        partition's unit bench at W = 10 and 14.
-     - ``coef`` passes at W = 14; unit bench passes at 10, 12 and 14
+     - ``coef`` passes at W = 14; ``make unit-pae_quad`` passes at 10, 12
+       and 14
    * - R7
      - medium
      - The LO dividers keep their phase through a reset while the block

@@ -272,9 +272,12 @@ module tb_chirripo_pae_ctrl;
   logic [15:0] value;
 
   initial begin
+    string expect_file;
+    if (!$value$plusargs("expect=%s", expect_file))
+      expect_file = "expect.hex";
     if ($bits(dut.staged_cos) != 16 * W)
       $fatal(1, "FAIL chirripo_pae_ctrl: the block's coefficients are %0d bits wide, not %0d", $bits(dut.staged_cos) / 16, W);
-    $readmemh({`EXPECT_DIR, "/expect.hex"}, expect_word);
+    $readmemh(expect_file, expect_word);
 
     // power-up reset
     tick();

@@ -1,0 +1,1 @@
+tests/unit/pae_quad/tb_pae_quad.sv

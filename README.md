@@ -125,6 +125,7 @@ clean clone with an empty HOME. Other targets:
 |---|---|
 | `make bench` | builds the top-level testbench (release 1.2's, with the refused-bit checks) and runs its 12 runs (`RUNS="reset hyst"` for some) |
 | `make unit`, `make unit-chirripo_pae_ctrl`, `make unit-pae_quad`, `make unit-pae_meas_engine` | the unit testbenches in tests/unit/: the control path with a stand-in for the measurement engine, the partition at COEF_WIDTH 10, 12 and 14, and the measurement engine; one line per run with its time and verdict, in about 2 s in all |
+| `make unit-bad` | each unit testbench failing on a fault planted in a copy of one RTL file (the refused bit, the rotator's carry, an arctangent entry), and a run failing at its time limit |
 | `make chirripo_pae-patch`, `make chirripo_pae-patch-checks`, `make chirripo_pae-patch-faults` | a metal-only patch of the routed top from a list (`PATCH_PINS`, the probe list by default), its masks against the base with the upper eight held and its spares against the list, and those checks failing on planted faults |
 | `make pae_quad-identity` | the partition's final DEF, GDS, LEF and Liberty against release 2.1's checksums (flow/pae_quad_2_1.sha256) |
 | `make model` | the reference model's self-checks |

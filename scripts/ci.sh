@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # continuous integration: function checks of both levels, the comparisons
 # with release 2.0 (both releases in lockstep and the rotator by proof), the
+# unit testbenches with their planted faults, the
 # partition's flow with its own checks and equivalence, the top's placement
 # with its checks, the spare-cell, library record and release comparison
 # checks with their planted faults,
@@ -41,7 +42,7 @@ function_checks() {
   taskset -c "$function_cpus" signoff run signoff/pae_quad.toml \
     --only lock,design,bench --out "$out/pae_quad_function"
   make --no-print-directory checks-lockstep checks-lockstep-bad checks-rotator checks-rotator-bad \
-    CPUS="$function_cpus" THREADS=4
+    unit unit-bad CPUS="$function_cpus" THREADS=4
 }
 function_checks > "$out/function.log" 2>&1 &
 function_pid=$!

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 # the runs that design.json gives the sign-off bench
 runs_all=$(python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"] if arg.startswith("+test=")))')
 runs="${*:-$runs_all}"
+period=${PERIOD_NS:-$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')}
 out=build/bench
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -28,7 +29,7 @@ failed=0
 for run in $runs; do
   log=$out/$run.log
   start=$(date +%s%N)
-  "$out/obj/chirripo_pae_tb" +test=$run +period_ns=8.68 > "$log" 2>&1
+  "$out/obj/chirripo_pae_tb" +test=$run +period_ns=$period > "$log" 2>&1
   milliseconds=$((($(date +%s%N) - start) / 1000000))
   verdict=$(sed -n '/^- .*Verilog \$finish/q;p' "$log" | grep -v '^$' | tail -1)
   if [ "$verdict" = "BENCH PASS" ]; then

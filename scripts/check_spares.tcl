@@ -226,7 +226,9 @@ dict for {island kinds} $islands {
 }
 
 # Where SPARE_CLOCK names the clock port, the flops' clock pins are sinks of
-# its tree: their net leads back to the port through buffers alone.
+# its tree: their net leads back to the port through buffers alone. The
+# trunk's delay cells, which balance the register branch against the
+# partitions, count as buffers.
 set clock_port [expr {[info exists ::env(SPARE_CLOCK)] ? $::env(SPARE_CLOCK) : ""}]
 proc on_clock_tree {net port} {
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
@@ -242,7 +244,10 @@ proc on_clock_tree {net port} {
     foreach iterm [[$driver getInst] getITerms] {
       if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} { lappend inputs $iterm }
     }
-    if {[llength $inputs] != 1 || ![string match sg13g2_*buf* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[llength $inputs] != 1 || !([string match sg13g2_*buf* $master] || [string match sg13g2_dlygate* $master])} {
+      return 0
+    }
     set net [[lindex $inputs 0] getNet]
   }
   return 0

@@ -11,6 +11,7 @@ out=build/bench
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$out"
+echo "bench period $period ns"
 poppy verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps +define+FUNCTIONAL \
   --top-module chirripo_pae_tb --Mdir "$out/obj" -o chirripo_pae_tb \

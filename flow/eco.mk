@@ -8,12 +8,13 @@ ECO_RESULTS = $(ORFS_DIR)/results/ihp-sg13g2/$(LEVEL)/$(ECO_VARIANT)
 ECO_LOGS = $(ORFS_DIR)/logs/ihp-sg13g2/$(LEVEL)/$(ECO_VARIANT)
 
 # A slack under the margin counts as a miss, and repair aims at the margin.
-# The stage extracts one set of wires for both corners. On the routed
-# partition its setup slack at the slow corner came within 3 ps of sign-off's
-# and its hold slack at the fast corner about 15 ps above it, since sign-off
-# times that corner with minimum RC.
-ECO_SETUP_MARGIN ?= 0.02
-ECO_HOLD_MARGIN ?= 0.03
+# The stage extracts one set of wires at nominal RC for both corners, where
+# sign-off takes 1.12 times the capacitance at slow and 0.88 times at fast. On
+# a routed partition of the 128 MHz grade it read setup 0.105 ns and hold
+# 0.018 ns above sign-off, so the margins are the floors (0.39 ns setup, 5%
+# of the period, and 0.03 ns hold) with those gaps and 0.005 to 0.02 ns more.
+ECO_SETUP_MARGIN ?= 0.5
+ECO_HOLD_MARGIN ?= 0.07
 ECO_ROUNDS ?= 2
 
 # $(1) variant

@@ -92,7 +92,8 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   repair_timing -setup -setup_margin $setup_margin -sequence size -skip_last_gasp
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
     -skip_last_gasp -skip_cell_moves -skip_placing_again
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only \
+    -skip_cell_moves -skip_placing_again
 
   # Only new, resized or moved cells may move in legalization, so the others
   # are locked for it.

@@ -45,6 +45,8 @@ def in_quad(pin):
 
 
 def classify(level, row):
+    if row.get('class', '-') != '-':
+        return row['class']
     start, end = row['start'], row['end']
     start_cell, end_cell = row['start_cell'], row['end_cell']
     local_start = re.sub('^' + QUAD, '', start)
@@ -52,6 +54,8 @@ def classify(level, row):
 
     if re.search(r'/(SCD|SCE)$', end):
         return 'scan inputs of flops (functional mode)'
+    if end_cell.startswith('RM_IHPSG13'):
+        return 'SRAM inputs'
     if start_cell.startswith('RM_IHPSG13'):
         if level == 'pae_quad' or in_quad(start):
             return 'capture SRAM read'
@@ -118,7 +122,7 @@ def read_table(path):
     rows = []
     with open(path) as table:
         header = table.readline().rstrip('\n').split('\t')
-        if header[:4] != ['slack', 'start', 'start_cell', 'end']:
+        if header[:4] != ['slack', 'start', 'start_cell', 'end'] or 'data_delay' not in header:
             sys.exit(f'{path}: not a path table')
         for number, line in enumerate(table, 2):
             fields = line.rstrip('\n').split('\t')
@@ -142,6 +146,23 @@ def worst_by_class(level, rows):
     return worst
 
 
+PARTITIONS = ['u_quad0', 'u_quad1', 'u_quad2', 'u_quad3']
+STROBES = [f'{name}, {partition}' for partition in PARTITIONS for name in ('capture trigger', 'apply strobe')]
+ENGINE = ['measurement engine: demodulators', 'measurement engine: estimate multiply',
+          'measurement engine: normalizer', 'measurement engine: CORDIC', 'coefficient generation',
+          'tracking loop', 'reference SRAM read']
+REQUIRED = {
+    'pae_quad': ['rotators', 'capture SRAM read', 'capture trigger', 'apply strobe',
+                 'partition to spine: read data', 'outputs: east samples (3.9 ns)',
+                 'spine to partition: coefficients', 'spine to partition: read requests'],
+    'chirripo_pae': ENGINE + STROBES + ['spine to partition: coefficients',
+                                        'spine to partition: read requests', 'partition to spine: read data',
+                                        'inputs: west samples (3.5 ns)', 'outputs: east samples (3.9 ns)',
+                                        'outputs: LO command (4.7 ns)'],
+    'flat': ENGINE + STROBES + ['rotators', 'capture SRAM read', 'partition to spine: read data',
+                                'outputs: east samples (3.9 ns)'],
+}
+
 LEVEL_TITLES = {'pae_quad': 'Partition alone', 'chirripo_pae': 'Top alone, partitions by their views',
                 'flat': 'Flat, both levels'}
 
@@ -157,9 +178,10 @@ def rst_table(level, base, fast, floor, base_period, fast_period):
     for name in sorted(fast, key=lambda key: fast[key]['slack']):
         row = fast[name]
         mark = ' (under the floor)' if row['slack'] < floor else ''
+        before = base.get(name)
         lines += [f'   * - {name}',
-                  f'     - {base[name]["slack"]:+.3f}',
-                  f'     - {base[name]["data_delay"]:.3f}',
+                  f'     - {before["slack"]:+.3f}' if before else '     - (none)',
+                  f'     - {before["data_delay"]:.3f}' if before else '     - (none)',
                   f'     - {row["slack"]:+.3f}{mark}',
                   f'     - ``{row["start"]}`` to ``{row["end"]}``']
     return '\n'.join(lines) + '\n'
@@ -179,8 +201,11 @@ def main():
 
     base = worst_by_class(args.level, read_table(args.base))
     fast = worst_by_class(args.level, read_table(args.fast))
-    if set(base) != set(fast):
-        sys.exit(f'classes differ between the tables: {sorted(set(base) ^ set(fast))}')
+    missing = [name for name in REQUIRED[args.level] if name not in base or name not in fast]
+    if missing:
+        sys.exit(f'classes missing from the tables: {", ".join(missing)}')
+    for name in sorted(set(base) ^ set(fast)):
+        print(f'note: {name} is the worst class of its endpoints at one period only')
     print(f'{"class":44} {"base":>7} {"delay":>7} {"fast":>7}  floor  worst path at the new period')
     misses = 0
     for name in sorted(fast, key=lambda key: fast[key]['slack']):
@@ -189,8 +214,9 @@ def main():
         if row['slack'] < args.floor:
             mark = 'miss'
             misses += 1
-        print(f'{name:44} {base[name]["slack"]:7.3f} {base[name]["data_delay"]:7.3f} '
-              f'{row["slack"]:7.3f}  {mark:5}  {row["start"]} -> {row["end"]}')
+        before = base.get(name)
+        base_text = f'{before["slack"]:7.3f} {before["data_delay"]:7.3f}' if before else f'{"-":>7} {"-":>7}'
+        print(f'{name:44} {base_text} {row["slack"]:7.3f}  {mark:5}  {row["start"]} -> {row["end"]}')
     if args.rst:
         with open(args.rst, 'w') as out:
             out.write(rst_table(args.level, base, fast, args.floor, args.base_period, args.fast_period))

@@ -97,8 +97,58 @@ if {![llength $paths]} {
   error "no setup paths timed"
 }
 set channel [open $out w]
-puts $channel [join {slack start start_cell end end_cell data_delay launch_latency capture_latency} "\t"]
+puts $channel [join {slack start start_cell end end_cell data_delay launch_latency capture_latency class} "\t"]
+
+# The capture trigger and the apply strobe each leave one top register for
+# all four partitions. Their paths are listed apart, one for each partition,
+# since the worst path to the partition's register may start elsewhere; so are
+# the partitions' coefficient and read-request inputs.
+set strobe_paths {}
+proc strobe_register {pattern} {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] != 1} {
+    error "[llength $cells] registers match $pattern"
+  }
+  get_pins [get_full_name $cells]/CLK
+}
+proc strobe_path {name args} {
+  set found [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  if {![llength $found]} {
+    error "no path for $name"
+  }
+  lappend ::strobe_paths [list [lindex $found 0] $name]
+}
+if {$level eq "pae_quad"} {
+  strobe_path "capture trigger" -from [get_ports cap_trigger]
+  strobe_path "apply strobe" -from [get_ports coef_apply]
+  strobe_path "spine to partition: coefficients" -from [get_ports {coef_cos[*] coef_sin[*]}]
+  strobe_path "spine to partition: read requests" -from [get_ports {meas_en meas_channel[*] meas_addr[*]}]
+} else {
+  if {$level eq "flat"} {
+    strobe_path "spine to partition: coefficients" -through [get_pins {u_quad*/coef_cos[*] u_quad*/coef_sin[*]}]
+    strobe_path "spine to partition: read requests" \
+      -through [get_pins {u_quad*/meas_en u_quad*/meas_channel[*] u_quad*/meas_addr[*]}]
+  }
+  set trigger [strobe_register {u_track_loop.trigger$*}]
+  set apply [strobe_register {u_track_loop.apply$*}]
+  foreach partition {u_quad0 u_quad1 u_quad2 u_quad3} {
+    foreach {name register pin} [list "capture trigger" $trigger cap_trigger "apply strobe" $apply coef_apply] {
+      if {$level eq "flat"} {
+        strobe_path "$name, $partition" -from $register -through [get_pins $partition/$pin]
+      } else {
+        strobe_path "$name, $partition" -from $register -to [get_pins $partition/$pin]
+      }
+    }
+  }
+}
+
+set rows {}
 foreach path $paths {
+  lappend rows [list $path -]
+}
+lappend rows {*}$strobe_paths
+foreach row $rows {
+  lassign $row path forced_class
   set start_pin [get_property $path startpoint]
   set end_pin [get_property $path endpoint]
   set end_arrival [get_property $path arrival]
@@ -139,7 +189,7 @@ foreach path $paths {
   puts $channel [join [list [format %.3f [get_property $path slack]] \
     [get_full_name $start_pin] $start_cell [get_full_name $end_pin] $end_cell \
     [format %.3f [expr {$end_arrival - $start_arrival}]] \
-    [format %.3f $start_arrival] $capture_latency] "\t"]
+    [format %.3f $start_arrival] $capture_latency $forced_class] "\t"]
 }
 close $channel
 puts "paths [llength $paths] period $period mode $mode level $level worst [format %.3f [get_property [lindex $paths 0] slack]]"

@@ -34,7 +34,7 @@ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TOP_S
 	  FLAT_QUAD_NETLIST=$(CHECK_QUAD_NETLIST) FLAT_QUAD_SPEF_DIR=$(CHECK_QUAD_SPEF_DIR) \
 	  timeout $(CHECK_TIMEOUT) $(LAYOUT_SCRIPT) scripts/flat_timing.tcl > $(4) 2>&1
 endef
-FLAT_LINES = '^(parasitics|slack|insertion|skew|  |latency|port registers|MISS|PASS|FAIL|Error|\[ERROR)'
+FLAT_LINES = '^(parasitics|slack|insertion|skew|  |latency|port registers|sram lead|MISS|PASS|FAIL|Error|\[ERROR)'
 
 # The grade's period first; the specification's 8.68 ns is timed on the same
 # layout too, into logs of its own.
@@ -175,6 +175,9 @@ checks-flat-bad:
 	grep -q '^MISS latency u_quad0 func slow' $(CHECK_DIR)/bad/flat_budget.log
 	! FLAT_HOLD_MARGIN=0.1 $(call flat_timing,func,fast,$(CHECK_TOP_SPEF_DIR),$(CHECK_DIR)/bad/flat_hold.log)
 	grep -E '^(slack func fast hold|MISS slack)' $(CHECK_DIR)/bad/flat_hold.log
+	! FLAT_SRAM_LEAD=1.0 $(call flat_timing,func,slow,$(CHECK_TOP_SPEF_DIR),$(CHECK_DIR)/bad/flat_sram_lead.log)
+	grep -E '^(sram lead|MISS sram lead)' $(CHECK_DIR)/bad/flat_sram_lead.log
+	grep -q '^MISS sram lead func slow' $(CHECK_DIR)/bad/flat_sram_lead.log
 	grep -q '^MISS slack func fast hold .* margin 0.10 ns' $(CHECK_DIR)/bad/flat_hold.log
 
 checks-hold-bad:

@@ -298,6 +298,36 @@ foreach partition $partitions {
   spread $partition $inputs $outputs
 }
 
+# A single-cycle SRAM read keeps its setup floor only because each read
+# register is clocked after its SRAM, so the lead is held at slow.
+if {$corner eq "slow"} {
+  set sram_lead 0.2
+  if {[info exists ::env(FLAT_SRAM_LEAD)]} {
+    set sram_lead $::env(FLAT_SRAM_LEAD)
+  }
+  set least {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+    set sram [get_full_name $cell]
+    set sram_clock [arrival [get_pins $sram/A_CLK]]
+    set readers [lsearch -all -inline [lmap pin [get_fanout -from [get_pins $sram/A_DOUT*] -endpoints_only -flat -levels 2] {get_full_name $pin}] */D]
+    if {![llength $readers]} {
+      error "no read register after $sram"
+    }
+    foreach reader $readers {
+      set clock_pin [get_pins [instance_of $reader]/CLK]
+      set lead [expr {[arrival $clock_pin] - $sram_clock}]
+      if {$least eq "" || $lead < [lindex $least 0]} {
+        set least [list $lead $sram [get_full_name $clock_pin]]
+      }
+    }
+  }
+  lassign $least lead sram register
+  puts [format "sram lead %s %s %.3f ns, %s to %s (least %.2f)" $mode $corner $lead $sram $register $sram_lead]
+  if {$lead < $sram_lead} {
+    miss [format "sram lead %s %s %.3f ns at %s, least %.2f ns" $mode $corner $lead $register $sram_lead]
+  }
+}
+
 if {[llength $misses]} {
   puts "FAIL flat_timing $mode $corner: [llength $misses] missed"
   exit 1

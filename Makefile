@@ -1,6 +1,12 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# The functional SDC takes its period from SMP_PERIOD where it is set. The
+# layout is built at the grade's period only, so a value left in the shell
+# never reaches synthesis or the flow; the 8.68 ns runs set it on their own
+# command lines.
+unexport SMP_PERIOD
+
 include flow/content.mk
 include flow/libraries.mk
 include flow/spares.mk

@@ -3,6 +3,9 @@
 set smp_period 7.8125
 if {[info exists ::env(SMP_PERIOD)]} {
   set smp_period $::env(SMP_PERIOD)
+  if {![string is double -strict $smp_period] || $smp_period <= 0} {
+    error "SMP_PERIOD is not a period: $smp_period"
+  }
 }
 create_clock -name smp_clk -period $smp_period [get_ports smp_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks smp_clk]

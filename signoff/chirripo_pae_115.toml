@@ -6,6 +6,17 @@ design = "build/grade_115/chirripo_pae.json"
 
 # The release 3.0 layout at the specification's 115.2 MHz, with each
 # partition's power from the partition's own sign-off at that rate.
+# the specification's rate, held so that a lost SMP_PERIOD cannot pass here
+[[goal]]
+figure = "period_ns"
+min = 8.68
+max = 8.68
+
+# release 2.1's goal at the specification's rate
+[[goal]]
+figure = "power_mw"
+max = 96.6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/chirripo_pae_func.sdc"]

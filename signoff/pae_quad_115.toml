@@ -7,6 +7,17 @@ design = "build/grade_115/pae_quad.json"
 # The release 3.0 layout at the specification's 115.2 MHz. The budget is the
 # 128 MHz grade's, since its latencies and port delays do not depend on the
 # period.
+# the specification's rate, held so that a lost SMP_PERIOD cannot pass here
+[[goal]]
+figure = "period_ns"
+min = 8.68
+max = 8.68
+
+# release 2.1's goal at the specification's rate
+[[goal]]
+figure = "power_mw"
+max = 18.2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pae_quad_func.sdc", "constraints/pae_quad_budget.sdc"]

@@ -62,6 +62,17 @@ $(addprefix unit-bad-,$(UNIT_BENCHES)): unit-bad-%:
 	test $$(grep -cE '$(UNIT_FAULT_REPORT_$*)' $(UNIT_DIR)/bad/$*/summary.log) = $(UNIT_RUNS_$*)
 	echo "planted fault reported: $(UNIT_FAULT_FILE_$*) in $*"
 
+# the 128 MHz case with the reset NCO_STEP, whose phases the generator must
+# find off
+.PHONY: unit-bad-grade
+unit-bad: unit-bad-grade
+unit-bad-grade:
+	rm -rf $(UNIT_DIR)/bad/grade
+	! (set -o pipefail; python3 tests/unit/pae_meas_engine/gen_case.py $(UNIT_DIR)/bad/grade --grade-step 0x5555 \
+	  | tee $(UNIT_DIR)/bad/grade.log)
+	grep -qE '^FAIL NCO_STEP 0x5555 channel [0-9]+: phase off by' $(UNIT_DIR)/bad/grade.log
+	echo "planted fault reported: NCO_STEP 0x5555 on the 128 MHz tone"
+
 unit-bad-timeout:
 	rm -rf $(UNIT_DIR)/bad/timeout
 	! (set -o pipefail; UNIT_TIMEOUT=0.01 $(call run_unit,pae_quad,$(UNIT_DIR)/bad/timeout) \

@@ -1,6 +1,6 @@
 module tb_pae_meas_engine;
 
-  localparam int CASES = 6;
+  localparam int CASES = 7;
   localparam int WORDS = 512;
   localparam int REFERENCE_LINES = 576;
   localparam int LEAD_IN = 32;

@@ -26,6 +26,13 @@ the specification, the plan, the RTL changes and the bench. The review ran
 beside the first layouts of 2.1's netlists, not before them: the partition
 had been laid out once and the top's layout ran during the review. No
 finding changed the RTL or a layout.
+Rows G1 to G9 come from a review of release 3.0's speed grade (the plan's
+Speed grade part, the constraint, configuration and flow changes, the path
+classes of release 2.1 and of a trial layout) against the specification and
+the locked testbench, by a reviewer who had the requirements, the plan, the
+changes, the trial's tables and logs and the bench. It ran before the layouts
+of record of 3.0's netlists and after one trial layout of each level; its
+rows landed before those layouts. There is no RTL change in release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -612,3 +619,107 @@ finding changed the RTL or a layout.
      - The figures of 2.1's layouts are recorded.
      - sign-off ``record``
      - fixed: both levels SIGNOFF PASS
+   * - G1
+     - high
+     - The partition's identity check and the sign-off's ``record`` still
+       held release 2.1's checksums and figures. A 3.0 partition fails all six
+       identity files, which stops ``make signoff`` and CI, and no record rows
+       existed for the 115.2 MHz configurations.
+     - A 3.0 identity record written from the layout of record, and all four
+       configurations recorded with ``--record``.
+     - ``make pae_quad-identity`` (in CI), sign-off ``record``
+     - open until the layout of record
+   * - G2
+     - medium
+     - The ECO stage, which writes the final database, counted a setup miss
+       only below 0.02 ns, and its hold repair could spend setup slack. On the
+       trial partition its extraction read setup 0.105 ns above the
+       sign-off's (+0.605 against +0.500 ns), more than the 0.01 ns between
+       the repairs' 0.4 ns target and the 0.39 ns floor.
+     - The ECO counts a setup miss below 0.5 ns, and its hold repair keeps
+       that setup margin.
+     - sign-off ``slack``, ``make checks-speed``, ``make checks-flat``
+     - fixed in the flow; run on the layout of record
+   * - G3
+     - medium
+     - Flat hold at fast fell to +0.047 ns on the partition's SRAM data pins
+       (release 2.1 +0.085 ns, floor +0.03 ns), and the ECO's hold margin of
+       0.03 ns in an extraction that reads 0.018 ns optimistic could not hold
+       the floor. The plan predicted no hold figure.
+     - The ECO's hold margin is 0.07 ns, and the plan predicts flat hold.
+     - ``make checks-flat`` (hold at fast, +0.03 ns)
+     - fixed in the flow; run on the layout of record
+   * - G4
+     - medium
+     - The SRAM reads keep the floor only because each read register is
+       clocked 0.28 ns or more after its SRAM, which the plan called no useful
+       skew. With the two clocked together the reference read would have
+       +0.36 ns. The plan's single-cycle bound took 0.34 ns for setup and
+       clock variation, where the trial shows 0.43 ns, so the same-clock bound
+       is 7.84 ns, not 7.75 ns.
+     - The plan states the lead and the corrected bound, and the flat check
+       holds the lead to 0.2 ns at slow.
+     - ``make checks-flat`` (sram lead), ``make checks-flat-bad`` (a lead of
+       1.0 ns required)
+     - fixed; run on the trial: least lead 0.275 ns, the planted case fails
+   * - G5
+     - medium
+     - Counts that stand for times change with the clock. At 128 MHz the reset
+       NCO_STEP 0x5555 demodulates 42.67 MHz, so a 38.4 MHz tone needs
+       0x4CCD written after reset; the settling count reaches 1.99 us instead
+       of 2.21 us, and the reset hold-off is 2.05 us. The interface
+       specification still gave the clock as 115.2 MHz. The locked testbench
+       works in cycles and cannot show it.
+     - The interface specification gives NCO_STEP for any clock, and the
+       settling reach and hold-off in microseconds at both rates. The
+       measurement engine's unit bench runs a 0.3-turn tone with NCO_STEP
+       0x4CCD, and its generator checks the model's phases against the
+       planted 22.5-degree offsets within 0.1 degree.
+     - ``make unit`` (in CI), ``make unit-bad`` (NCO_STEP 0x5555 on the
+       same tone must miss)
+     - fixed, run: 7 cases pass, phases within 0.01 degree; with 0x5555 the
+       generator reports 14 of 16 channels off, up to 1.49 degrees
+   * - G6
+     - low
+     - The path-class tables kept one path per endpoint, so the capture
+       trigger into the partitions had no flat figure in the trial (the
+       partition's own reset register was worse at those endpoints), SRAM
+       input pins fell into other classes, a class could vanish unnoticed, and
+       the text tables given for the review came from an earlier classifier.
+     - The trigger, the apply strobe, and the partitions' coefficient and
+       read-request inputs are timed apart, one row for each partition. SRAM
+       inputs have their own class. The classifier fails when a required
+       class is missing. Both records were generated again by the committed
+       scripts.
+     - ``make checks-speed``, ``make checks-speed-bad``
+     - fixed, run on release 2.1 and the trial (runs/speed_2_1.rst,
+       runs/speed_3_0_trial.rst)
+   * - G7
+     - low
+     - The plan cited a trial record that was not in the repository, gave
+       spine-to-partition slack inside the partition as +4.6 ns (it was
+       +4.0 ns), named the wrong path for one predicted row, credited the
+       repair margin where synthesis did the work, and gave a cell cost that
+       could not be checked.
+     - The plan is corrected, and the trial's tables and cell counts are
+       committed.
+     - runs/release_3_0.rst, runs/speed_3_0_trial.rst
+     - fixed; the margin's share alone was not measured
+   * - G8
+     - low
+     - The 115.2 MHz configurations did not check their period: without
+       ``SMP_PERIOD`` the SDC would fall back to 7.8125 ns and still pass, a
+       value left in the shell would reach synthesis and layout, and no power
+       bound remained at 115.2 MHz.
+     - Both configurations hold ``period_ns`` at 8.68 ns and release 2.1's
+       power goals. The SDC stops on a value that is not a period, and make
+       does not pass ``SMP_PERIOD`` to synthesis or the flow.
+     - sign-off ``goals`` of both 115.2 MHz runs
+     - fixed; run at the release
+   * - G9
+     - low
+     - At the reviewed commit ``make bench`` ran the testbench at 8.68 ns
+       and the power breakdown counted workload cycles at 8.68 ns.
+     - Both take the period of the run.
+     - ``make bench``, ``make power-breakdown``
+     - fixed before the review ended; ``make bench``: 12 of 12 at 7.8125 ns

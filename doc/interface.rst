@@ -48,7 +48,8 @@ Ports
      - in
      - 1
      - west
-     - sample clock, 115.2 MHz; 25 MHz in scan shift
+     - sample clock, up to 128 MHz (115.2 MHz in the specification); 25 MHz
+       in scan shift
    * - ``smp_i``, ``smp_q``
      - in
      - 192 each
@@ -239,7 +240,11 @@ All registers are 16 bits. Unused bits read 0 and ignore writes.
        channel was held
 
 The reset NCO step 0x5555 is one third of a turn per sample, the 38.4 MHz tone
-at 115.2 MHz to within 0.0015%.
+at 115.2 MHz to within 0.0015%. At any other sample clock the host writes
+NCO_STEP = round(65,536 x f_tone / f_clk) after every reset, before the first
+trigger: 0x4CCD at 128 MHz for the 38.4 MHz tone (0.3 of a turn, within
+0.001%). With the reset step at 128 MHz the measured phases of a 38.4 MHz tone
+are off by up to about 1.5 degrees.
 
 The refused bit
 ^^^^^^^^^^^^^^^
@@ -480,7 +485,9 @@ The settling count N is chosen to match the time from the LO command to the
 moment the divider change reaches the samples at the west edge. With the
 dividers taking the command at edge *L* + 1 and their change reaching the
 samples D cycles later, N = D makes the coarse and fine steps reach the east
-edge on the same sample.
+edge on the same sample. N counts cycles, so its reach of 255 cycles is
+2.21 us at 115.2 MHz and 1.99 us at 128 MHz. A radio whose dividers take
+longer than that at the chosen clock cannot be matched.
 
 Reset
 -----
@@ -510,7 +517,8 @@ samples it low, and edge *F* the first that samples it high again.
    * - *F* + 267
      - ``cmd_ready`` rises, 262 cycles after the reset LO command (the largest
        settling count, the 6-cycle sample path and one cycle), so that no
-       capture can hold samples taken before the dividers settled
+       capture can hold samples taken before the dividers settled; 2.27 us at
+       115.2 MHz and 2.05 us at 128 MHz
 
 After reset every register holds its reset value, every n[k] is 0, every
 channel has the reset coefficients, and the status stream is empty. The LO
@@ -548,3 +556,8 @@ Revisions
    * - 2.1
      - no change at the ports or in the behaviour at them; new layouts of
        both levels with the same outlines, at lower power
+   * - 3.0
+     - no change at the ports or in the behaviour at them, counted in cycles;
+       the block is signed off at 128 MHz as well as at 115.2 MHz. At 128 MHz
+       a host writes NCO_STEP for its tone after reset, and the settling
+       count's reach and the reset hold-off are 11% shorter in time

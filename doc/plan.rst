@@ -327,7 +327,7 @@ runs/speed_2_1.rst). The classes under the floor at 7.8125 ns are:
      - +1.202
      - 6.753 ns
      - +0.335
-   * - command decoder to the status reply
+   * - control (command decoder to the status reply)
      - top
      - +1.229
      - 6.580 ns
@@ -335,23 +335,26 @@ runs/speed_2_1.rst). The classes under the floor at 7.8125 ns are:
 
 Every other class keeps the floor unchanged: the capture SRAM read +0.617 ns,
 the south inputs +0.444 ns, the east outputs +1.812 ns flat, the LO command
-+1.697 ns, partition to spine +4.9 ns, and spine to partition by its budget
-+4.6 ns and more. The capture trigger and the apply strobe each leave one top
-register in ``u_track_loop`` and reach all four partitions in one cycle. The
-trigger is registered at each partition's entry and has +4.622 ns at the
-partition pins (+4.651 ns flat). The apply strobe loads all 384 coefficient
-bits directly and has +2.603 ns at the pins, +2.513 ns flat and +1.866 ns
-against its 2.6 ns budget inside the partition. Scan shift at 25 MHz keeps
++1.697 ns, partition to spine +4.9 ns, and spine to partition against its
+budget +4.0 ns and more inside the partition. The capture trigger and the
+apply strobe each leave one top register in ``u_track_loop`` and reach all
+four partitions in one cycle, so they are timed one partition at a time. The
+trigger is registered at each partition's entry and has +4.622 to +5.459 ns
+at the four partition pins (+4.651 to +5.492 ns flat) and +4.029 ns against
+its 2.6 ns budget inside the partition. The apply strobe loads all 384
+coefficient bits directly and has +2.603 to +3.531 ns at the pins, +2.513 to
++3.447 ns flat and +1.866 ns inside the partition. Scan shift at 25 MHz keeps
 +9.077 ns in the partition and +18.112 ns at the top.
 
 The misses share one cause. Release 2.1's netlists were synthesized against
-8.68 ns, and the repairs after placement and after the clock tree stopped at
-zero slack, so no path was pushed below about 7.4 ns of data delay. The
-misses are long carry and multiplier chains with weak drivers on their select
-and operand nets (``buf_1`` and ``inv_1`` cells of 0.25 to 0.35 ns each in the
-CORDIC's shift select and the estimate's step decode), and for the reference
-SRAM a 32 fF output net with a buffer on the way to ``ref_word``. The fixes,
-in the order of preference:
+8.68 ns. Synthesis maps each level to its target with a small margin in its
+own estimate (0.15 ns at 7.8125 ns), so no path of release 2.1 was mapped
+for less than about 7.4 ns of data delay. The misses are long carry
+and multiplier chains with weak drivers on their select and operand nets
+(``buf_1`` and ``inv_1`` cells of 0.25 to 0.35 ns each in the CORDIC's shift
+select and the estimate's step decode), and for the reference SRAM a 32 fF
+output net with a buffer on the way to ``ref_word``. The fixes, in the order
+of preference:
 
 * RTL: none needed. Synthesis at 7.8125 ns and repair to the floor recover
   every class in a trial layout (below), so no pipeline stage and no cycle of
@@ -363,12 +366,26 @@ in the order of preference:
 * Floorplan and placement: none beyond release 2.1's regions. The reference
   SRAM's read register is placed at its pins by timing-driven placement once
   the path is critical.
-* Clock: no useful skew. The capture SRAM's read register sits behind the
-  read clock gate, whose clock arrives about 0.25 ns after the SRAM's; this is
-  the tree's, not an added skew.
+* Clock: no skew is added, but the SRAM reads rely on the lead that the tree
+  gives them. Each SRAM's clock pin hangs on a short branch of its own (the
+  capture SRAMs near the partition's root, the reference SRAM on the memory
+  branch beside the top's root), and each read register sits behind a clock
+  gate, so the read registers are clocked 0.28 ns (capture) and more
+  (reference) after their SRAMs in the trial. Without that lead the reference
+  read would have about +0.36 ns, under the floor. The flat check holds the
+  lead to at least 0.2 ns at slow (``make checks-flat``), with a planted
+  failure.
 * Synthesis and sizing: the functional SDC's period is 7.8125 ns for
-  synthesis, placement and every repair, and the repairs keep
-  ``SETUP_SLACK_MARGIN`` = 0.4 ns, just above the floor, instead of zero.
+  synthesis, placement and every repair. Synthesis is the main lever: it
+  maps both levels to 7.8125 ns with 0.15 ns to spare in its own estimate, for
+  281 cells more in the partition and 161 at the top. The repairs after the
+  floorplan and the tree keep ``SETUP_SLACK_MARGIN`` = 0.4 ns instead of zero.
+  The ECO stage on the routed layout, which writes the final database, counts
+  a miss below 0.5 ns of setup and 0.07 ns of hold in its own extraction,
+  since on the trial partition that extraction read 0.105 ns of setup and
+  0.018 ns of hold above the sign-off's, and its hold repair keeps the setup
+  margin. The share of the repair margin in the result was not isolated by a
+  trial of its own.
 
 A trial layout of both levels with these settings, timed the same way
 (runs/release_3_0.rst), predicts:
@@ -394,29 +411,39 @@ A trial layout of both levels with these settings, timed the same way
      - +0.786
    * - vectoring CORDIC
      - +0.807
-   * - command decoder to the status reply
+   * - control (the loop's job channel to the register file's CORR bank)
      - +1.046
    * - estimate correlation
      - +1.093
    * - normalizer
      - +1.208
+   * - capture trigger, flat, worst partition
+     - +4.674
+   * - apply strobe, flat, worst partition
+     - +2.864
+   * - flat hold at fast (floor +0.03 ns)
+     - +0.047 in the trial, with release 2.1's ECO margin; about +0.05 with
+       the ECO's hold margin of 0.07 ns
 
-The cost is no cycle, 130 cells more in each partition and 794 at the top
-(about 1.4% of the block's cells), and the power of the faster clock. The
-workload's power scales with the clock to about 19.7 mW per partition and
-98.7 mW for the block; the repairs' extra cells are expected to add under
-0.4 mW per partition.
+The tables of the trial are in runs/speed_3_0_trial.rst. The cost is no
+cycle, 130 cells more in each partition and 794 at the top after routing
+(about 1.4% of the block's cells, runs/release_3_0.rst), and the power of
+the faster clock. The workload's power scales with the clock to about
+19.7 mW per partition and 98.7 mW for the block. The trial partition took
+19.76 mW.
 
 The SRAM bounds the grade. Its Liberty gives a clock-to-output at slow of
 6.38 ns (8 ps clock slew, 0.8 fF) to 6.69 ns (0.6 ns, 64 fF), and 6.43 ns at
 the layouts' 0.1 ns clock slew and 5 fF, which is 6.75 ns with the 5% late
-derate. With the capturing flop's setup of about 0.34 ns and 0.26 ns of
-uncertainty, a single-cycle read keeps the floor down to a period of 7.75 ns
-when the SRAM and its read register are clocked together, and 7.8125 ns leaves
-0.06 ns for the wire. In the partition the read register's gated clock
-arrives about 0.25 ns after the SRAM's, so the capture read keeps the floor
-down to about 7.53 ns. The reference SRAM at the top keeps it down to about
-7.65 ns in the trial.
+derate. The capturing flop's setup and the clock's variation between two
+nearby registers take about 0.43 ns at slow (the trial's rotator pair), and
+the uncertainty 0.26 ns. A single-cycle read whose SRAM and read register are
+clocked together therefore keeps the floor only down to a period of about
+7.84 ns (the reference read's 6.76 ns of data delay), above the grade's
+period. With the leads of the trial, the capture read keeps the floor down to
+about 7.53 ns and the reference read down to about 7.65 ns. A read of one
+word a cycle has no RTL reserve, since the SRAM's output must be registered in
+the cycle after its address.
 
 Corners and libraries
 ---------------------

@@ -36,6 +36,12 @@ endif
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): LEVEL = chirripo_pae
 # the placer and router repeat exactly only at one thread count
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): THREADS = 4
+# The ECO stage's extraction read the top's setup 0.035 ns below the
+# sign-off's on the trial (+0.521 against +0.556 ns), where it reads the
+# partition's 0.105 ns above, and the reference SRAM's reads, which no sizing
+# moves, sit near +0.48 ns in it. The top's setup margin is therefore the
+# floor with 0.03 ns.
+build/chirripo_pae/%: ECO_SETUP_MARGIN = 0.42
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): LAYOUT_CONFIG = flow/chirripo_pae/config.mk
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): FUNC_SDC = constraints/chirripo_pae_func.sdc
 build/chirripo_pae/% chirripo_pae-% $(CHIRRIPO_PAE_IMAGE): RTL_FILES = $(CHIRRIPO_PAE_BLACKBOXES) $(CHIRRIPO_PAE_RTL)

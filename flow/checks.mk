@@ -82,7 +82,7 @@ checks-speed:
 	    || { tail -5 $(SPEED_DIR)/$${level}_$$period.log; exit 1; }; \
 	  tail -1 $(SPEED_DIR)/$${level}_$$period.log; \
 	done; done
-	status=0; for level in $(SPEED_LEVELS); do $(call speed_classes,$$level,$(SPEED_DIR)) || status=1; done; exit $$status
+	status=0; for level in $(SPEED_LEVELS); do $(call speed_classes,$${level},$(SPEED_DIR)) || status=1; done; exit $$status
 
 checks-hold:
 	python3 scripts/hold_buffers.py --level pae_quad --def $(CHECK_QUAD_DEF) --before $(CHECK_QUAD_PLACED_DEF) --lef $(CHECK_LEFS)

@@ -105,7 +105,7 @@ puts $channel [join {slack start start_cell end end_cell data_delay launch_laten
 # the partitions' coefficient and read-request inputs.
 set strobe_paths {}
 proc strobe_register {pattern} {
-  set cells [get_cells -quiet $pattern]
+  set cells [get_cells -quiet $pattern -filter "ref_name =~ sg13g2_*df*"]
   if {[llength $cells] != 1} {
     error "[llength $cells] registers match $pattern"
   }

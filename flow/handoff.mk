@@ -117,13 +117,14 @@ endef
 
 define handoff_sdc_rule
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_ODB_$(1)) $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
-  $(addsuffix _$(3).lib,$(HANDOFF_BLOCKS_$(1))) \
+  $(addsuffix _$(3).lib,$(HANDOFF_BLOCKS_$(1))) $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(HANDOFF_SPEF_$(3))/effective.sdc \
   $(call content,$(HANDOFF_SDC_$(1)_$(2)) $(HANDOFF_SOURCED_$(1)) scripts/handoff_sdc.tcl scripts/handoff_readback.tcl \
   scripts/handoff_reference.tcl)
 	mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/budget
 	LIBRARY_STEP=handoff_reference_$(1) DESIGN_NAME=$(1) DESIGN_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
 	  DESIGN_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef VIEW_CORNER=$(3) MODE_SDC="$(HANDOFF_SDC_$(1)_$(2))" \
 	  BLOCK_VIEWS="$(HANDOFF_BLOCKS_$(1))" REFERENCE_OUT=$(HANDOFF_WORK)/logs/$(1)_$(2)_$(3)_reference.txt \
+	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(HANDOFF_SPEF_$(3))/effective.sdc \
 	  $$(HANDOFF_STA) scripts/handoff_reference.tcl > $(HANDOFF_WORK)/logs/$(1)_$(2)_$(3)_reference.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/logs/$(1)_$(2)_$(3)_reference.log; false)
 	LIBRARY_STEP=handoff_sdc_$(1) DESIGN_ODB=$(HANDOFF_ODB_$(1)) DESIGN_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef VIEW_CORNER=$(3) \

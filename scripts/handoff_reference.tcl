@@ -33,6 +33,23 @@ foreach sdc $::env(MODE_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# The sign-off's own pick, from its effective SDC of this mode and corner.
+# Registers of nearly the same arrival lie around the mean, and this session's
+# pick differed from the sign-off's by 0.013 ns at fast on release 3.0's top.
+if {[info exists ::env(SIGNOFF_SDC)]} {
+  set text [read [open $::env(SIGNOFF_SDC)]]
+  if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> signoff_pin]} {
+    error "no reference pin in $::env(SIGNOFF_SDC)"
+  }
+  set pin [get_pins $signoff_pin]
+  if {[llength $pin] != 1} {
+    error "reference pin $signoff_pin of the sign-off not found"
+  }
+  foreach key [array names ::clock_arrival::chosen] {
+    set ::clock_arrival::chosen($key) $pin
+  }
+}
+
 set channel [open $::env(REFERENCE_OUT) w]
 foreach key [array names ::clock_arrival::chosen] {
   set clock_name [lindex [split $key ,] 0]

@@ -628,7 +628,8 @@ rows landed before those layouts. There is no RTL change in release 3.0.
      - A 3.0 identity record written from the layout of record, and all four
        configurations recorded with ``--record``.
      - ``make pae_quad-identity`` (in CI), sign-off ``record``
-     - open until the layout of record
+     - fixed, run: flow/pae_quad_3_0.sha256 written from the layout of
+       record, which passes; all four configurations recorded
    * - G2
      - medium
      - The ECO stage, which writes the final database, counted a setup miss
@@ -639,7 +640,11 @@ rows landed before those layouts. There is no RTL change in release 3.0.
      - The ECO counts a setup miss below 0.5 ns, and its hold repair keeps
        that setup margin.
      - sign-off ``slack``, ``make checks-speed``, ``make checks-flat``
-     - fixed in the flow; run on the layout of record
+     - fixed, run: at 0.5 ns the top's stage failed on 18 ``ref_word``
+       endpoints of the reference SRAM that no sizing moves (+0.482 ns in its
+       extraction, which reads the top 0.035 ns low), so the top keeps
+       0.42 ns; sign-off +0.500 (partition) and +0.527 ns (top), flat
+       +0.500 ns
    * - G3
      - medium
      - Flat hold at fast fell to +0.047 ns on the partition's SRAM data pins
@@ -648,7 +653,8 @@ rows landed before those layouts. There is no RTL change in release 3.0.
        the floor. The plan predicted no hold figure.
      - The ECO's hold margin is 0.07 ns, and the plan predicts flat hold.
      - ``make checks-flat`` (hold at fast, +0.03 ns)
-     - fixed in the flow; run on the layout of record
+     - fixed, run: the partition's ECO mended one miss (+0.065 to +0.101 ns
+       in its extraction); flat hold +0.082 ns at fast
    * - G4
      - medium
      - The SRAM reads keep the floor only because each read register is
@@ -715,7 +721,8 @@ rows landed before those layouts. There is no RTL change in release 3.0.
        power goals. The SDC stops on a value that is not a period, and make
        does not pass ``SMP_PERIOD`` to synthesis or the flow.
      - sign-off ``goals`` of both 115.2 MHz runs
-     - fixed; run at the release
+     - fixed, run: ``pae_quad-115`` and ``chirripo_pae-115`` SIGNOFF PASS
+       with ``period_ns`` 8.68, 17.787 and 89.544 mW
    * - G9
      - low
      - At the reviewed commit ``make bench`` ran the testbench at 8.68 ns

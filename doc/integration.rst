@@ -73,9 +73,10 @@ partition that produces them. Reset, the command and status streams, the LO
 command and the scan ports lie on the south edge, below the spine. The north
 edge has no pins.
 
-Release 2.1 keeps release 2.0's footprint, pins and views' form: both levels
-are laid out anew at lower power, with the same outlines, ports, function and
-timing targets. Release 2.0 was a new footprint. The outline is 1,815.84 x 2,955.96 um
+Release 3.0 keeps release 2.0's footprint, pins and views' form: both levels
+are laid out anew as a 128 MHz grade, with the same outlines, ports and
+function, as release 2.1 did at lower power. Release 2.0 was a new
+footprint. The outline is 1,815.84 x 2,955.96 um
 (5,367,550 um2), 120 um narrower than release 1.2's 1,935.84 um, because the
 spine is sized to its cells. The west edge's pins for the samples and the
 clock, and every pin of the east edge, keep their heights from the south-west
@@ -156,8 +157,10 @@ same in its functional mode.
 Clock
 -----
 
-``smp_clk`` is the only clock. It runs at 115.2 MHz (8.680 ns) in functional
-operation and at up to 25 MHz (40 ns) in scan shift. All flip-flops and SRAMs
+``smp_clk`` is the only clock. It runs at up to 128 MHz (7.8125 ns) in
+functional operation, the grade of release 3.0, and at up to 25 MHz (40 ns)
+in scan shift. The same layouts were also signed off at the specification's
+115.2 MHz (8.680 ns). All flip-flops and SRAMs
 take its rising edge. The pin drives a single root buffer. Behind it a
 matched trunk reaches the four partitions, a synthesized tree behind a driver
 of its own serves the spine's registers, and a branch of its own the
@@ -189,20 +192,20 @@ the partitions' (the plan's clock tree section).
      - 20.7
      - signoff_final.rst (the same)
    * - mean arrival at the top's registers, midway between early and late (ns)
-     - 1.597
-     - 1.024
-     - 0.701
-     - release_2_1.rst (the hand-off set's reference register)
-   * - insertion delay, flat, to 7,380 flop and SRAM clock pins (ns)
-     - 1.788
+     - 1.739
+     - 1.117
+     - 0.763
+     - release_3_0.rst (the hand-off set's reference register)
+   * - insertion delay, flat, to 7,381 flop and SRAM clock pins (ns)
+     - 1.967
      - not timed flat
-     - 0.799
-     - release_2_1.rst
+     - 0.855
+     - release_3_0.rst
    * - skew, flat over both levels (ns)
-     - 0.468
+     - 0.407
      - not timed flat
-     - 0.220
-     - release_2_1.rst
+     - 0.178
+     - release_3_0.rst
 
 Sign-off reserved 0.26 ns of setup uncertainty and 0.05 ns of hold
 uncertainty, in which the chip clock's jitter must fit. The Liberty views
@@ -280,7 +283,7 @@ the clock gates pass the clock while ``scan_en`` is 1. Chain *j* runs from
 chain's lockup latch, then through one eighth of the top's flip-flops, from
 north to south in the spine beside that partition, to ``scan_out[j]``. The
 lengths are the shift simulation's count on the signed-off netlists
-(``make checks-scan``, runs/release_2_1.rst).
+(``make checks-scan``, runs/release_3_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +363,7 @@ Modes and corners signed off
      - case analysis
    * - ``func``
      - ``smp_clk``
-     - 8.680 ns
+     - 7.8125 ns, and 8.680 ns in a second sign-off of the same layouts
      - 0.26 / 0.05 ns
      - ``scan_en`` = 0
    * - ``shift``
@@ -409,39 +412,55 @@ netlists and parasitics at the slow and fast corners.
    * - figure
      - value
      - run
-   * - partition, setup WNS slow / hold WNS fast
-     - +1.203 / +0.085 ns
-     - release_2_1.rst
-   * - top, setup WNS slow / typical / fast (estimate)
-     - +0.935 / +2.404 / +3.006 ns
-     - release_2_1.rst
+   * - partition, setup WNS slow / hold WNS fast, 7.8125 ns
+     - +0.500 / +0.082 ns
+     - release_3_0.rst
+   * - partition, setup WNS slow, 8.68 ns
+     - +1.368 ns
+     - release_3_0.rst
+   * - top, setup WNS slow / typical / fast (estimate), 7.8125 ns
+     - +0.527 / +1.726 / +2.241 ns
+     - release_3_0.rst
    * - top, hold WNS slow / typical / fast (estimate)
-     - +0.298 / +0.165 / +0.087 ns
-     - release_2_1.rst
-   * - flat, functional setup WNS slow / fast
-     - +0.934 / +3.020 ns
-     - release_2_1.rst
+     - +0.389 / +0.219 / +0.117 ns
+     - release_3_0.rst
+   * - flat, functional setup WNS slow / fast, 7.8125 ns
+     - +0.500 / +2.244 ns
+     - release_3_0.rst
+   * - flat, functional setup WNS slow, 8.68 ns
+     - +1.367 ns
+     - release_3_0.rst
    * - flat, functional hold WNS slow / fast
-     - +0.310 / +0.085 ns
-     - release_2_1.rst
+     - +0.341 / +0.082 ns
+     - release_3_0.rst
    * - flat, shift setup WNS slow / fast
-     - +18.038 / +19.097 ns
-     - release_2_1.rst
+     - +18.075 / +19.079 ns
+     - release_3_0.rst
    * - flat, shift hold WNS slow / fast
-     - +0.310 / +0.085 ns
-     - release_2_1.rst
+     - +0.341 / +0.082 ns
+     - release_3_0.rst
    * - partition clock pin against its budget, slow / fast
-     - within 0.034 / 0.032 ns (limit 0.15)
-     - release_2_1.rst, doc/partition_budget.rst
-   * - static IR drop, partition / top
-     - 0.033% / 0.171% (limit 1.5% each)
-     - release_2_1.rst
-   * - power on the testbench workload, typical
-     - 88.9 mW, 70.9 mW of it in the four partitions
-     - release_2_1.rst, runs/power_2_1.rst
+     - within 0.004 / 0.015 ns (limit 0.15)
+     - release_3_0.rst, doc/partition_budget.rst
+   * - static IR drop at 128 MHz, partition / top
+     - 0.030% / 0.192% (limit 1.5% each)
+     - release_3_0.rst
+   * - power on the testbench workload, typical, 128 MHz / 115.2 MHz
+     - 99.5 mW / 89.54 mW
+     - release_3_0.rst, runs/power_3_0.rst
    * - DRC, LVS, antennas
      - clean at both levels, with the kit's main rules
-     - release_2_1.rst
+     - release_3_0.rst
+
+The grade holds at any clock up to 128 MHz. Every functional path is a
+single-cycle path of ``smp_clk``, so setup slack only grows as the period
+lengthens from 7.8125 ns, and the 8.68 ns sign-off confirms it at the
+specification's rate. Hold does not depend on the period. The port delays of
+the constraints are absolute (3.5 and 4.3 ns in, 3.9, 4.3 and 4.7 ns out), so
+the chip must meet them at every rate. The update time, the settling count and
+the reset hold-off are counted in cycles, so their times scale with the
+period, and a host must write NCO_STEP for its tone after every reset at any
+clock but 115.2 MHz (doc/interface.rst).
 
 Power
 -----
@@ -455,7 +474,7 @@ block's drop figures unproven.
 
 The block's static drop is limited to 3% of the supply. The drops of its two
 levels add, so the partition and the top are each held to 1.5%, and they
-measured 0.033% and 0.171%. The chip's drop up to the block's pins comes on
+measured 0.030% and 0.192% at 128 MHz. The chip's drop up to the block's pins comes on
 top of that.
 
 The power below is the sign-off's, on the testbench's workload at the typical
@@ -472,24 +491,35 @@ measurement engine runs in about 90% of its cycles.
      - power
      - leakage
      - average current, VDD and VSS
-   * - ``pae_quad``, each copy
-     - 17.73 mW (20.22 mW in release 2.0)
+   * - ``pae_quad``, each copy, 128 MHz
+     - 19.76 mW
+     - 0.004 mW
+     - 16.5 mA
+   * - ``pae_quad``, each copy, 115.2 MHz
+     - 17.79 mW
      - 0.004 mW
      - 14.8 mA
-   * - ``chirripo_pae``, its own cells and the reference SRAM
-     - 17.97 mW (26.51 mW)
-     - 0.005 mW
-     - 15.0 mA
-   * - ``chirripo_pae`` with its four partitions
-     - 88.88 mW (107.39 mW)
+   * - ``chirripo_pae``, its own cells and the reference SRAM, 128 MHz
+     - 20.44 mW
+     - 0.006 mW
+     - 17.0 mA
+   * - ``chirripo_pae``, its own cells and the reference SRAM, 115.2 MHz
+     - 18.40 mW
+     - 0.006 mW
+     - 15.3 mA
+   * - ``chirripo_pae`` with its four partitions, 128 MHz
+     - 99.49 mW
      - 0.020 mW
-     - 74.1 mA
+     - 82.9 mA
+   * - ``chirripo_pae`` with its four partitions, 115.2 MHz
+     - 89.54 mW
+     - 0.020 mW
+     - 74.6 mA
 
-Release 2.1 changed the layouts of both levels with the same footprint,
-ports, function and timing targets. Its power falls because registers that
-hold their value in most cycles are clock-gated, the reference SRAM is read
-once per update instead of in all 16 passes, and the rotators keep fewer
-product bits (runs/release_2_1.rst).
+Between the two rates the power follows the clock: the workload's activity is
+counted in cycles, and leakage is under 0.03% of it. Release 3.0's cells add
+about 0.3% to release 2.1's power at 115.2 MHz (17.73 mW per partition and
+88.88 mW for the block in release 2.1).
 
 Liberty views
 -------------

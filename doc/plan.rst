@@ -864,6 +864,12 @@ corner, the arrival at the partition's clock pin in the flat timing of the
 block: 0.86 ns at slow, 0.55 ns at typical and 0.38 ns at fast, each the mean
 of the four partition pins.
 
+For the 128 MHz grade the budget was derived again from the flat timing of
+release 3.0's layouts: the four pins arrive at 0.861 to 0.864 ns at slow and
+0.365 to 0.368 ns at fast. The budget's 0.86 and 0.38 ns stand within
+0.015 ns of them, so they were kept. Neither the latencies nor the port delays
+depend on the period, so the same budget serves the 8.68 ns sign-off.
+
 .. include:: partition_budget.rst
 
 Clock tree

@@ -162,8 +162,15 @@ proc is_buffer {inst} {
   regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
 }
 
-# the scan input, lockup latch or port that a net feeds, through buffers
-proc scan_loads {net} {
+proc is_inverter {inst} {
+  regexp {^sg13g2_inv_} [[$inst getMaster] getName]
+}
+
+# The scan input, lockup latch or port that a net feeds, through buffers and
+# inverters; repair after the tree can split a flop's output with a pair of
+# inverters. A link through an odd number of inverters is reported.
+set ::inverted_links {}
+proc scan_loads {net {inversions 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -171,14 +178,17 @@ proc scan_loads {net} {
     }
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {[is_flop $inst] && $pin eq "SCD"} {
+    if {([is_flop $inst] && $pin eq "SCD")
+        || ([string match sg13g2_dl* [[$inst getMaster] getName]] && $pin eq "D")} {
       lappend found $inst
-    } elseif {[string match sg13g2_dl* [[$inst getMaster] getName]] && $pin eq "D"} {
-      lappend found $inst
-    } elseif {[is_buffer $inst]} {
+      if {$inversions % 2} {
+        lappend ::inverted_links "[plain $inst] takes its scan input inverted"
+      }
+    } elseif {[is_buffer $inst] || [is_inverter $inst]} {
+      set more [expr {$inversions + [is_inverter $inst]}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[scan_loads [$output getNet]]
+          lappend found {*}[scan_loads [$output getNet] $more]
         }
       }
     }
@@ -274,6 +284,8 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] > 0} {
 if {$spread > 10.0} {
   lappend chain_faults [format "chains differ by %.1f%%, more than 10%%" $spread]
 }
+# inverted links first, so that a long list of other faults never hides them
+set chain_faults [concat $::inverted_links $chain_faults]
 check "scan chains" [expr {![llength $chain_faults]}] \
   [format "%s flops in chains of %s (%.1f%% apart), %s spare flops off them" $flops [join $lengths { and }] $spread $spare_flops] $chain_faults
 

@@ -2,7 +2,7 @@
 # continuous integration: function checks of both levels, the comparisons
 # with release 2.0 (both releases in lockstep and the rotator by proof), the
 # unit testbenches with their planted faults, the
-# partition's flow with its own checks and equivalence, the top's placement
+# partition's flow with its own checks, their planted faults and equivalence, the top's placement
 # with its checks, the spare-cell, library record and release comparison
 # checks with their planted faults,
 # the early constraint checks of both levels, the partition's identity with
@@ -48,7 +48,7 @@ function_checks > "$out/function.log" 2>&1 &
 function_pid=$!
 
 layout_status=0
-make pae_quad-place pae_quad-checks pae_quad-equivalence pae_quad-early pae_quad-views \
+make pae_quad-place pae_quad-checks pae_quad-checks-faults pae_quad-equivalence pae_quad-early pae_quad-views \
   chirripo_pae-early chirripo_pae-checks chirripo_pae-checks-faults spares-checks-faults \
   library-record library-record-bad pae_quad-identity \
   chirripo_pae-patch chirripo_pae-patch-checks chirripo_pae-patch-faults \

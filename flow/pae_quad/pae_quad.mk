@@ -129,6 +129,7 @@ pae_quad-checks-faults: $(PAE_QUAD_PLACED_ODB)
 	! $(call check_floorplan,$(BUILD_DIR)/checks/faults.odb,$(PAE_QUAD_FAULTS)/config.mk) > $(BUILD_DIR)/checks/floorplan.log 2>&1
 	sed -n '/^utilization/,$$p' $(BUILD_DIR)/checks/floorplan.log
 	grep -q '^FAIL: utilization, halos, memories, pin sides, scan chains, routing layers$$' $(BUILD_DIR)/checks/floorplan.log
+	grep -q 'takes its scan input inverted' $(BUILD_DIR)/checks/floorplan.log
 
 # the netlist after global placement and scan stitching, against the RTL
 PAE_QUAD_PLACED_NETLIST = build/pae_quad/pae_quad_placed.v

@@ -50,9 +50,30 @@ foreach iterm [$buffered getITerms] {
   }
 }
 
-# 700 spare buffers left off the supplies, about 3 points of utilization
+# an inverter between chain 0's first two flops, a link of odd inversion
+set first [lindex [[[$block findBTerm {scan_in[0]}] getNet] getITerms] 0]
+set buffered [[[$first getInst] findITerm X] getNet]
+foreach iterm [$buffered getITerms] {
+  if {[[$iterm getMTerm] getName] ne "SCD"} continue
+  set output [[[$iterm getInst] findITerm Q] getNet]
+  foreach load [$output getITerms] {
+    if {[[$load getMTerm] getName] ne "SCD"} continue
+    set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] planted_scan_inverter]
+    $inverter setLocation {*}[[$load getInst] getLocation]
+    $inverter setPlacementStatus PLACED
+    set inverted [odb::dbNet_create $block planted_scan_inverted]
+    $load disconnect
+    [$inverter findITerm A] connect $output
+    [$inverter findITerm Y] connect $inverted
+    $load connect $inverted
+    break
+  }
+}
+
+# 1,400 spare buffers left off the supplies, about 6 points of utilization
+# (700, 3 points, no longer crossed the upper bound at the 3.0 placement)
 set spare [$db findMaster sg13g2_buf_16]
-for {set index 0} {$index < 700} {incr index} {
+for {set index 0} {$index < 1400} {incr index} {
   set inst [odb::dbInst_create $block $spare "planted_spare_$index"]
   $inst setLocation [expr {[$core xMin] + 200 * $dbu}] [expr {[$core yMin] + 300 * $dbu}]
   $inst setPlacementStatus PLACED

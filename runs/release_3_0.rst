@@ -340,6 +340,42 @@ first rebuild read the fast corner 0.013 ns apart on every port, because the
 set's reference register was OpenSTA's own pick on the set's netlist rather
 than the sign-off's; the set now takes the sign-off's.
 
+Release run
+-----------
+
+Commit 1909d42, the release candidate, was cloned clean beside the locked
+folder with an empty build folder and an empty HOME, on a machine with the
+same tool versions as the layouts of record (tools/README.rst). ``make
+signoff`` then ``make handoff``, ``handoff-readback``, ``doc-pins-check`` and
+``handoff-bad`` ran in 31 minutes, every one exiting 0.
+
+- ``signoff run --release``: SIGNOFF PASS on ``pae_quad`` (30 checks),
+  ``chirripo_pae`` (31 checks, ``levels``, ``goals`` with the period,
+  die-area and power goals, and ``record`` among them), ``pae_quad-115`` (30)
+  and ``chirripo_pae-115`` (31), each with the lock compared and the
+  testbench included. Every figure of the four runs equals runs/signoff.csv:
+  setup +0.500, +0.527, +1.368 and +1.395 ns, hold +0.082 and +0.117 ns,
+  power 19.763, 99.491, 17.787 and 89.544 mW.
+- The partition's identity with flow/pae_quad_3_0.sha256 passed (final DEF,
+  GDS, LEF and the three Liberty views).
+- The project's checks all passed (15 PASS lines, no MISS or FAIL): flat
+  setup +0.500 ns and hold +0.082 ns at 7.8125 ns, skew 0.407 ns at slow,
+  insertion 1.967 ns, SRAM lead 0.275 ns, partition pin latency within
+  0.015 ns of its budget, hold buffers 2.99% and 3.56%, the lockstep
+  comparison and the rotator proof. The path classes (``make checks-speed``)
+  gave every figure of runs/speed_3_0.rst. Cells: 16,964 per partition,
+  27,610 at the top, 95,466 in all, of which 1,677 spares. The library
+  record covers 50 steps and 225 reads, all of revision 0.1.4. The power
+  breakdown summed to 19.763 and 99.491 mW and failed on its planted fault.
+- The stricter antenna deck listed 401 gate inputs, none over the limit,
+  worst metal ratio 199.8.
+- The hand-off set holds 39 files and its manifest; its read-back passed at
+  every level, mode and corner, the pin tables match the top's LEF, and each
+  read-back check failed on its planted fault.
+
+CI (``.ci/run``) on a clean clone of the same commit with an empty HOME
+passed in about 4 minutes.
+
 What was not run
 ----------------
 

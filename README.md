@@ -12,21 +12,20 @@ strobe. The design has two levels: four copies of the hardened partition
 
 ![routed top level: the spine on the west, four partitions stacked against the east edge](doc/images/chirripo_pae_routed.png)
 
-**Release 2.1.** Both levels are laid out anew at lower power, with release
-2.0's outlines, ports, function and timing targets. On the testbench's
-workload at the typical corner the partition takes 17.73 mW (20.22 mW in
-release 2.0, 12.3% less) and the block with its four partitions 88.88 mW
-(107.39 mW, 17.2% less). Registers that hold their value in most cycles are
-clock-gated, the reference SRAM is read and demodulated once per update
-instead of in all 16 passes, and the rotators' stage-3 registers keep only
-the products' upper bits and one carry per sum. The partition's spare flops
-are now sinks of its clock tree, as the top's are. The plan's Power section
-derives the levers from a breakdown of release 2.0 (runs/power_2_0.rst).
+**Release 3.0.** The block is a 128 MHz grade (7.8125 ns) on release 2.1's
+outlines, pins and function, and the same layouts are signed off at the
+specification's 115.2 MHz (8.68 ns) as well. There is no RTL change. Both
+levels are synthesized against 7.8125 ns and laid out anew with the repairs
+held to the grade's setup floor of 5% of the period. Flat setup is +0.500 ns
+at 7.8125 ns (+1.367 ns at 8.68 ns) and flat hold +0.082 ns. On the
+testbench's workload the partition takes 19.76 mW and the block 99.49 mW at
+128 MHz, and 17.79 mW and 89.54 mW at 115.2 MHz. The plan's Speed grade part
+derives the grade from every path class of release 2.1 (runs/speed_2_1.rst).
 Both levels are signed off by the machine's `signoff` command, the sign-off
-of record. The figures below come from commit b0e87e7, the release candidate,
-whose clean-clone run gave the same layouts and figures as the working tree
-(runs/release_2_1.rst). Later commits change documents, run records and the
-content stamp check's watched files.
+of record. The figures below come from commit 1909d42, the release candidate,
+whose clean-clone run gave every figure of the sign-off runs of record and
+the partition's recorded checksums (runs/release_3_0.rst). Later commits
+change documents and run records only.
 
 | release | commit | what changed | masks changed | sign-off |
 |---|---|---|---|---|
@@ -35,6 +34,7 @@ content stamp check's watched files.
 | 1.2 | de2a820 | STATE bit 1 (`refused`), so that a host that polls STATE sees a refused trigger or apply command without reading every status message; a metal-only change of 1.1's top from nine spare cells | Metal1, Via1, Metal2, Via2, Metal3 of the top; none of the partition | SIGNOFF PASS, `--release`, partition 30 checks, top 32 with `frozen` |
 | 2.0 | 9fe7b58 | a new footprint: the top laid out anew on a 120 um narrower outline, with the die-area goal of 5,400,000 um2; pins of the west and east edges at their heights, reference and south pins moved | all of the top; none of the partition | SIGNOFF PASS, `--release`, partition 30 checks, top 31 with the new die-area goal |
 | 2.1 | b0e87e7 | power recovered at both levels (partition 17.73 mW, block 88.88 mW, goals 18.2 and 96.6 mW); the same footprint, ports, function and timing targets | all of both levels (a new base for metal-only changes) | SIGNOFF PASS, `--release`, partition 30 checks, top 31 with both power goals |
+| 3.0 | 1909d42 | a 128 MHz grade: 7.8125 ns in both levels' constraints and design files, repairs held to the 5% floor; the same outlines, pins and function; also signed off at 115.2 MHz | all of both levels (a new base for metal-only changes) | SIGNOFF PASS, `--release`, at 7.8125 ns (partition 30 checks, top 31 with the period, die-area and power goals) and at 8.68 ns |
 
 Earlier releases stay buildable from their commits:
 
@@ -49,6 +49,9 @@ Earlier releases stay buildable from their commits:
 
     git worktree add ../chirripo-pae-2.0 9fe7b58
     cd ../chirripo-pae-2.0 && make signoff && make handoff
+
+    git worktree add ../chirripo-pae-2.1 b0e87e7
+    cd ../chirripo-pae-2.1 && make signoff && make handoff
 
 Release 1.2's own make rebuilds 1.1's layouts from commit cf116a6 as its
 base and patches them, so its run needs the full history of the repository.
@@ -69,30 +72,32 @@ Figures of the top's own sign-off read the partitions by their Liberty views;
 flat figures read both levels' netlists and parasitics. The top's power counts
 each partition at its own sign-off's figure.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | 8.68 ns, WNS >= 0; +0.43 ns (5%) kept for the hand-off | partition +1.203 ns, top +0.935 ns, flat +0.934 ns | whole sign-off of each level, `make checks-flat` (runs/release_2_1.rst) |
-| hold at slow and fast, 50 ps uncertainty | WNS >= 0, flat +0.03 ns | partition +0.085 ns, top +0.087 ns, flat +0.085 ns (at fast) | the same |
-| scan shift, 25 MHz | met | partition +9.077 ns, top +18.112 ns setup; 8 chains of 903 to 905 flops flush in simulation | sign-off, `make checks-scan` |
-| update time, trigger to apply | 9,600 cycles | 8,946 at N = 40, 9,161 at N = 255 | `make bench` (workload, settle255) |
-| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.788 ns at slow | `make checks-flat`, `make clock-reports` |
-| skew, flat over both levels | 0.7 ns | 0.468 ns at slow, 0.220 ns at fast | the same |
-| partition pin latency against its budget | within 0.15 ns | 0.034 ns at slow, 0.032 ns at fast | `make checks-flat`, doc/partition_budget.rst |
-| port registers against their mean arrival | 500 ps (with macros) | partition 0.051 ns, top 0.053 ns | sign-off `clocks` |
-| hold buffers | under 10% of standard-cell area | partition 3.02%, top 2.66% | `make checks-hold` |
-| utilization per partition | 52% +/- 2 | 51.58% with spares | sign-off `placement`, `make checks-utilization` |
-| channels between partitions | 20 um or less | 10.08 um | `make checks-utilization` |
-| the top's outline | die 5,400,000 um2 at most, 1.55 to 1.67 times as tall as wide | 5,367,550 um2 (1,815.84 x 2,955.96 um), 1.628; spine 52.87% full | sign-off `goals`, `make checks-utilization` |
-| static IR drop | 1.5% per level (3% in all) | partition 0.033%, top 0.171% | sign-off `ir` |
-| DRC, LVS | clean, no waiver | partition clean, top clean (the kit's main rules) | sign-off `drc`, `lvs` |
-| coverage | 90% of lines and branches | 100% and 100% after written exclusions | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 19 of 20 | sign-off `mutants` (runs/release_2_1.rst) |
-| die area goals | 1,054,000 and 5,723,000 um2 (locked), 5,400,000 um2 (release 2.0) | 1,053,455 and 5,367,550 um2 | sign-off `goals` |
-| power on the workload, typical | 18.2 mW per partition, 96.6 mW with the four partitions (release 2.1's goals) | partition 17.727 mW, block 88.879 mW (top's own cells 17.969 mW) | sign-off `power` and `goals`, `make power-breakdown` (runs/power_2_1.rst) |
-| cells | about 17,000 per partition, 14,000 top, 82,000 placed in all | 16,833 per partition, 26,675 top, 94,007 in all, 1,664 spares among them (routed, without fill) | `make cell-counts` |
-| top's setup at placement, ideal clock | about 5% of the period (-0.43 ns) | +0.733 ns | `make chirripo_pae-place` (runs/release_2_1.rst) |
-| spare cells within reach of every register | one of each kind within 150 um | met at both levels, placed and final: at most 142.9 um in the partition and 138.5 um at the top; spare flops on the clock tree at both levels | `make pae_quad-checks`, `make chirripo_pae-checks` |
-| metal-only change on the routed top | masks as few as the change needs | the probe list: 0 cells added, Metal1 to Metal3 and Via1, Via2 changed, the eight upper masks kept | `make chirripo_pae-patch-checks` |
+| target | limit | measured at 128 MHz (7.8125 ns) | at 115.2 MHz (8.68 ns) | run |
+|---|---|---|---|---|
+| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | period goal 7.8125 ns (locked limit 8.68 ns), WNS at least +0.39 ns (5%) at each level and flat | partition +0.500 ns, top +0.527 ns, flat +0.500 ns | partition +1.368 ns, top +1.395 ns, flat +1.367 ns | whole sign-off of each configuration, `make checks-flat`, `make checks-speed` (runs/release_3_0.rst) |
+| every path class of the plan, setup at slow | the same floor | worst: rotators +0.500 ns, reference SRAM read +0.526 ns, demodulators +0.662 ns | | `make checks-speed` (runs/speed_3_0.rst) |
+| hold at slow and fast, 50 ps uncertainty | WNS >= 0, flat +0.03 ns | partition +0.082 ns, top +0.117 ns, flat +0.082 ns (at fast) | the same | the same |
+| SRAM read register after its SRAM's clock, slow | 0.2 ns, so that the single-cycle reads keep the floor | 0.275 ns at least | the same | `make checks-flat` |
+| scan shift, 25 MHz | met | partition +9.064 ns, top +18.186 ns setup; 8 chains of 903 to 905 flops flush in simulation | the same | sign-off, `make checks-scan` |
+| update time, trigger to apply | 9,600 cycles | 8,946 at N = 40, 9,161 at N = 255 | the same | `make bench` (workload, settle255) |
+| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.967 ns at slow | the same | `make checks-flat`, `make clock-reports` |
+| skew, flat over both levels | 0.7 ns | 0.407 ns at slow, 0.178 ns at fast | the same | the same |
+| partition pin latency against its budget | within 0.15 ns | 0.004 ns at slow, 0.015 ns at fast | the same | `make checks-flat`, doc/partition_budget.rst |
+| port registers against their mean arrival | 500 ps (with macros) | partition 0.055 ns, top 0.079 ns | the same | sign-off `clocks` |
+| hold buffers | under 10% of standard-cell area | partition 2.99%, top 3.56% | | `make checks-hold` |
+| utilization per partition | 52% +/- 2 | 51.50% with spares | | sign-off `placement`, `make checks-utilization` |
+| channels between partitions | 20 um or less | 10.08 um | | `make checks-utilization` |
+| the top's outline | die 5,400,000 um2 at most, 1.55 to 1.67 times as tall as wide | 5,367,550 um2 (1,815.84 x 2,955.96 um), 1.628 | | sign-off `goals`, `make checks-utilization` |
+| static IR drop | 1.5% per level (3% in all) | partition 0.030%, top 0.192% | partition 0.027%, top 0.173% | sign-off `ir` |
+| DRC, LVS | clean, no waiver | partition clean, top clean (the kit's main rules) | the same layouts | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | 100% and 100% after written exclusions | the same | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 19 of 20 | | sign-off `mutants` (runs/release_3_0.rst) |
+| die area goals | 1,054,000 and 5,723,000 um2 (locked), 5,400,000 um2 (release 2.0) | 1,053,455 and 5,367,550 um2 | the same | sign-off `goals` |
+| power on the workload, typical | 20.2 mW per partition, 107.3 mW with the four partitions (release 2.1's goals at 128 MHz); 18.2 and 96.6 mW at 115.2 MHz | partition 19.763 mW, block 99.491 mW | partition 17.787 mW, block 89.544 mW | sign-off `power` and `goals`, `make power-breakdown` (runs/power_3_0.rst) |
+| cells | about 17,000 per partition, 14,000 top, 82,000 placed in all | 16,964 per partition, 27,610 top, 95,466 in all, 1,677 spares among them (routed, without fill) | | `make cell-counts` |
+| top's setup at placement, ideal clock | about 5% of the period (-0.39 ns) | -0.621 ns, not met (see the open list) | | `make chirripo_pae-place` (runs/release_3_0.rst) |
+| spare cells within reach of every register | one of each kind within 150 um | met at both levels, placed and final: at most 139.0 um in the partition and 146.0 um at the top; spare flops on the clock tree at both levels | | `make pae_quad-checks`, `make chirripo_pae-checks` |
+| metal-only change on the routed top | masks as few as the change needs | the probe list: 0 cells added, Metal1 to Metal3 and Via1, Via2 changed, the eight upper masks kept | | `make chirripo_pae-patch-checks` |
 
 The sizes are COEF_WIDTH = 14, the accepted width whose partition comes
 nearest 17,000 cells. The top is 13,000 cells over its estimate, because the
@@ -110,29 +115,33 @@ It runs both reference models' checks, `signoff run --only
 lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench`
 at the partition, the partition's flow to its views with its floorplan, flow
 and spare-cell checks, an equivalence proof and its identity with release
-2.1's checksums, the top's flow to its final layout with the check of its
+3.0's checksums, the top's flow to its final layout with the check of its
 south port registers and spares, each check of the spares and the south
 region on a planted fault, the library record and its failing case, and
 `signoff run --early` at both levels. It then patches the routed top from
 the probe list, checks its masks and spares, and sees each of those checks
 fail on a planted fault, checks the top's outline (and its failure on
 release 1.2's width), runs the content stamp check and its failing case, and
-compares release 2.1 with release 2.0 in a lockstep simulation and a proof of
-the rotator, each with its planted faults. It took 6 to 7 minutes in a
+compares the RTL (release 2.1's, unchanged in 3.0) with release 2.0 in a
+lockstep simulation and a proof of the rotator, and runs the unit
+testbenches, each with its planted faults. It took about 4 minutes in a
 clean clone with an empty HOME. Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | builds the top-level testbench (release 1.2's, with the refused-bit checks) and runs its 12 runs (`RUNS="reset hyst"` for some) |
+| `make bench` | builds the top-level testbench (release 1.2's, with the refused-bit checks) and runs its 12 runs at the design file's period (`RUNS="reset hyst"` for some, `PERIOD_NS=8.68` for the specification's rate) |
+| `make unit`, `make unit-bad` | the unit testbenches of the control path, the partition at three coefficient widths and the measurement engine (with a 128 MHz tone case), and each failing on a planted fault |
+| `make checks-speed`, `make checks-speed-bad` | the worst setup path of every path class at 8.68 and 7.8125 ns at each level and flat, failing under the 0.39 ns floor, and the failure on a planted miss |
+| `make grade-115-designs` | the design files at 8.68 ns that the 115.2 MHz sign-offs (signoff/pae_quad_115.toml, signoff/chirripo_pae_115.toml) read |
 | `make unit`, `make unit-chirripo_pae_ctrl`, `make unit-pae_quad`, `make unit-pae_meas_engine` | the unit testbenches in tests/unit/: the control path with a stand-in for the measurement engine, the partition at COEF_WIDTH 10, 12 and 14, and the measurement engine; one line per run with its time and verdict, in about 2 s in all |
 | `make unit-bad` | each unit testbench failing on a fault planted in a copy of one RTL file (the refused bit, the rotator's carry, an arctangent entry), and a run failing at its time limit |
 | `make chirripo_pae-patch`, `make chirripo_pae-patch-checks`, `make chirripo_pae-patch-faults` | a metal-only patch of the routed top from a list (`PATCH_PINS`, the probe list by default), its masks against the base with the upper eight held and its spares against the list, and those checks failing on planted faults |
-| `make pae_quad-identity` | the partition's final DEF, GDS, LEF and Liberty against release 2.1's checksums (flow/pae_quad_2_1.sha256) |
+| `make pae_quad-identity` | the partition's final DEF, GDS, LEF and Liberty against release 3.0's checksums (flow/pae_quad_3_0.sha256) |
 | `make model` | the reference model's self-checks |
 | `make pae_quad-place`, `make chirripo_pae-place` | a level through global placement |
-| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, the partition's identity, the patch machinery on the top, then `signoff run --release` on both levels, the project's own checks, the power breakdown, the library record and the stricter antenna analysis |
+| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, the partition's identity, the patch machinery on the top, then `signoff run --release` on both levels at 7.8125 ns and at 8.68 ns, the project's own checks, the power breakdown, the library record and the stricter antenna analysis |
 | `make handoff` | the hand-off set in `build/handoff/`; `make handoff-readback` reads it back as a chip team would |
-| `make checks`, `make clock-reports`, `make cell-counts` | flat timing and the other own checks, clock reports of each level and flat, cells per level |
+| `make checks`, `make clock-reports`, `make cell-counts` | path classes, flat timing at both periods and the other own checks, clock reports of each level and flat, cells per level |
 | `make library-record`, `make library-record-bad` | the Liberty files and revisions that each step read, against the Liberty of record, and the record failing on the other copy |
 | `make spares-checks-faults` | the spare-cell check failing, at each level, on a moved spare flop, on a connected spare and on a spare flop whose clock is tied |
 | `make checks-lockstep`, `make checks-lockstep-bad` | release 2.1's RTL against release 2.0's (taken from history) in lockstep from X, every output port after every edge, through NCO_STEP writes around pass starts, resets inside passes and mixed traffic; and the check failing on two planted faults |
@@ -166,23 +175,58 @@ equivalence tools, their versions and the step each one runs are listed in
 
 ## Closed and open
 
-Closed in this release: power recovered at both levels from a measured
-breakdown (runs/power_2_0.rst), with both goals met (partition 17.727 mW
-against 18.2, block 88.879 mW against 96.6); the plan's Power section with
-each lever's predicted and measured saving; the RTL changes reviewed (rows
-P1 to P6 of doc/design_review.rst) and compared with release 2.0 in a
-lockstep simulation and a proof of the rotator; both levels laid out anew as
-a new base for metal-only changes, with the patch machinery and its planted
-faults kept; the partition's spare flops on its clock tree; the placed,
-congestion and routed pictures of both levels (runs/release_2_1.rst).
+Closed in this release: the 128 MHz grade, signed off at 7.8125 ns at both
+levels with the period, die-area and power goals met, and the same layouts
+signed off at 8.68 ns; every path class of release 2.1 timed at both periods
+(runs/speed_2_1.rst) and the plan's Speed grade part with its fixes, costs and
+predicted slack; the review of that plan before the layouts of record (rows
+G1 to G9 of doc/design_review.rst); the trunk's 0.03 ns between the
+partitions (now 0.004 ns), traced to release 2.1's partition clock pin load;
+the unit testbenches' simulator commands moved into tools/ (`make unit`, in
+CI); the hand-off rebuilt at 128 MHz and read back with the sign-off's WNS
+(runs/release_3_0.rst); the floorplan check's scan-chain tracer, which
+followed buffers only and read the inverter pair that repair puts on a
+scan output as a broken chain, now follows inverters and reports a link of
+odd inversion, and the partition's planted floorplan faults, whose
+utilization plant no longer crossed the bound at the 3.0 placement, were
+made stronger and run in CI.
 
-The spares take 1.93% of the partition's standard-cell area (22 islands) and
-1.81% of the top's (40 islands).
+The spares take 1.94% of the partition's standard-cell area (22 islands of
+13 cells) and 1.81% of the top's (41 islands), 1,677 cells in all.
 
 Open, or weak:
 
-- The review of the RTL changes ran beside the first layouts of 2.1's
-  netlists, not before them; no finding changed the RTL or a layout.
+- The grade rests on synthesis at 7.8125 ns and on repairs held to the
+  floor; the share of the repair margin alone was not isolated. The ECO
+  stage's margins (0.5 ns setup in the partition, 0.42 ns at the top, 0.07 ns
+  hold) come from the gaps between its extraction and the sign-off's on one
+  trial.
+- The single-cycle SRAM reads keep the floor only because each read
+  register is clocked at least 0.275 ns after its SRAM; with the two clocked
+  together the reference read would have about +0.36 ns. The flat check holds
+  the lead to 0.2 ns.
+- At 128 MHz a host must write NCO_STEP for its tone after every reset
+  (0x4CCD for 38.4 MHz), and the settling count reaches 1.99 us instead of
+  2.21 us (doc/interface.rst). The locked testbench counts cycles only; the
+  measurement engine's unit bench covers the 0.3-turn tone.
+- The top's setup at placement, ideal clock, is -0.621 ns, over the project's
+  target of about 5% of the period (-0.39 ns): three long nets from the
+  tracking loop to the coefficient generator's angle register (66 to 99 fF on
+  ``a22oi_1``, ``inv_1`` and ``xor2_1``) wait for the repair after the tree.
+  The routed top has +0.527 ns.
+- Hold buffers rose to 3.56% of the top's area (2.66% in 2.1), 127 more of
+  them in the read chain beside the partitions; the top's wire length rose
+  7.6% and its global route ends with 6 tracks over the adjusted capacity on
+  5 edges (all with free tracks; detailed routing clean). Neither was broken
+  down by net. Flat insertion rose from 1.788 to 1.967 ns with one more delay
+  cell on the register branch.
+- The top's static IR drop rose from 0.171% to 0.192% of its 1.5% share; its
+  worst point stays at the west input buffers, fed through Metal1 rails from
+  a TopMetal1 strap 10 um away, since the Metal5 straps start 48 um further
+  east. The grid was not changed.
+- In the hand-off read-back, ``rst_n`` at fast reads 0.013 ns less setup than
+  the sign-off's table, whose worst path to that endpoint starts at
+  ``sts_ready``; every other port is within 0.001 ns.
 - The locked testbench cannot see the reference recomputed after an NCO step
   change, the read chain's flush after a reset inside a pass, nor the loop's
   mask clear after an apply with held channels (a survivor of the sign-off's
@@ -202,12 +246,6 @@ Open, or weak:
   them but cost setup at placement (-0.001 ns against +0.733 ns), so the
   engine keeps release 2.0's region; its worst path shortened from 335 to
   243 um without it.
-- Flat skew at slow rose from 0.432 to 0.468 ns (limit 0.7 ns), and the
-  partition pins' latency differs from the budget by up to 0.034 ns (0.004 ns
-  in 2.0; limit 0.15 ns), with ``u_quad2`` and ``u_quad3`` 0.03 ns early. Hold
-  buffers rose to 2.66% of the top's area and 3.02% of the partition's. The
-  top's static IR drop rose from 0.142% to 0.171% of its 1.5% share; its
-  worst point, at the south-west input buffers, was not investigated.
 - The trunk aims 0.05 ns above the budget's latency, a figure taken from the
   placement estimate against flat timing in releases 1.1 and 2.0.
 - DRC runs the kit's main rules. The extra rules are left out, as a release

@@ -376,6 +376,13 @@ signoff`` then ``make handoff``, ``handoff-readback``, ``doc-pins-check`` and
 CI (``.ci/run``) on a clean clone of the same commit with an empty HOME
 passed in about 4 minutes.
 
+In the same clone after the sign-off, ``make checks-bad``,
+``pae_quad-eco-fault``, ``chirripo_pae-eco-fault``, ``checks-antenna-bad``
+and ``doc-pins-bad`` each exited 0, every check failing on its planted input
+(flat latency, hold margin and SRAM lead, hold buffers, utilization and
+outline, a broken scan chain, an unknown reset input, the ECO stage held to
+an unreachable margin, antenna ratio and deck time-out, and moved pins).
+
 What was not run
 ----------------
 

@@ -381,7 +381,7 @@ In the same clone after the sign-off, ``make checks-bad``,
 and ``doc-pins-bad`` each exited 0, every check failing on its planted input
 (flat latency, hold margin and SRAM lead, hold buffers, utilization and
 outline, a broken scan chain, an unknown reset input, the ECO stage held to
-an unreachable margin, antenna ratio and deck time-out, and moved pins).
+a 1 ns hold margin with no repair round, antenna ratio and deck time-out, and moved pins).
 
 What was not run
 ----------------

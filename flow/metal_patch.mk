@@ -91,3 +91,8 @@ chirripo_pae-patch-faults: $(PATCH_DEF) $(CHIRRIPO_PAE_FINAL_DEF) $(PAE_QUAD_VIE
 PAE_QUAD_IDENTITY_FILES = pae_quad_final.def pae_quad.gds pae_quad.lef pae_quad_slow.lib pae_quad_typ.lib pae_quad_fast.lib
 pae_quad-identity: $(PAE_QUAD_FINAL_DEF) $(PAE_QUAD_GDS) $(PAE_QUAD_VIEWS)
 	python3 scripts/layout_identity.py --expect flow/pae_quad_3_0.sha256 $(addprefix build/pae_quad/,$(PAE_QUAD_IDENTITY_FILES))
+
+# the top's final DEF and GDS of release 3.0, held the same way
+.PHONY: chirripo_pae-identity
+chirripo_pae-identity: $(CHIRRIPO_PAE_FINAL_DEF) $(CHIRRIPO_PAE_GDS)
+	python3 scripts/layout_identity.py --expect flow/chirripo_pae_3_0.sha256 $^

@@ -5,8 +5,8 @@
 # partition's flow with its own checks, their planted faults and equivalence, the top's placement
 # with its checks, the spare-cell, library record and release comparison
 # checks with their planted faults,
-# the early constraint checks of both levels, the partition's identity with
-# its record, a metal-only patch of the routed top with its mask and spare
+# the early constraint checks of both levels, the identity of both levels with
+# their records, a metal-only patch of the routed top with its mask and spare
 # checks, the top's outline, and the content stamps of the stages
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -50,7 +50,7 @@ function_pid=$!
 layout_status=0
 make pae_quad-place pae_quad-checks pae_quad-checks-faults pae_quad-equivalence pae_quad-early pae_quad-views \
   chirripo_pae-early chirripo_pae-checks chirripo_pae-checks-faults spares-checks-faults \
-  library-record library-record-bad pae_quad-identity \
+  library-record library-record-bad pae_quad-identity chirripo_pae-identity \
   chirripo_pae-patch chirripo_pae-patch-checks chirripo_pae-patch-faults \
   checks-utilization checks-utilization-bad content-check content-check-bad > "$out/layout.log" 2>&1 || layout_status=$?
 

@@ -16,7 +16,7 @@ mkdir -p "$out"
 status=0
 
 make pae_quad-place pae_quad-route pae_quad-views pae_quad-checks build/pae_quad/pae_quad_clock_slow.txt \
-  pae_quad-identity chirripo_pae-place chirripo_pae-final chirripo_pae-checks \
+  pae_quad-identity chirripo_pae-place chirripo_pae-final chirripo_pae-identity chirripo_pae-checks \
   chirripo_pae-patch chirripo_pae-patch-checks chirripo_pae-patch-faults \
   > "$out/layout.log" 2>&1 || {
   tail -30 "$out/layout.log"

@@ -730,3 +730,195 @@ rows landed before those layouts. There is no RTL change in release 3.0.
      - Both take the period of the run.
      - ``make bench``, ``make power-breakdown``
      - fixed before the review ended; ``make bench``: 12 of 12 at 7.8125 ns
+
+Rows W1 to W10 come from a review of release 4.0's derivative part of the
+plan (Derivative with 256x48 memories) and its section of the interface
+specification, made before any RTL change or layout of the derivative by a
+reviewer who had the requirements, the specification, the plan and the kit's
+views of the new memory (LEF, Liberty and behavioural model). In that model
+``A_DOUT`` is a register that loads only on an access with ``A_REN`` high, so
+it holds while ``A_MEN`` is low and through a write with ``A_REN`` low, which
+the wrapper gives (``A_REN`` is the inverse of the write).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - W1
+     - high
+     - The half bit is kept in the channel's address register, which the next
+       read loads one edge later. With one read a cycle, the read register
+       (edge *t* + 3 for a request at *t*) selects with the half of the read
+       at *t* + 1, so a pass at addresses 0, 1, 2, 3 returns samples 1, 0,
+       3, 2. The base's read gate opens on ``sram_enable`` and not
+       ``sram_write``, which a read of the held word no longer sets, so
+       with that gate every odd address would return the even sample again.
+     - A read pipeline of its own in the channel: a read flag and the half
+       bit, two stages, set by every read that the capture does not refuse,
+       whether or not the macro is enabled. The read gate and the select take
+       the second stage. The flop count of the scan and power figures
+       includes these stages.
+     - partition lockstep (base ``pae_quad`` against the derivative's,
+       ``meas_data`` compared after every edge) with reads in order, in
+       reverse, the same address twice, odd before even and channels
+       interleaved; planted faults: the half from the address register, the
+       base's read gate; ``measure`` and ``align`` on the derivative
+     - not yet run
+   * - W2
+     - high
+     - Every pass ends on word 255 and starts on word 0, so a tag that a
+       capture write or a reset never clears still gives the right words in
+       normal traffic. It shows only when a reset comes after the first read
+       of a pass (addresses 0 or 1, tag valid on word 0), a new capture
+       follows, and the same channel's pass reads addresses 0 and 1 from the
+       held output of the old capture. The valid bit takes reset through D,
+       like every register here, so it is cleared only if its gate opens in
+       reset, and the plan puts the tag behind gates that open only in the
+       cycles that load it.
+     - The valid bit is cleared by every write of its channel and by reset,
+       with its gate open while reset is asserted, as the coefficient gate
+       does. The tag and valid bit are loaded in exactly the cycles that set
+       the macro's enable for a read.
+     - block lockstep with resets at each of the first four requests of a
+       pass in every partition and of the reference read, then a trigger;
+       planted faults: no clear on write, no clear on reset; the four-state
+       reset simulation on the derivative's RTL and netlist
+     - not yet run
+   * - W3
+     - high
+     - The reference controller derives ``capture_last``, the end of the
+       capture and its read address from ``sram_enable`` and a 9-bit
+       ``sram_addr``. If the derivative counts words, ``sram_addr == 255``
+       holds for two cycles: the sequencer takes ``capture_last`` twice,
+       clears its idle count again, and every pass, the LO command and
+       UPDATE_DONE come one cycle late. If the macro enable replaces
+       ``sram_enable`` on the read side, the address restarts at 0 after
+       each read that makes no access, and the reference is read as
+       0, 1, 0, 1.
+     - The controller keeps the base's 9-bit sample address and its
+       ``capturing`` and read flags, and ``capture_last`` from them as in the
+       base. The macro is enabled for a write at odd addresses and for a read
+       at even ones; reference reads always start at 0 and step by one, so
+       no tag is needed there.
+     - block lockstep on ``lo_valid``, ``lo_phase`` and ``sts_*`` through
+       ``workload`` (``FIGURE update_cycles`` equal to the base's 9,161);
+       measurement engine unit bench comparing ``ref_word`` each cycle;
+       planted fault: ``capture_last`` two cycles wide
+     - not yet run
+   * - W4
+     - medium
+     - In the base the capture's write takes the access at every count from
+       0 to 511, so a read in that cycle is dropped and ``meas_data`` repeats
+       the word before it. The derivative makes no write at even counts. If
+       that frees the macro for a read, ``meas_data`` differs at the
+       partition's port, and the interface section, which lists one
+       difference only, gives no outcome for a read that meets a capture.
+     - The channel refuses reads at every count of the capture counter, as
+       the base does, and the interface section states that a read meeting
+       a capture is dropped as in the base, at even and odd counts.
+     - partition lockstep with a read at each count 2\ *k* - 1 to
+       2\ *k* + 2 of a capture, in every channel
+     - not yet run
+   * - W5
+     - medium
+     - The read slack of +1.30 ns is a hand sum without derate, from a clock
+       to output of 5.30 to 5.38 ns, where the slow Liberty reads 5.35 ns
+       (rise, 0.192 ns clock slew, 10 fF) to 5.40 ns (34 fF). The base's
+       +0.19 ns is derived from a measured slack (+0.670 ns less its lead),
+       and the same hand sum gives the base +0.45 ns, 0.26 ns more. Taken
+       alike, the derivative has about +1.0 ns, and a read register clocked
+       0.5 ns before its SRAM, which the flat check would accept, leaves
+       about 0.11 ns over the 0.39 ns floor, not 0.4 ns.
+     - The flat check holds the lead at 0 ns or more (SRAM clocked no later
+       than its read register), which the base's tree gives without asking
+       (0.26 ns). The plan predicts about +1.0 ns with no lead.
+     - ``make checks-flat`` on the derivative (sram lead at 0 ns, with a
+       planted case that needs 1.0 ns); sign-off ``slack`` of
+       ``pae_quad-w48``
+     - not yet run
+   * - W6
+     - medium
+     - The write side is worse, not equal. ``A_DIN`` hold at slow is
+       1.086 ns in the 256x48's Liberty against 0.903 ns in the 512x32's
+       (0.192 ns clock slew, 0.107 ns data slew), +0.18 ns, and +0.063 ns at
+       fast (0.409 against 0.346 ns). Every macro now has 48 driven
+       ``A_DIN`` pins where the base drives 24 and ties 8, so 192 pins in a
+       partition need the larger hold delay. An SRAM clocked 0.5 ns after
+       its registers, which the plan's bound allows, would add 0.76 ns
+       against the base's lead of 0.26 ns on every ``A_DIN``, ``A_ADDR``
+       (1.06 ns hold at slow) and enable pin.
+     - The lead bound of W5. The plan budgets the hold delay cells for 192
+       ``A_DIN`` pins in the partition's cell area and states the predicted
+       hold and hold-buffer share.
+     - sign-off hold at slow and fast on every ``A_DIN``, ``A_ADDR``,
+       ``A_WEN`` and ``A_MEN`` pin; flat hold +0.03 ns; hold buffers under
+       10% of cell area (base 2.45%); ``make checks-utilization``
+       (52 +/- 2%)
+     - not yet run
+   * - W7
+     - medium
+     - The plan lists the RTL, design and sign-off files of the derivative
+       but no flow or check script, and the base's name the 512x32 master in
+       code: the top's floorplan, regions, grid (``define_pdn_grid -macro
+       -cells``), clock trunk and image scripts, ``flow/checks.mk``,
+       ``scripts/scan_shift.py``, ``scripts/reset_xcheck.py`` and the
+       ``[[macro]]`` of ``signoff/pae_quad.common.toml`` and
+       ``signoff/chirripo_pae.common.toml``. Only the partition's floorplan
+       and grid take ``MEMORY_MASTER``. The top's grid would leave the
+       reference SRAM off its straps, and the trunk would count its clock pin
+       in the registers' mean.
+     - The master is a variable of the flow with the base's value as
+       default, the derivative's configurations have common files of their
+       own naming the 256x48, and the base's outputs stay bit-identical.
+     - ``make pae_quad-identity`` and the top's DEF and GDS checksums; CI's
+       unconnected-supply check and sign-off LVS on the derivative; scan
+       shift and reset X-check on the derivative's netlists
+     - not yet run
+   * - W8
+     - medium
+     - The lockstep is named but not its scenarios. The base's set (P1)
+       resets inside passes, not inside captures, so the held half is never
+       lost, and the top never sends a read that meets a capture, reads out
+       of order or reads after reset without a capture, which are the cases
+       of W1, W2 and W4.
+     - Block lockstep from power-up X over release 2.1's scenarios, plus
+       1- and 2-cycle resets at every count from 2\ *k* - 1 to 2\ *k* + 2 in
+       a capture (the partitions' and the reference's), resets at the first
+       reads of a pass, and triggers at the first cycle ``cmd_ready``
+       allows. A partition lockstep covers the traffic that the top never
+       sends and masks exactly the one listed difference. Each fails on its
+       planted faults and when a scenario falls short of its count.
+     - lockstep targets for the derivative and their planted faults, in CI
+     - not yet run
+   * - W9
+     - low
+     - The SRAM power takes the write ratio (1.145) for reads too, where
+       reads are 37.82 against 36.01 pJ (1.050), and halves the whole
+       0.65 mW. About 0.7 pJ a cycle of the base's 5.1 pJ is not per access
+       (the idle clock at 0.32 pJ with ``A_MEN`` low, the clock pin, and
+       ``A_DIN`` driven every cycle by the output register) and does not
+       halve. The estimate is about 0.40 mW an SRAM, 1.59 mW a partition,
+       18.8 mW a partition and 95.4 mW for the block at 128 MHz, still under
+       the goals.
+     - The prediction is restated; no design change.
+     - the power breakdown of the derivative's workload; sign-off power
+       goals at both periods
+     - not yet run
+   * - W10
+     - low
+     - Figures of the top: the die is 5,096,163 um2, not 5,096,155; the
+       top's cells start from 420,000 um2 where release 3.0's routed top
+       has 425,758 um2, so the spine is about 54.6% full, not 53.9%
+       (within 48 to 58%); the reference SRAM is 179.84 um taller than the
+       base's, not 179.7; the scan and power parts count 33 and 35 new flops
+       a channel.
+     - The figures are corrected.
+     - ``make checks-utilization`` (die area, spine share, aspect 1.628);
+       sign-off die-area goals
+     - not yet run

@@ -535,6 +535,37 @@ chains run from ``scan_in[j]`` to ``scan_out[j]``. Every flip-flop is on a
 chain, and clock gates pass the clock while ``scan_en`` is 1. The chain
 lengths and order are given by the layout.
 
+Derivative with 256x48 memories
+-------------------------------
+
+Release 4.0 adds a derivative of the block whose channel and reference
+buffers are 256 words of 48 bits, two samples a word (doc/plan.rst, Derivative
+with 256x48 memories). Its ports, their order on each edge, and everything
+seen at them, counted in cycles, are those of this specification; the tables
+above hold for it unchanged. Only its power, its outline and the places of its
+pins differ (doc/integration.rst).
+
+Inside, buffer address *a* of the Capture section is half *a* mod 2 of word
+*a* / 2. A read that meets a capture is dropped at every count, as in the
+base. One difference exists at a partition's own ports, none at the block's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - base
+     - derivative
+     - why no block port sees it
+   * - a reset at an edge after the capture counter has passed an even
+       address 2\ *k* and before it writes the pair (2\ *k*, 2\ *k* + 1)
+     - address 2\ *k* holds the sample of that capture
+     - address 2\ *k* keeps its older content; the sample waited in the hold
+       register, which the reset leaves unused
+     - a reset abandons the update, and every measurement follows the capture
+       of its own update, which writes every address again before the first
+       read (Update); the read chain issues no read between a reset and the
+       next capture's end
+
 Revisions
 ---------
 
@@ -561,3 +592,7 @@ Revisions
        the block is signed off at 128 MHz as well as at 115.2 MHz. At 128 MHz
        a host writes NCO_STEP for its tone after reset, and the settling
        count's reach and the reset hold-off are 11% shorter in time
+   * - 4.0
+     - no change at the ports or in the behaviour at them; a derivative with
+       256x48 memories is added beside the block (Derivative with 256x48
+       memories), with its own outline, pin places and power

@@ -1115,3 +1115,433 @@ read meets a capture write, which the top never issues. The reference sums
 are held through the passes that skip the reference, so they differ from
 release 2.0's there, but they are equal in the two estimate steps that read
 them. The sample registers of stages 1 to 6 stay on the free clock.
+
+Derivative with 256x48 memories
+-------------------------------
+
+Release 4.0 adds a derivative of the block, built and signed off beside the
+base block from the same checkout. The base block of the specification, with
+its seventeen 512x32 SRAMs, stays the product of record, and its function,
+RTL, constraints and layouts stay release 3.0's. The derivative puts two
+samples in each word of the kit's ``RM_IHPSG13_1P_256x48_c2_bm_bist``. The
+block's ports, their order on each edge, and its behaviour at every block
+port, cycle for cycle, are the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - words x bits
+     - size
+     - clock to output, slow (8 ps clock slew, 0.8 fF)
+     - energy per write, typical
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (base)
+     - 512 x 32, 8 bits unused
+     - 416.64 x 191.34 um, 79,720 um2
+     - 6.38 ns (6.38 to 6.69 ns over the table)
+     - 42.3 pJ
+   * - ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (derivative)
+     - 256 x 48, every bit used
+     - 596.48 x 118.78 um, 70,850 um2
+     - 5.26 ns (5.26 to 5.50 ns over the table)
+     - 48.4 pJ (1.145 times)
+
+Files and names
+^^^^^^^^^^^^^^^
+
+The design file chooses the variant by its file list; the RTL has no variant
+parameter, so the base's sources, netlists and layouts stay as they are. The
+derivative's design files are ``designs/pae_quad_w48.json`` and
+``designs/chirripo_pae_w48.json``. They list the base's files but for three,
+which come from ``rtl/w48/`` and keep the module names of the files they
+replace, so that the levels, their modules and their instances keep the
+names of the base (``pae_quad``, ``chirripo_pae``, ``u_quad0`` to
+``u_quad3``), and the locked limits of each level apply unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - derivative file
+     - module
+     - replaces
+   * - ``rtl/w48/pae_sram_256x48.sv``
+     - ``pae_sram_256x48``
+     - ``pae_sram_512x32`` (the wrapper: ``A_DLY`` high, bit mask all ones,
+       BIST inputs inactive)
+   * - ``rtl/w48/pae_channel.sv``
+     - ``pae_channel``
+     - the channel: sample pairing, word address, read tag and half select
+   * - ``rtl/w48/pae_ref_capture.sv``
+     - ``pae_ref_capture``
+     - the reference capture, with the same pairing and read tag
+
+``pae_capture`` (the capture counter), ``pae_quad``, ``chirripo_pae`` and
+every other module are the base's files. The layouts build in ``build/w48/``,
+the sign-off configurations are ``signoff/pae_quad_w48.toml``,
+``signoff/chirripo_pae_w48.toml`` and their ``_115`` copies at 8.68 ns
+(names ``pae_quad-w48``, ``chirripo_pae-w48``, ``pae_quad-w48-115``,
+``chirripo_pae-w48-115``), and each includes the locked limits of the level
+that it builds. For the lockstep against the base, the base's sources are
+compiled with their module names prefixed, so that both blocks elaborate in
+one simulation.
+
+Memory organization
+^^^^^^^^^^^^^^^^^^^
+
+Sample *a* (0 to 511) of a capture lies in word *a* / 2. A sample is the base's
+24 bits, {Q[11:0], I[11:0]}. The two samples of a word are interleaved bit
+by bit: bit 2\ *j* of the word is bit *j* of the even sample 2\ *k*, and bit
+2\ *j* + 1 is bit *j* of the odd sample 2\ *k* + 1. The macro's data pins
+stand on its south edge at about 11.2 um apart, ``A_DIN[j]`` and
+``A_DOUT[j]`` side by side, in bit order from 3.3 um to 593 um. Interleaved,
+the two inputs of each read select are neighbouring output pins, 11 um apart,
+and the hold register's bit and the live sample's bit meet neighbouring input
+pins. Halves of bits 0 to 23 and 24 to 47 would put the two inputs of every
+select about 290 um apart along the macro's edge, 24 nets a channel running
+across the band beside the pins.
+
+**Capture.** The capture counter is the base's: it starts three below zero
+at the trigger, and the base writes sample *a* at address *a* in the cycle
+after the counter reads *a*. The derivative does not write at an even count.
+In the cycle in which the base would write sample 2\ *k*, a 24-bit hold
+register beside the macro's input pins loads it from the output register
+instead; this is where the first sample of a pair waits. In the cycle in
+which the base writes sample 2\ *k* + 1, the derivative writes word *k* with
+the held sample in the even bits and the live output register in the odd
+bits. A capture thus makes 256 writes instead of 512, and its last write,
+of samples 510 and 511, comes at the same edge as the base's write of
+sample 511, so the capture ends on the same cycle and the passes that follow
+start as in the base.
+
+**Reset with a half word held.** The hold register has no reset: it is loaded
+before it is read in every pair. A reset that comes after an even sample is
+held and before its pair is written loses that sample: word *k* keeps its
+older content, where the base would have written sample 2\ *k* at address
+2\ *k*. No block port can see this. Every measurement reads only the memory
+that the capture of its own update wrote, and a reset abandons the update
+(doc/interface.rst, Reset), so the next measurement follows a new capture
+that writes every word again. At the partition's ports the difference
+would show only if a read of that address followed the reset with no capture
+between, which the top never issues; the interface specification lists it
+under the derivative.
+
+**Read.** The partition's ports stay as they are (``meas_en``,
+``meas_channel``, ``meas_addr[8:0]``, ``meas_data[23:0]``), and the word is
+split inside each channel, at the macro's pins. The channel's address
+register holds the word address ``meas_addr[8:1]``. A read makes an SRAM
+access only when its word differs from the word that the macro's output
+holds. The macro's output holds the last word read until the next read
+(``A_REN`` is low in a write), so the channel keeps the address register's
+word as a tag with a valid bit. A read sets the bit, and every capture count
+and reset clear it; the bit is on the free clock, so that reset reaches it. A
+read of the word already held makes no access.
+
+The read has a pipeline of its own, two stages of a read flag and the half
+bit ``meas_addr[0]``, set by every read that the capture does not refuse,
+whether or not the macro is enabled. The address register cannot carry the
+half, because the next read loads it one edge before the read register
+takes the word, and the base's read flag (an access that is not a write) no
+longer marks every read. The read register loads in the base's cycle, from
+the half that the second stage selects: ``read_word[j] = half ? A_DOUT[2j+1]
+: A_DOUT[2j]``. A pass reads addresses 0 to 511 in order, so it makes 256
+accesses, at the even addresses. The read register, the request pipeline and
+the return path keep the base's cycles, and ``meas_data`` equals the base's
+in every cycle.
+
+**A read that meets a capture** is dropped at every count of the capture
+counter, even and odd, as in the base, where the capture's write takes the
+access at every count. The channel refuses it although an even count leaves
+the macro free, so that ``meas_data`` repeats the word before it exactly as
+the base's does.
+
+**Reference capture.** The reference SRAM at the top is organized the same
+way: pairs of reference samples, the even one held, 256 writes a capture.
+The controller keeps the base's 9-bit sample address, its ``capturing`` and
+enable flags and ``capture_last``, so the capture ends and the sequencer
+sees its last sample in the base's cycles. The macro is enabled for a write
+at odd addresses and for a read at even ones. Reference reads always start
+at address 0 and step by one, so the odd address always follows its even
+one with no access between, and no tag is needed. A register beside the
+read register keeps the half of the last access for the select, and
+``ref_word`` loads in the base's cycle.
+
+Read timing
+^^^^^^^^^^^
+
+With the SRAM and its read register clocked together, at the slow corner and
+7.8125 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - base (release 3.0)
+     - derivative
+   * - clock to ``A_DOUT`` (Liberty at 0.19 ns clock slew, 10 to 34 fF)
+     - 6.43 to 6.51 ns
+     - 5.30 to 5.38 ns
+   * - slew, wire and the read register's pin, as in release 3.0's routed
+       partition (its data delay of 6.736 ns less the table)
+     - 0.29 ns
+     - 0.29 ns (the output net is shorter, about 15 um to the select)
+   * - half select (``mux2``, slow)
+     - none
+     - 0.25 ns
+   * - data delay
+     - 6.74 ns
+     - 5.89 ns
+   * - setup uncertainty and the scan flop's setup time
+     - 0.26 + 0.36 ns
+     - 0.26 + 0.36 ns
+   * - slack with no lead, by this sum
+     - +0.45 ns
+     - +1.30 ns
+   * - slack with no lead, from the base's measured slack (+0.670 ns with
+       its 0.275 ns lead, less the lead), adjusted by the same 0.26 ns
+     - +0.19 ns (below the 0.39 ns floor)
+     - **about +1.0 ns** (+1.9 ns at 8.68 ns)
+
+The sum misses the 5% derate of sign-off, which the base's measured figure
+contains, so the derivative's prediction is about +1.0 ns. The base keeps its
+floor only through the tree's lead of at least 0.275 ns, and its flat check
+holds that lead to 0.2 ns. The derivative's reads keep the floor with no
+lead. Its flat check holds the lead to 0 ns: the SRAM is clocked no later
+than its read register, which the tree gives without being asked (about
+0.26 ns in the base's partition). A read register clocked before its SRAM
+would also add the difference to the hold needed on every SRAM input.
+
+**The write side is worse.** The 256x48's ``A_DIN`` hold is 1.086 ns at slow
+against the 512x32's 0.903 ns (0.19 ns clock slew), 0.063 ns more at fast,
+and each macro has 48 driven input pins where the base drives 24 and ties 8.
+Hold repair therefore adds delay cells on up to 192 data pins a partition;
+at the base's rate (hold buffers 2.45% of the partition's cell area for 96
+pins and the address and enable pins) the share stays under 4%, within the
+10% bound and the cell area above.
+
+Partition floorplan
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - SRAMs
+     - 283,400 um2
+     - 4 x 70,850 um2
+   * - standard cells, routed
+     - 224,000 um2
+     - release 3.0's routed partition (214,457 um2) and per channel a 24-bit
+       hold register, 24 selects, the tag's valid bit and compare, the read
+       pipeline's four flops and their scan flops (about 2,000 um2), and hold
+       delay cells on the 96 more data pins (about 1,500 um2 a partition)
+   * - core at 52%
+     - 1,395.36 x 699.30 um (2,907 sites by 185 rows), 975,774 um2
+     - (283,400 + 224,000) / 0.52 = 975,770 um2
+   * - die
+     - 1,404.96 x 706.86 um, 993,110 um2, 1.99:1
+     - margins of 4.8 um at the sides and one row at the top and bottom, as
+       in the base; 5.7% below release 3.0's 1,053,455 um2
+
+**The height is not kept.** At the base's core height of 718.20 um the core
+would be 1,358.6 um wide, and the block, whose height is four partitions and
+whose width is the spine, a partition and the output strip, would be 2,955.96
+um tall and 1,732.5 um wide, 1.706 times as tall as wide, above the 1.67 that
+the block's utilization check allows. Taking five rows from the partition
+(699.30 um of core) gives 1.628. The partitions' west and east pins therefore
+move with the partition's height; at the top each ``smp_i``, ``smp_q``,
+``out_i`` and ``out_q`` pin still stands level with the partition pin that it
+meets.
+
+**Macros.** Two SRAMs stand on the north edge (R0, pins facing south) and two
+on the south edge (MX, pins facing north), side by side and flush with the
+east core edge, 20 um apart, with the base's halo of 20 um across and 10 um
+along; a pair spans 1,212.96 um, and 182.4 um of the core stays west of it
+(162.4 um beyond the halo). Channels 0 and 1 use the south pair and channels 2 and 3 the north
+pair, each channel's macro in the base's column (the first of each pair
+east). The band between the pairs is 441.74 um tall
+(the base's 315.52 um), and it holds the rotators' later stages, the output
+registers, and at the pins the hold registers, the selects and the read
+registers. Rows are cut around the SRAMs with their halo, as in the base.
+
+**Sample flow.** Samples enter on the west edge, where the input,
+coefficient, request and ``meas_data`` registers keep the base's 48 um strip;
+the rotators fill the band from west to east; the output registers keep the
+48 um strip at the east edge inside the band, beside the ``out_i`` and
+``out_q`` pins; and the capture writes go north and south from the band to
+the macros' pins. The reads return west from the pins to ``meas_data``.
+
+**Pins** stay on the base's edges: every input and ``meas_data`` on the west,
+spread over the height, with ``smp_clk`` in the middle, and ``out_i`` and
+``out_q`` on the east in the band. Their order along each edge is the base's.
+
+Top floorplan
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - reference SRAM
+     - 70,850 um2, 118.78 x 596.48 um in R90
+     - the base's place and orientation: turned by 90 degrees and flush with
+       the north and west core edges, pins facing east
+   * - standard cells at the top
+     - 428,000 um2
+     - release 3.0's routed top (425,758 um2) and the reference's hold
+       register, selects and half register
+   * - spine width
+     - 320.16 um, as in the base
+     - (428,000 + 70,850) / 0.53 / 2,857.68 um of core height = 329 um; 320.16
+       um keeps the spine at 54.5% and every region's share of the base
+   * - core
+     - 1,749.12 x 2,857.68 um
+     - spine, partition (1,404.96 um) and the 24 um output strip; four
+       partitions of 706.86 um with three 10.08 um channels
+   * - die
+     - 1,769.28 x 2,880.36 um, 5,096,163 um2
+     - the base's margins of 10.08 um across and 11.34 um along; 5.1% below
+       release 3.0's 5,367,550 um2
+   * - aspect, height over width
+     - 1.628
+     - within 1.55 to 1.67
+
+The reference SRAM covers 596.48 um of the west column's north end, 179.84 um
+more than the base's, and is 72.56 um narrower; its pins face the strip to its
+east, which belongs to the north region as in the base. The region boxes keep
+the base's rules: a 67 um port column beside each partition, now 706.86 um
+tall, the mid-height box, the south pins' box, and the north and south
+regions split where they hold equal shares of the cells. The pins keep the
+base's edges and order: ``smp_i`` and ``smp_q`` on the west level with their
+partition pins, ``smp_clk`` at mid-height, ``ref_i`` and ``ref_q`` just south
+of the SRAM's halo, ``out_i`` and ``out_q`` on the east level with their
+partition pins, and the 87 south pins spread over the spine as in the base.
+
+**The top's setup at placement.** In release 3.0 the placed top misses by
+-0.621 ns with an ideal clock, on a path from ``u_track_loop.corr_sample``
+through a 16-stage compare into the coefficient generator's angle register
+``z``, where four nets of 66 to 116 fF on one-times drivers
+(``sdfrbpq_1``, ``a22oi_1``, ``inv_1``, ``xor2_1``) take 2.6 ns between them.
+Placement repairs only slew, capacitance and fanout limits, and these nets
+are within them, so they wait for the setup repair after the tree. The
+derivative's top runs the flow's setup repair once on the placed database
+with the ideal clock, sizing and buffering only, before the tree, so that
+the placed figure measures the placement and not the drive strength of the
+synthesized netlist. The target is -0.39 ns or better.
+
+Clock tree, scan, spares and power grid
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* **Clock tree.** The partition's tree is built with the base's settings
+  (clusters of 8, skew bound 0.3 ns). Each SRAM's clock pin is a sink of the
+  tree like any register, and no lead is asked for; the flat check holds the
+  lead to 0 ns, as derived above. The top's reference SRAM keeps its own
+  branch. The hold registers, tags and read registers are behind the
+  channel's existing address and read gates or behind gates of their own,
+  which open only in the cycles that load them.
+* **Scan.** The new flops are swapped for scan flops and joined to the
+  partition's two chains and the top's chains as in the base; the chains
+  grow by 29 flops per channel (24 hold, the valid bit and the read
+  pipeline's four) and by 25 at the top.
+* **Spares.** The base's islands: spares within 150 um of every register,
+  the spare flops on the clock tree, and the patch machinery and its probe
+  list on the derivative's top.
+* **Flow and checks.** The memory's master is a variable of the flow and of
+  the checks, with the base's 512x32 as its default, so that every script
+  that finds, places, powers or clocks the SRAMs serves both blocks; the
+  derivative's sign-off configurations have common files of their own that
+  name the 256x48. The base's outputs stay bit-identical, which its layouts'
+  checksums show.
+* **Power grid.** The base's grids. The 256x48 macro's supply pins are upright
+  Metal4 stripes like the 512x32's (VDD, VSS and VDDARRAY, 52 + 52 + 48), so
+  the partition's Metal5 straps at a 25 um pitch cross them as in the base,
+  and the top's upright TopMetal1 straps over the turned reference SRAM cross
+  its pins, now east to west, as in the base.
+
+Verification
+^^^^^^^^^^^^
+
+The locked testbench and its data run on the derivative unchanged, with the
+sign-off's coverage and mutant bars. The derivative is held to the base by
+simulation in lockstep, from power-up X, every output port compared after
+every edge:
+
+* the block, over captures of every channel with passes at N = 40 and
+  N = 255, NCO_STEP writes, refused triggers and applies, resets of one and
+  two cycles at every count from 2\ *k* - 1 to 2\ *k* + 2 of a capture,
+  resets at the first reads of a pass, a command or trigger in the first
+  cycle after each reset, and mixed traffic;
+* the partition, over the traffic that the top never sends: reads out of
+  order, the same address twice, odd before even, channels interleaved, and
+  reads at every count of a capture. A read of an address whose even sample
+  a reset discarded is the one listed difference (interface specification,
+  Derivative with 256x48 memories), and the comparison leaves out exactly
+  those reads.
+
+Unit benches of the channel and the reference capture check packing and
+splitting (samples 0 and 1, 510 and 511, a held half at reset, the first
+read after reset, a repeated read and a read after a write). Each of these
+checks fails on planted faults of its own.
+
+Predictions
+^^^^^^^^^^^
+
+Power is predicted from release 3.0's generated breakdown (runs/power_3_0.rst):
+each capture SRAM took 0.65 mW at 128 MHz with an access in 11.2% of the
+cycles at 46 pJ. Half the accesses at 1.145 times the write energy and 1.05
+times the read energy, and the part of each cycle's energy that does not
+depend on accesses (the idle clock, the clock pin and the data inputs, about
+0.7 of 5.1 pJ a cycle), give 0.40 mW an SRAM. The hold registers, selects
+and read pipelines add 29 flops per channel, mostly gated, about 0.03 mW per
+channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, release 3.0
+     - derivative, predicted
+     - goal
+   * - partition die area
+     - 1,053,455 um2
+     - 993,110 um2
+     - below 1,053,455 um2
+   * - block die area
+     - 5,367,550 um2
+     - 5,096,155 um2
+     - below 5,367,550 um2
+   * - capture SRAM read slack, slow, no lead
+     - +0.19 ns (+0.670 ns with the lead)
+     - about +1.0 ns at 7.8125 ns, +1.9 ns at 8.68 ns
+     - +0.39 ns
+   * - partition SRAMs, 128 MHz
+     - 2.649 mW
+     - 1.59 mW
+     -
+   * - partition hold registers, selects and read pipelines, 128 MHz
+     - none
+     - 0.12 mW
+     -
+   * - partition, 128 MHz
+     - 19.763 mW
+     - 18.8 mW
+     - 19.2 mW
+   * - partition, 115.2 MHz
+     - 17.787 mW
+     - 16.9 mW
+     - 17.3 mW
+   * - reference SRAM, 128 MHz
+     - 0.680 mW
+     - 0.41 mW
+     -
+   * - block, 128 MHz
+     - 99.491 mW
+     - 95.4 mW (4 x 18.8 + the top's own 20.44 less 0.27)
+     - 97.0 mW
+   * - block, 115.2 MHz
+     - 89.544 mW
+     - 85.9 mW
+     - 87.3 mW

@@ -25,6 +25,7 @@ done
 
 # every bench runs in about a second, so one still running after five minutes hangs
 seconds=${UNIT_TIMEOUT:-300}
+benches=${UNIT_BENCHES_DIR:-tests/unit}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 log=$out/run.log
 
@@ -38,7 +39,7 @@ timeout "$seconds" poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps +
   tb/models/sg13g2_slgcp_1.v \
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  -f "tests/unit/$bench/files.f" "${options[@]}" > "$log" 2>&1
+  -f "$benches/$bench/files.f" "${options[@]}" > "$log" 2>&1
 status=$?
 milliseconds=$((($(date +%s%N) - start) / 1000000))
 

@@ -547,7 +547,7 @@ pins differ (doc/integration.rst).
 
 Inside, buffer address *a* of the Capture section is half *a* mod 2 of word
 *a* / 2. A read that meets a capture is dropped at every count, as in the
-base. One difference exists at a partition's own ports, none at the block's:
+base. Two differences exist at a partition's own ports, none at the block's:
 
 .. list-table::
    :header-rows: 1
@@ -565,6 +565,13 @@ base. One difference exists at a partition's own ports, none at the block's:
        of its own update, which writes every address again before the first
        read (Update); the read chain issues no read between a reset and the
        next capture's end
+   * - a trigger at an edge after the capture counter has passed an even
+       address 2\ *k* and before it writes the pair, while the capture runs
+     - address 2\ *k* holds the sample of the first capture until the new
+       capture writes it again
+     - address 2\ *k* keeps its older content until then
+     - the top takes no trigger while an update runs (Update), and the new
+       capture rewrites address 2\ *k* before its passes read it
 
 Revisions
 ---------

@@ -15,10 +15,13 @@ include tools/chirripo_pae.mk
 include tools/checks.mk
 include flow/eco.mk
 include flow/pae_quad/pae_quad.mk
+include flow/w48/pae_quad/pae_quad.mk
 include flow/chirripo_pae/chirripo_pae.mk
 include flow/metal_patch.mk
 include flow/checks.mk
 include flow/unit.mk
+include flow/w48_tests.mk
+include flow/w48_partition_lockstep.mk
 include flow/handoff.mk
 include flow/doc.mk
 include flow/images.mk
@@ -55,6 +58,13 @@ build/grade_115/pae_quad.json: $(call content,designs/pae_quad.json scripts/desi
 build/grade_115/chirripo_pae.json: $(call content,design.json scripts/design_period.py)
 	mkdir -p $(dir $@)
 	python3 scripts/design_period.py design.json 8.68 $@
+
+.PHONY: w48-grade-115-designs
+w48-grade-115-designs: build/grade_115/pae_quad_w48.json build/grade_115/chirripo_pae_w48.json
+
+build/grade_115/%_w48.json: $(call content,designs/%_w48.json scripts/design_period.py)
+	mkdir -p $(dir $@)
+	python3 scripts/design_period.py designs/$*_w48.json 8.68 $@
 
 clean:
 	rm -rf build/*

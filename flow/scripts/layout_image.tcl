@@ -1,7 +1,11 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+set memory_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(MEMORY_MASTER)]} {
+  set memory_master $::env(MEMORY_MASTER)
+}
+read_lef $kit/sg13g2_sram/lef/$memory_master.lef
 
 # the router names its generated power vias after rules that the technology
 # LEF lacks, so the reader passes over them

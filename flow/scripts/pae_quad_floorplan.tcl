@@ -9,6 +9,9 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 # Instance names sort by channel, so channels 0 and 1 take the south pair and
 # channels 2 and 3 the north pair, each pair with its lower channel at the east edge.
 set memory_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(MEMORY_MASTER)]} {
+  set memory_master $::env(MEMORY_MASTER)
+}
 set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $memory_master} {

@@ -22,7 +22,11 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # Their supply pins run upright on Metal4, so horizontal Metal5 straps cross
 # them every 25 um, which reaches both the periphery (VDD!) and the array
 # (VDDARRAY!) sections, and carry them to the TopMetal1 straps above.
-define_pdn_grid -name memory -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+set memory_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(MEMORY_MASTER)]} {
+  set memory_master $::env(MEMORY_MASTER)
+}
+define_pdn_grid -name memory -macro -cells $memory_master -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid memory -layer Metal5 -width 2.0 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid memory -layers {Metal4 Metal5}
 add_pdn_connect -grid memory -layers {Metal5 TopMetal1}

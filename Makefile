@@ -25,6 +25,7 @@ include flow/w48_partition_lockstep.mk
 include flow/handoff.mk
 include flow/doc.mk
 include flow/images.mk
+include flow/w48/chirripo_pae/chirripo_pae.mk
 
 .PHONY: all model cases bench ci signoff clean
 

@@ -305,11 +305,17 @@ if {$corner eq "slow"} {
   if {[info exists ::env(FLAT_SRAM_LEAD)]} {
     set sram_lead $::env(FLAT_SRAM_LEAD)
   }
+  # the read register lies this many levels behind A_DOUT: one gate in the
+  # base, the two cells of the half select in the derivative
+  set read_levels 2
+  if {[info exists ::env(FLAT_SRAM_READ_LEVELS)]} {
+    set read_levels $::env(FLAT_SRAM_READ_LEVELS)
+  }
   set least {}
   foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
     set sram [get_full_name $cell]
     set sram_clock [arrival [get_pins $sram/A_CLK]]
-    set readers [lsearch -all -inline [lmap pin [get_fanout -from [get_pins $sram/A_DOUT*] -endpoints_only -flat -levels 2] {get_full_name $pin}] */D]
+    set readers [lsearch -all -inline [lmap pin [get_fanout -from [get_pins $sram/A_DOUT*] -endpoints_only -flat -levels $read_levels] {get_full_name $pin}] */D]
     if {![llength $readers]} {
       error "no read register after $sram"
     }

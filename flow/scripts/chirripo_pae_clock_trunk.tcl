@@ -167,10 +167,14 @@ read_sdc $::env(CHIRRIPO_PAE_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # the mean is of the functional registers, without the spare flops
+set ::memory_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(MEMORY_MASTER)]} {
+  set ::memory_master $::env(MEMORY_MASTER)
+}
 proc register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {[get_property [$pin instance] ref_name] in {pae_quad RM_IHPSG13_1P_512x32_c2_bm_bist}} continue
+    if {[get_property [$pin instance] ref_name] in [list pae_quad $::memory_master]} continue
     if {[string match spare_* [get_full_name [$pin instance]]]} continue
     lappend pins $pin
   }

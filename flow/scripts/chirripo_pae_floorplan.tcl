@@ -47,7 +47,11 @@ puts [format "partitions at x %.2f um, channels %.2f um" [um $quad_x] [um $chann
 # At 416.64 um it is wider than the spine, so it stands turned in the
 # north-west corner, with the pins of its long edge facing east towards the
 # north region. R90 puts the master's south edge on the east side.
-set sram [lindex [instances_of RM_IHPSG13_1P_512x32_c2_bm_bist] 0]
+set memory_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(MEMORY_MASTER)]} {
+  set memory_master $::env(MEMORY_MASTER)
+}
+set sram [lindex [instances_of $memory_master] 0]
 $sram setOrient R90
 $sram setLocation 0 0
 set sram_box [$sram getBBox]

@@ -46,7 +46,11 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # TopMetal1 straps cross them, with stacked vias through Metal5. The offset
 # keeps every VDD strap clear of the ends of the VDDARRAY! pins, where a
 # strap that overlaps a pin only in part gets no via.
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist -voltage_domains CORE -halo 2.0
+set memory_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(MEMORY_MASTER)]} {
+  set memory_master $::env(MEMORY_MASTER)
+}
+define_pdn_grid -name sram -macro -cells $memory_master -voltage_domains CORE -halo 2.0
 add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -pitch 18.9 -offset 3.0
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}

@@ -23,7 +23,11 @@ proc instances_of {master_name} {
 }
 
 set quads [instances_of pae_quad]
-set sram [lindex [instances_of RM_IHPSG13_1P_512x32_c2_bm_bist] 0]
+set memory_master RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(MEMORY_MASTER)]} {
+  set memory_master $::env(MEMORY_MASTER)
+}
+set sram [lindex [instances_of $memory_master] 0]
 set sram_box [$sram getBBox]
 set halo [dbu 4]
 set spine_west [$core xMin]

@@ -44,6 +44,7 @@ module pae_channel #(
   logic                         select_half;
   logic                         hold_clk;
   logic [23:0]                  live_sample;
+  logic [23:0]                  capture_sample;
   logic [23:0]                  held_sample;
   logic [47:0]                  sram_wdata;
   logic [47:0]                  sram_rdata;
@@ -174,10 +175,13 @@ module pae_channel #(
     .gated_clk   (hold_clk)
   );
 
+  // The output registers change in every cycle, so the memory's data pins
+  // and the hold register see them only while the capture writes.
   assign live_sample = {out_q, out_i};
+  assign capture_sample = live_sample & {24{sram_write}};
 
   always_ff @(posedge hold_clk) begin
-    held_sample <= live_sample;
+    held_sample <= capture_sample;
   end
 
   // even sample in the even bits, so that both halves of a bit meet at
@@ -185,7 +189,7 @@ module pae_channel #(
   always_comb begin
     for (int j = 0; j < 24; j++) begin
       sram_wdata[2*j] = held_sample[j];
-      sram_wdata[2*j+1] = live_sample[j];
+      sram_wdata[2*j+1] = capture_sample[j];
     end
   end
 

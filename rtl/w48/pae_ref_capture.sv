@@ -18,6 +18,7 @@ module pae_ref_capture (
   logic        macro_enable;
   logic        read_half;
   logic [23:0] live_sample;
+  logic [23:0] capture_sample;
   logic [23:0] held_sample;
   logic [47:0] sram_wdata;
   logic [47:0] sram_rdata;
@@ -73,8 +74,12 @@ module pae_ref_capture (
   always_ff @(posedge control_clk)
     read_half <= sram_addr[0];
 
-  // even sample of a pair, held until its odd sample is written
+  // The reference inputs change in every cycle, so the memory's data pins
+  // and the hold register see them only while the capture writes.
   assign live_sample = {ref_q, ref_i};
+  assign capture_sample = live_sample & {24{sram_write}};
+
+  // even sample of a pair, held until its odd sample is written
   assign hold_enable = sram_enable && sram_write && !sram_addr[0];
 
   pae_clock_gate u_hold_gate (
@@ -85,12 +90,12 @@ module pae_ref_capture (
   );
 
   always_ff @(posedge hold_clk)
-    held_sample <= live_sample;
+    held_sample <= capture_sample;
 
   always_comb
     for (int j = 0; j < 24; j++) begin
       sram_wdata[2*j] = held_sample[j];
-      sram_wdata[2*j+1] = live_sample[j];
+      sram_wdata[2*j+1] = capture_sample[j];
     end
 
   pae_sram_256x48 u_sram (

@@ -26,6 +26,7 @@ include flow/handoff.mk
 include flow/doc.mk
 include flow/images.mk
 include flow/w48/chirripo_pae/chirripo_pae.mk
+include flow/w48_images.mk
 
 .PHONY: all model cases bench ci signoff clean
 
@@ -63,9 +64,13 @@ build/grade_115/chirripo_pae.json: $(call content,design.json scripts/design_per
 .PHONY: w48-grade-115-designs
 w48-grade-115-designs: build/grade_115/pae_quad_w48.json build/grade_115/chirripo_pae_w48.json
 
-build/grade_115/%_w48.json: $(call content,designs/%_w48.json scripts/design_period.py)
+build/grade_115/pae_quad_w48.json: $(call content,designs/pae_quad_w48.json scripts/design_period.py)
 	mkdir -p $(dir $@)
-	python3 scripts/design_period.py designs/$*_w48.json 8.68 $@
+	python3 scripts/design_period.py designs/pae_quad_w48.json 8.68 $@
+
+build/grade_115/chirripo_pae_w48.json: $(call content,designs/chirripo_pae_w48.json scripts/design_period.py)
+	mkdir -p $(dir $@)
+	python3 scripts/design_period.py designs/chirripo_pae_w48.json 8.68 $@
 
 clean:
 	rm -rf build/*

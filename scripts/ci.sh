@@ -7,7 +7,11 @@
 # checks with their planted faults,
 # the early constraint checks of both levels, the identity of both levels with
 # their records, a metal-only patch of the routed top with its mask and spare
-# checks, the top's outline, and the content stamps of the stages
+# checks, the top's outline, and the content stamps of the stages; for the
+# derivative with 256x48 memories, the function checks of its partition, its
+# lockstep with the base at both levels and its unit benches, each with
+# planted faults, and its partition's flow with the same checks, equivalence
+# and identity, and the early checks of both its levels
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -43,6 +47,10 @@ function_checks() {
     --only lock,design,bench --out "$out/pae_quad_function"
   make --no-print-directory checks-lockstep checks-lockstep-bad checks-rotator checks-rotator-bad \
     unit unit-bad CPUS="$function_cpus" THREADS=4
+  taskset -c "$function_cpus" signoff run signoff/pae_quad_w48.toml \
+    --only lock,design,bench --out "$out/pae_quad_w48_function"
+  make --no-print-directory w48-lockstep w48-lockstep-bad w48-partition-lockstep w48-partition-lockstep-bad \
+    w48-unit w48-unit-bad CPUS="$function_cpus" THREADS=4
 }
 function_checks > "$out/function.log" 2>&1 &
 function_pid=$!
@@ -52,7 +60,9 @@ make pae_quad-place pae_quad-checks pae_quad-checks-faults pae_quad-equivalence 
   chirripo_pae-early chirripo_pae-checks chirripo_pae-checks-faults spares-checks-faults \
   library-record library-record-bad pae_quad-identity chirripo_pae-identity \
   chirripo_pae-patch chirripo_pae-patch-checks chirripo_pae-patch-faults \
-  checks-utilization checks-utilization-bad content-check content-check-bad > "$out/layout.log" 2>&1 || layout_status=$?
+  checks-utilization checks-utilization-bad content-check content-check-bad \
+  w48-pae_quad-place w48-pae_quad-checks w48-pae_quad-checks-faults w48-pae_quad-equivalence w48-pae_quad-early \
+  w48-pae_quad-identity w48-chirripo_pae-early > "$out/layout.log" 2>&1 || layout_status=$?
 
 function_status=0
 wait "$function_pid" || function_status=$?

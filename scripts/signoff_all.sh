@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# release sign-off: both levels from a clean build to GDS through the ECO
-# stage, the partition's identity with its record and the metal-only patch
-# machinery on the top, then the sign-off command on each level with the
-# release bars at both rates, the project's own checks, the power breakdown, the library
-# record and the stricter antenna analysis of the top
+# release sign-off: both levels of the base and of the derivative with
+# 256x48 memories from a clean build to GDS through the ECO stage, each
+# level's identity with its record and the metal-only patch machinery on
+# each top, then the sign-off command on each level with the release bars at
+# both rates, the project's own checks, the power breakdowns, the library
+# record and the stricter antenna analysis of the base's top
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,6 +19,9 @@ status=0
 make pae_quad-place pae_quad-route pae_quad-views pae_quad-checks build/pae_quad/pae_quad_clock_slow.txt \
   pae_quad-identity chirripo_pae-place chirripo_pae-final chirripo_pae-identity chirripo_pae-checks \
   chirripo_pae-patch chirripo_pae-patch-checks chirripo_pae-patch-faults \
+  w48-pae_quad-place w48-pae_quad-route w48-pae_quad-views w48-pae_quad-checks w48-pae_quad-identity \
+  w48-chirripo_pae-place w48-chirripo_pae-final w48-chirripo_pae-identity w48-chirripo_pae-checks \
+  w48-chirripo_pae-patch w48-chirripo_pae-patch-checks w48-chirripo_pae-patch-faults \
   > "$out/layout.log" 2>&1 || {
   tail -30 "$out/layout.log"
   echo "signoff: the layout did not build"
@@ -29,9 +33,11 @@ grep -E '^(eco|patch:|south|same|masks changed|used|PASS|FAIL|planted)' "$out/la
 make checks-antenna > "$out/antenna.log" 2>&1 &
 antenna_pid=$!
 
-# the 128 MHz grade, then the same layouts at the specification's 115.2 MHz
-make grade-115-designs > "$out/grade_115.log" 2>&1 || status=1
-for config in pae_quad chirripo_pae pae_quad_115 chirripo_pae_115; do
+# the 128 MHz grade, then the same layouts at the specification's 115.2 MHz,
+# for the base and then the derivative
+make grade-115-designs w48-grade-115-designs > "$out/grade_115.log" 2>&1 || status=1
+for config in pae_quad chirripo_pae pae_quad_115 chirripo_pae_115 \
+  pae_quad_w48 chirripo_pae_w48 pae_quad_w48_115 chirripo_pae_w48_115; do
   # shellcheck disable=SC2086
   taskset -c "$cpus" signoff run "signoff/$config.toml" $flags > "$out/$config.log" 2>&1 || status=1
   tail -1 "$out/$config.log"

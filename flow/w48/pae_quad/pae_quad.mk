@@ -29,6 +29,12 @@ $(W48_PAE_QUAD_BUILD)/% w48-pae_quad-% $(W48_PAE_QUAD_IMAGE): MACRO_NAMES = $(W4
 $(W48_PAE_QUAD_BUILD)/% w48-pae_quad-% $(W48_PAE_QUAD_IMAGE): LIBRARY_MEMORY = $(W48_PAE_QUAD_MEMORY)
 $(W48_PAE_QUAD_BUILD)/% w48-pae_quad-% $(W48_PAE_QUAD_IMAGE): export MEMORY_MASTER = $(W48_PAE_QUAD_MEMORY)
 $(W48_PAE_QUAD_BUILD)/% w48-pae_quad-% $(W48_PAE_QUAD_IMAGE): export LIBRARY_RECORD_DIR = $(abspath build/w48/libraries)
+# ECO margins from the derivative's own layout of record: the stage read the
+# partition's setup 0.103 ns and its hold 0.022 ns above the sign-off's, so
+# the floors (0.39 and 0.03 ns) with those gaps and 0.007 and 0.018 ns more
+# are the base's 0.5 and 0.07 ns.
+$(W48_PAE_QUAD_BUILD)/% w48-pae_quad-% $(W48_PAE_QUAD_IMAGE): private ECO_SETUP_MARGIN = 0.5
+$(W48_PAE_QUAD_BUILD)/% w48-pae_quad-% $(W48_PAE_QUAD_IMAGE): private ECO_HOLD_MARGIN = 0.07
 
 .PHONY: w48-pae_quad-synth w48-pae_quad-place w48-pae_quad-route w48-pae_quad-image w48-pae_quad-views
 .PHONY: w48-pae_quad-early w48-pae_quad-checks w48-pae_quad-checks-faults w48-pae_quad-equivalence

@@ -17,8 +17,12 @@ W48_PARTITION_LOCKSTEP = python3 scripts/release_compare.py lockstep --tree --pr
   --figure 'first-cycle reads' --figure 'halves lost' --figure 'stale reads' --figure 'stale repeats' \
   --figure 'masked words' --figure 'masked apart' --figure 'halves retriggered' --figure mismatches \
   --jobs $(W48_PARTITION_JOBS) --timeout 300 --runs $(W48_PARTITION_RUNS)
+# the last three are mutants that survived the sign-off's bench on the
+# derivative's partition
 W48_PARTITION_FAULTS = tests/w48/partition/tag_kept_at_write.patch \
-  tests/w48/partition/refused_at_odd_counts.patch tests/w48/partition/half_from_address.patch
+  tests/w48/partition/refused_at_odd_counts.patch tests/w48/partition/half_from_address.patch \
+  tests/w48/partition/mutant_word_valid_inverted.patch tests/w48/partition/mutant_read_enable_stuck.patch \
+  tests/w48/partition/mutant_sram_enable_stuck.patch
 
 .PHONY: w48-partition-lockstep w48-partition-lockstep-bad
 

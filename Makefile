@@ -27,6 +27,7 @@ include flow/doc.mk
 include flow/images.mk
 include flow/w48/chirripo_pae/chirripo_pae.mk
 include flow/w48_images.mk
+include flow/w48_checks.mk
 
 .PHONY: all model cases bench ci signoff clean
 

@@ -13,11 +13,13 @@ CHECK_QUAD_DEF ?= build/pae_quad/pae_quad_final.def
 CHECK_TOP_PLACED_DEF ?= build/chirripo_pae/chirripo_pae_placed.def
 CHECK_QUAD_PLACED_DEF ?= build/pae_quad/pae_quad_placed.def
 CHECK_TOP_SYNTH_LOG ?= build/chirripo_pae/synth/synth.log
+CHECK_QUAD_SYNTH_LOG ?= build/pae_quad/synth/synth.log
+CHECK_QUAD_VIEWS ?= build/pae_quad
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_LEFS = $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
              $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-             $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-             build/pae_quad/pae_quad.lef
+             $(CHECK_KIT)/sg13g2_sram/lef/$(LIBRARY_MEMORY).lef \
+             $(CHECK_QUAD_VIEWS)/pae_quad.lef
 CHECK_CASES = tests/cases/checks
 CHECK_TIMEOUT = 1800
 
@@ -66,7 +68,7 @@ define speed_paths
 SPEED_LEVEL=$(1) SPEED_PERIOD=$(2) SPEED_MODE=func SPEED_OUT=$(3) \
 	  SPEED_QUAD_NETLIST=$(CHECK_QUAD_NETLIST) SPEED_QUAD_SPEF=$(CHECK_QUAD_SPEF_DIR)/slow_1p08V_125C.spef \
 	  SPEED_TOP_NETLIST=$(CHECK_TOP_NETLIST) SPEED_TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/slow_1p08V_125C.spef \
-	  SPEED_QUAD_LIB=build/pae_quad/pae_quad_slow.lib \
+	  SPEED_QUAD_LIB=$(CHECK_QUAD_VIEWS)/pae_quad_slow.lib \
 	  timeout $(CHECK_TIMEOUT) $(LAYOUT_SCRIPT) scripts/speed_paths.tcl > $(basename $(3)).log 2>&1
 endef
 define speed_classes
@@ -92,16 +94,20 @@ checks-utilization:
 	python3 scripts/utilization.py --partition-def $(CHECK_QUAD_DEF) --top-def $(CHECK_TOP_DEF) --lef $(CHECK_LEFS)
 
 checks-scan:
-	python3 scripts/scan_shift.py --simulator "$(SIMULATE_CELLS)" --timeout $(CHECK_TIMEOUT) \
+	python3 scripts/scan_shift.py --simulator "$(SIMULATE_CELLS)" --timeout $(CHECK_TIMEOUT) --memory $(LIBRARY_MEMORY) \
 	  --top-netlist $(CHECK_TOP_NETLIST) --quad-netlist $(CHECK_QUAD_NETLIST) --out $(CHECK_DIR)/scan
 
 checks-reset: checks-reset-rtl checks-reset-netlist
 
+# a design file, whose list the RTL run reads in place of rtl/files.f
+CHECK_DESIGN ?=
+
 checks-reset-rtl:
-	python3 scripts/reset_xcheck.py --simulator "$(SIMULATE_CHECK)" --rtl --out $(CHECK_DIR)/reset_rtl
+	python3 scripts/reset_xcheck.py --simulator "$(SIMULATE_CHECK)" --rtl $(if $(CHECK_DESIGN),--design $(CHECK_DESIGN)) \
+	  --memory $(LIBRARY_MEMORY) --out $(CHECK_DIR)/reset_rtl
 
 checks-reset-netlist:
-	python3 scripts/reset_xcheck.py --simulator "$(SIMULATE_CELLS)" --timeout $(CHECK_TIMEOUT) \
+	python3 scripts/reset_xcheck.py --simulator "$(SIMULATE_CELLS)" --timeout $(CHECK_TIMEOUT) --memory $(LIBRARY_MEMORY) \
 	  --top-netlist $(CHECK_TOP_NETLIST) --quad-netlist $(CHECK_QUAD_NETLIST) --out $(CHECK_DIR)/reset_netlist
 
 # Release 2.0 against the working tree, which must behave the same at the
@@ -186,6 +192,10 @@ checks-hold-bad:
 	  --before $(CHECK_CASES)/chirripo_pae_bad.def --lef $(CHECK_LEFS) | tee $(CHECK_DIR)/bad/hold.log)
 	grep -q '^FAIL hold_buffers pae_quad: ' $(CHECK_DIR)/bad/hold.log
 
+# The planted die is 1,935.84 um wide at the top's own height, so the aspect
+# that the check must report follows that height.
+UTILIZATION_WIDE_ASPECT ?= 1.527
+
 checks-utilization-bad:
 	mkdir -p $(CHECK_DIR)/bad
 	! (set -o pipefail; python3 scripts/utilization.py --partition-def $(CHECK_CASES)/pae_quad_bad.def \
@@ -195,11 +205,12 @@ checks-utilization-bad:
 	awk '$$1 == "DIEAREA" { $$7 = "1935840" } { print }' $(CHECK_TOP_DEF) > $(CHECK_DIR)/bad/chirripo_pae_wide.def
 	! (set -o pipefail; python3 scripts/utilization.py --partition-def $(CHECK_QUAD_DEF) \
 	  --top-def $(CHECK_DIR)/bad/chirripo_pae_wide.def --lef $(CHECK_LEFS) | tee $(CHECK_DIR)/bad/utilization_wide.log)
-	grep -q '^MISS aspect 1.527$$' $(CHECK_DIR)/bad/utilization_wide.log
+	grep -q '^MISS aspect $(UTILIZATION_WIDE_ASPECT)$$' $(CHECK_DIR)/bad/utilization_wide.log
 
 checks-scan-bad:
 	mkdir -p $(CHECK_DIR)/bad
 	! (set -o pipefail; python3 scripts/scan_shift.py --simulator "$(SIMULATE_CELLS)" --timeout $(CHECK_TIMEOUT) --break-chain \
+	  --memory $(LIBRARY_MEMORY) \
 	  --top-netlist $(CHECK_TOP_NETLIST) --quad-netlist $(CHECK_QUAD_NETLIST) --out $(CHECK_DIR)/bad/scan \
 	  | tee $(CHECK_DIR)/bad/scan.log)
 	grep -q '^MISS chain' $(CHECK_DIR)/bad/scan.log
@@ -207,6 +218,7 @@ checks-scan-bad:
 checks-reset-bad:
 	mkdir -p $(CHECK_DIR)/bad
 	! (set -o pipefail; python3 scripts/reset_xcheck.py --simulator "$(SIMULATE_CELLS)" --timeout $(CHECK_TIMEOUT) --plant-unknown \
+	  --memory $(LIBRARY_MEMORY) \
 	  --top-netlist $(CHECK_TOP_NETLIST) --quad-netlist $(CHECK_QUAD_NETLIST) --out $(CHECK_DIR)/bad/reset \
 	  | tee $(CHECK_DIR)/bad/reset.log)
 	grep -q '^MISS cmd_ready unknown' $(CHECK_DIR)/bad/reset.log
@@ -249,7 +261,7 @@ $(CLOCK_REPORT_DIR)/%.txt: $(call content,scripts/clock_report.tcl) $(CHECK_QUAD
 	level=$$(echo $* | sed 's/_[a-z]*$$//'); corner=$$(echo $* | sed 's/.*_//'); \
 	LIBRARY_STEP=clock_report_$$level CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_QUAD_NETLIST=$(CHECK_QUAD_NETLIST) \
 	  CLOCK_QUAD_SPEF_DIR=$(CHECK_QUAD_SPEF_DIR) CLOCK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  CLOCK_TOP_SPEF_DIR=$(CHECK_TOP_SPEF_DIR) CLOCK_QUAD_VIEWS=build/pae_quad \
+	  CLOCK_TOP_SPEF_DIR=$(CHECK_TOP_SPEF_DIR) CLOCK_QUAD_VIEWS=$(CHECK_QUAD_VIEWS) \
 	  timeout $(CHECK_TIMEOUT) $(LAYOUT_SCRIPT) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$*.log 2>&1 \
 	  || (tail -20 $(CLOCK_REPORT_DIR)/$*.log; false)
 	sed -n '/^clock report/,$$p' $(CLOCK_REPORT_DIR)/$*.log > $@
@@ -257,7 +269,7 @@ $(CLOCK_REPORT_DIR)/%.txt: $(call content,scripts/clock_report.tcl) $(CHECK_QUAD
 
 # cells per level and in all, after synthesis and in the routed layouts
 cell-counts:
-	python3 scripts/cell_counts.py --partition-log build/pae_quad/synth/synth.log \
+	python3 scripts/cell_counts.py --partition-log $(CHECK_QUAD_SYNTH_LOG) \
 	  --top-log $(CHECK_TOP_SYNTH_LOG) --partition-def $(CHECK_QUAD_DEF) --top-def $(CHECK_TOP_DEF)
 
 # Liberty record: the files that each step read, against the Liberty of
@@ -325,25 +337,31 @@ spares-checks-faults: $(PAE_QUAD_PLACED_ODB) $(CHIRRIPO_PAE_PLACED_ODB)
 
 # Power by unit, clock gate and SRAM, from the last sign-off of both levels
 POWER_DIR = build/power
-POWER_LEVELS = --level pae_quad build/signoff/pae_quad $(PAE_QUAD_FINAL_DEF) \
-  --level chirripo_pae build/signoff/chirripo_pae $(CHIRRIPO_PAE_FINAL_DEF)
+POWER_TITLE ?= Power of the working tree
+POWER_SOURCE ?= the last sign-off runs in build/signoff
+POWER_QUAD_OUT ?= build/signoff/pae_quad
+POWER_TOP_OUT ?= build/signoff/chirripo_pae
+POWER_QUAD_DEF ?= $(PAE_QUAD_FINAL_DEF)
+POWER_TOP_DEF ?= $(CHIRRIPO_PAE_FINAL_DEF)
+POWER_LEVELS = --level pae_quad $(POWER_QUAD_OUT) $(POWER_QUAD_DEF) \
+  --level chirripo_pae $(POWER_TOP_OUT) $(POWER_TOP_DEF)
 
 .PHONY: power-breakdown power-breakdown-bad
 power-breakdown:
 	mkdir -p $(POWER_DIR)
-	python3 scripts/power_breakdown.py --title "Power of the working tree" \
-	  --source "the last sign-off runs in build/signoff" $(POWER_LEVELS) --out $(POWER_DIR)/power.rst
+	python3 scripts/power_breakdown.py --title "$(POWER_TITLE)" \
+	  --source "$(POWER_SOURCE)" $(POWER_LEVELS) --out $(POWER_DIR)/power.rst
 	sed -n '/^sum /p' $(POWER_DIR)/power.rst
 
 # the breakdown on a partition whose instance table lost its SRAMs, which
 # passes only if the breakdown refuses to sum to the sign-off's figure
 power-breakdown-bad:
 	rm -rf $(POWER_DIR)/bad && mkdir -p $(POWER_DIR)/bad/power $(POWER_DIR)/bad/activity
-	cp build/signoff/pae_quad/report.json $(POWER_DIR)/bad/
-	cp build/signoff/pae_quad/activity/activity.tcl $(POWER_DIR)/bad/activity/
-	grep -v RM_IHPSG13 build/signoff/pae_quad/power/instances.tsv > $(POWER_DIR)/bad/power/instances.tsv
+	cp $(POWER_QUAD_OUT)/report.json $(POWER_DIR)/bad/
+	cp $(POWER_QUAD_OUT)/activity/activity.tcl $(POWER_DIR)/bad/activity/
+	grep -v RM_IHPSG13 $(POWER_QUAD_OUT)/power/instances.tsv > $(POWER_DIR)/bad/power/instances.tsv
 	! python3 scripts/power_breakdown.py --title bad --source bad \
-	  --level pae_quad $(POWER_DIR)/bad $(PAE_QUAD_FINAL_DEF) --out $(POWER_DIR)/bad/power.rst \
+	  --level pae_quad $(POWER_DIR)/bad $(POWER_QUAD_DEF) --out $(POWER_DIR)/bad/power.rst \
 	  2> $(POWER_DIR)/bad/power.log
 	grep -q '^power_breakdown: units sum to .* against power_mw' $(POWER_DIR)/bad/power.log
 	sed 's/^/planted fault reported: /' $(POWER_DIR)/bad/power.log

@@ -25,3 +25,19 @@ doc-pins-bad: $(DOC_LEF)
 	! (set -o pipefail; python3 scripts/integration_tables.py --lef $(DOC_DIR)/inner_clock.lef --out $(DOC_DIR)/inner_clock.rst \
 	  | tee $(DOC_DIR)/inner_clock.log)
 	grep -q '^FAIL integration tables: pin smp_clk .* does not lie on exactly one edge' $(DOC_DIR)/inner_clock.log
+
+# the derivative's pin tables, from its own abstract
+W48_DOC_LEF ?= build/w48/handoff/chirripo_pae/chirripo_pae.lef
+W48_DOC_PINS = doc/integration_pins_w48.rst
+
+.PHONY: w48-doc-pins w48-doc-pins-check
+
+w48-doc-pins: $(W48_DOC_LEF)
+	python3 scripts/integration_tables.py --lef $(W48_DOC_LEF) --out $(W48_DOC_PINS)
+
+w48-doc-pins-check: $(W48_DOC_LEF)
+	python3 scripts/integration_tables.py --lef $(W48_DOC_LEF) --out $(W48_DOC_PINS) --check
+
+.PHONY: w48-doc-pins-bad
+w48-doc-pins-bad: $(W48_DOC_LEF)
+	$(MAKE) --no-print-directory doc-pins-bad DOC_LEF=$(W48_DOC_LEF) DOC_PINS=$(W48_DOC_PINS) DOC_DIR=build/w48/doc

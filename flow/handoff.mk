@@ -17,8 +17,11 @@ HANDOFF_QUAD_ODB ?= $(PAE_QUAD_FINAL_ODB)
 HANDOFF_TOP_ODB ?= $(CHIRRIPO_PAE_FINAL_ODB)
 HANDOFF_TOP_GDS ?= $(CHIRRIPO_PAE_GDS)
 HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_SIGNOFF_pae_quad ?= $(HANDOFF_SIGNOFF)/pae_quad
+HANDOFF_SIGNOFF_chirripo_pae ?= $(HANDOFF_SIGNOFF)/chirripo_pae
 HANDOFF_FLAT_CHECKS ?= build/checks/flat
 HANDOFF_BUDGET_SDC ?= constraints/pae_quad_budget.sdc
+HANDOFF_BUDGET_RST ?= doc/partition_budget.rst
 CLOCK_REPORT_DIR ?= build/clock_reports
 
 HANDOFF_ODB_pae_quad = $(HANDOFF_QUAD_ODB)
@@ -62,9 +65,9 @@ $(addprefix $(HANDOFF_DIR)/pae_quad/,pae_quad.gds pae_quad.lef $(foreach corner,
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/pae_quad/pae_quad_budget.rst: $(call content,doc/partition_budget.rst)
+$(HANDOFF_DIR)/pae_quad/pae_quad_budget.rst: $(call content,$(HANDOFF_BUDGET_RST))
 	mkdir -p $(@D)
-	cp doc/partition_budget.rst $@
+	cp $(HANDOFF_BUDGET_RST) $@
 
 # top layout with the partitions merged, and its abstract and timing views
 $(HANDOFF_DIR)/chirripo_pae/chirripo_pae.gds: $(HANDOFF_TOP_GDS)
@@ -100,7 +103,7 @@ endef
 # for each mode and corner, written from the project's constraints on the
 # routed layout and kept only once it reads back clean in a fresh session
 define handoff_level_rules
-$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
+$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_SIGNOFF_$(1))/layout/final.v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -108,7 +111,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_rules,$(1),$(corner)))
 endef
 
 define handoff_corner_rules
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_SPEF_$(2)).spef
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(HANDOFF_SIGNOFF_$(1))/parasitics/$(HANDOFF_SPEF_$(2)).spef
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -117,14 +120,14 @@ endef
 
 define handoff_sdc_rule
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_ODB_$(1)) $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
-  $(addsuffix _$(3).lib,$(HANDOFF_BLOCKS_$(1))) $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(HANDOFF_SPEF_$(3))/effective.sdc \
+  $(addsuffix _$(3).lib,$(HANDOFF_BLOCKS_$(1))) $(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(HANDOFF_SPEF_$(3))/effective.sdc \
   $(call content,$(HANDOFF_SDC_$(1)_$(2)) $(HANDOFF_SOURCED_$(1)) scripts/handoff_sdc.tcl scripts/handoff_readback.tcl \
   scripts/handoff_reference.tcl)
 	mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/budget
 	LIBRARY_STEP=handoff_reference_$(1) DESIGN_NAME=$(1) DESIGN_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
 	  DESIGN_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef VIEW_CORNER=$(3) MODE_SDC="$(HANDOFF_SDC_$(1)_$(2))" \
 	  BLOCK_VIEWS="$(HANDOFF_BLOCKS_$(1))" REFERENCE_OUT=$(HANDOFF_WORK)/logs/$(1)_$(2)_$(3)_reference.txt \
-	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(HANDOFF_SPEF_$(3))/effective.sdc \
+	  SIGNOFF_SDC=$(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(HANDOFF_SPEF_$(3))/effective.sdc \
 	  $$(HANDOFF_STA) scripts/handoff_reference.tcl > $(HANDOFF_WORK)/logs/$(1)_$(2)_$(3)_reference.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/logs/$(1)_$(2)_$(3)_reference.log; false)
 	LIBRARY_STEP=handoff_sdc_$(1) DESIGN_ODB=$(HANDOFF_ODB_$(1)) DESIGN_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef VIEW_CORNER=$(3) \
@@ -144,14 +147,14 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
 # partition budget against flat timing: the pin latency at every corner, and
 # the slack at the partition's ports in both modes at slow and fast
 HANDOFF_FLAT = $(HANDOFF_WORK)/flat
-HANDOFF_FLAT_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)/layout/final.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(HANDOFF_SPEF_$(corner)).spef))
+HANDOFF_FLAT_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF_$(level))/layout/final.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_$(level))/parasitics/$(HANDOFF_SPEF_$(corner)).spef))
 
 define handoff_flat
-FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(HANDOFF_SIGNOFF)/chirripo_pae/layout/final.v \
-	  FLAT_TOP_SPEF_DIR=$(HANDOFF_SIGNOFF)/chirripo_pae/parasitics \
-	  FLAT_QUAD_NETLIST=$(HANDOFF_SIGNOFF)/pae_quad/layout/final.v \
-	  FLAT_QUAD_SPEF_DIR=$(HANDOFF_SIGNOFF)/pae_quad/parasitics
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(HANDOFF_SIGNOFF_chirripo_pae)/layout/final.v \
+	  FLAT_TOP_SPEF_DIR=$(HANDOFF_SIGNOFF_chirripo_pae)/parasitics \
+	  FLAT_QUAD_NETLIST=$(HANDOFF_SIGNOFF_pae_quad)/layout/final.v \
+	  FLAT_QUAD_SPEF_DIR=$(HANDOFF_SIGNOFF_pae_quad)/parasitics
 endef
 
 $(HANDOFF_FLAT)/latency_%.log: $(HANDOFF_FLAT_INPUTS) $(call content,scripts/flat_timing.tcl constraints/chirripo_pae_func.sdc $(HANDOFF_BUDGET_SDC))
@@ -173,9 +176,9 @@ HANDOFF_LATENCY_LOGS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FLAT)/laten
 HANDOFF_PORT_LOGS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_FLAT)/ports_$(mode)_$(corner).log))
 HANDOFF_QUAD_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pae_quad/pae_quad_$(mode)_$(corner).sdc))
 
-partition-budget: doc/partition_budget.rst
+partition-budget: $(HANDOFF_BUDGET_RST)
 
-doc/partition_budget.rst: $(HANDOFF_LATENCY_LOGS) $(HANDOFF_PORT_LOGS) $(HANDOFF_QUAD_SDCS) $(call content,scripts/handoff_budget.py)
+$(HANDOFF_BUDGET_RST): $(HANDOFF_LATENCY_LOGS) $(HANDOFF_PORT_LOGS) $(HANDOFF_QUAD_SDCS) $(call content,scripts/handoff_budget.py)
 	python3 scripts/handoff_budget.py --out $@ \
 	  --budget $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)=$(HANDOFF_WORK)/budget/pae_quad_$(mode)_$(corner).tsv)) \
 	  --latency $(HANDOFF_LATENCY_LOGS) --ports $(HANDOFF_PORT_LOGS)
@@ -202,7 +205,7 @@ handoff-readback: $(HANDOFF_DIR)/MANIFEST $(HANDOFF_PORT_LOGS)
 	  --lef $(HANDOFF_DIR)/chirripo_pae/chirripo_pae.lef --merged $(HANDOFF_DIR)/pae_quad/pae_quad.lef || status=1; \
 	exit $$status
 	python3 scripts/handoff_compare.py --readback $(HANDOFF_READBACK) \
-	  --signoff $(HANDOFF_SIGNOFF)/chirripo_pae --flat $(HANDOFF_FLAT_CHECKS) --flat-ports $(HANDOFF_FLAT)
+	  --signoff $(HANDOFF_SIGNOFF_chirripo_pae) --flat $(HANDOFF_FLAT_CHECKS) --flat-ports $(HANDOFF_FLAT)
 
 # Each check of the set must fail on a bad input: a view taken out of a copy
 # of the set, an abstract that no longer fits its GDS, and an SDC that names

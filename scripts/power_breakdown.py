@@ -101,6 +101,8 @@ PARTITION_UNITS = [
     ("coefficient registers", lambda n, c: re.search(r"u_channel\.(cosine|sine)\[", n) is not None),
     ("sample pipeline and port registers", lambda n, c: re.search(r"u_channel\.(stage2_[iq]|out_[iq])\[", n) is not None),
     ("capture control", lambda n, c: ".u_capture." in n or re.search(r"u_channel\.sram_(enable|write|address)", n) is not None),
+    # registers of the channel with 256x48 memories alone
+    ("hold registers and read pipeline", lambda n, c: re.search(r"u_channel\.(held_sample|hold_load|word_valid|read_pending|read_half|select_half)", n) is not None),
     ("read return", lambda n, c: re.search(r"(read_word|selected_word|meas_data|request_|pending_|read_done)", n) is not None),
     ("reset and trigger", lambda n, c: n.startswith(("reset_n", "trigger"))),
 ]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shlex
@@ -13,9 +14,9 @@ def kit_models():
             os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")]
 
 
-def memory_models():
+def memory_models(macro):
     memory = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-    return [os.path.join(memory, "RM_IHPSG13_1P_512x32_c2_bm_bist.v"),
+    return [os.path.join(memory, f"{macro}.v"),
             os.path.join(memory, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
 
 
@@ -39,6 +40,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a file list")
     parser.add_argument("--rtl", action="store_true", help="simulate the RTL")
+    parser.add_argument("--design", help="design file whose list of sources the RTL run reads, in place of rtl/files.f")
+    parser.add_argument("--memory", default="RM_IHPSG13_1P_512x32_c2_bm_bist", help="the SRAM's master")
     parser.add_argument("--top-netlist")
     parser.add_argument("--quad-netlist")
     parser.add_argument("--out", required=True)
@@ -49,7 +52,10 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     try:
         if args.rtl:
-            design = ["-f", "rtl/files.f", "tb/models/sg13g2_slgcp_1.v"] + memory_models()
+            sources = ["-f", "rtl/files.f"]
+            if args.design:
+                sources = json.load(open(args.design))["files"]
+            design = sources + ["tb/models/sg13g2_slgcp_1.v"] + memory_models(args.memory)
         else:
             if not (args.top_netlist and args.quad_netlist):
                 raise RuntimeError("give --rtl or both netlists")
@@ -60,8 +66,8 @@ def main():
             for path in (top_netlist, args.quad_netlist):
                 if not os.path.isfile(path):
                     raise RuntimeError(f"cannot read {path}")
-            design = kit_models() + memory_models() + [top_netlist, args.quad_netlist]
-    except (OSError, RuntimeError) as error:
+            design = kit_models() + memory_models(args.memory) + [top_netlist, args.quad_netlist]
+    except (OSError, RuntimeError, ValueError, KeyError) as error:
         print(f"FAIL reset_xcheck: {error}")
         return 1
 

@@ -13,12 +13,12 @@ SCAN_INPUT = re.compile(r"(\.SCD\()([^()]*)(\))")
 TIED_SPARE = re.compile(r"^\s*sg13g2_s?df\w+\s+(spare_\d+_\w+)\s*\([^;]*\.SCE\(spare_\d+_low_\d+\)", re.M)
 
 
-def kit_models():
+def kit_models(macro):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     memory = os.path.join(kit, "sg13g2_sram", "verilog")
     return [os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
             os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
-            os.path.join(memory, "RM_IHPSG13_1P_512x32_c2_bm_bist.v"),
+            os.path.join(memory, f"{macro}.v"),
             os.path.join(memory, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
 
 
@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--break-chain", action="store_true", help="run on a copy with one chain cut")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--memory", default="RM_IHPSG13_1P_512x32_c2_bm_bist", help="the SRAM's master")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -77,7 +78,7 @@ def main():
 
     file_list = os.path.join(args.out, "files.f")
     with open(file_list, "w") as out:
-        out.write("\n".join(kit_models() + [top_netlist, args.quad_netlist, "tb/scan_shift_tb.sv"]) + "\n")
+        out.write("\n".join(kit_models(args.memory) + [top_netlist, args.quad_netlist, "tb/scan_shift_tb.sv"]) + "\n")
     log = os.path.join(args.out, "scan_shift.log")
     command = shlex.split(args.simulator) + ["-f", file_list, "--top", "scan_shift_tb", f"+flops={flops}"]
     print(" ".join(command))

@@ -21,6 +21,8 @@ INNER_CLASSES = [
     (r'u_rotator|stage2_[iq]|\.out_[iq]\[', 'rotators'),
     (r'u_capture|sram_|read_issued|read_word|request_|pending_|selected_word|meas_data',
      'capture control and read return'),
+    # the hold register and read pipeline of a channel with 256x48 memories
+    (r'held_sample|hold_load|word_valid|read_pending|read_half|select_half', 'capture control and read return'),
     (r'^u_meas\.(u_read_chain|read_valid|u_sequencer)', 'read chain and pass sequencer'),
     (r'^u_meas\.u_nco', 'measurement engine: NCO'),
     (r'^u_meas\.u_(reference|channel)_demod', 'measurement engine: demodulators'),

@@ -19,7 +19,8 @@ W48_CHIRRIPO_PAE_GDS = $(W48_CHIRRIPO_PAE_BUILD)/chirripo_pae.gds
 W48_CHIRRIPO_PAE_CLOCK_REPORT = $(W48_CHIRRIPO_PAE_BUILD)/clock_report.txt
 W48_CHIRRIPO_PAE_IMAGE = doc/images/chirripo_pae_w48_placed.png
 W48_CHIRRIPO_PAE_RECORD = flow/w48/chirripo_pae_4_0.sha256
-W48_CHIRRIPO_PAE_PLACE_SCRIPTS = $(CHIRRIPO_PAE_PLACE_SCRIPTS) flow/scripts/w48_chirripo_pae_place_repair.tcl
+W48_CHIRRIPO_PAE_PLACE_SCRIPTS = $(CHIRRIPO_PAE_PLACE_SCRIPTS) flow/scripts/w48_chirripo_pae_place_repair.tcl \
+  flow/scripts/w48_chirripo_pae_stray_cells.tcl
 W48_CHIRRIPO_PAE_CTS_SCRIPTS = flow/scripts/chirripo_pae_clock_pre.tcl flow/scripts/chirripo_pae_clock_trunk.tcl \
   constraints/pae_quad_budget.sdc
 

@@ -67,7 +67,10 @@ export GPL_TIMING_DRIVEN = 1
 # The resize step buffers those nets once the regions are removed.
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_scan.tcl
+# cells left over the partitions are brought back to the spine, then the
+# base's scan stitching and spare planning run
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/w48_chirripo_pae_stray_cells.tcl
+export W48_TOP_SCAN_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_scan.tcl
 export SPARE_GROUPS = $(SPARE_GROUPS_chirripo_pae)
 export SPARE_CLOCK = $(SPARE_CLOCK_chirripo_pae)
 # One round of setup repair on the legal placement, with the ideal clock.

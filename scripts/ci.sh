@@ -62,7 +62,7 @@ make pae_quad-place pae_quad-checks pae_quad-checks-faults pae_quad-equivalence 
   chirripo_pae-patch chirripo_pae-patch-checks chirripo_pae-patch-faults \
   checks-utilization checks-utilization-bad content-check content-check-bad \
   w48-pae_quad-place w48-pae_quad-checks w48-pae_quad-checks-faults w48-pae_quad-equivalence w48-pae_quad-early \
-  w48-pae_quad-identity w48-chirripo_pae-early > "$out/layout.log" 2>&1 || layout_status=$?
+  w48-pae_quad-identity w48-chirripo_pae-early w48-chirripo_pae-checks > "$out/layout.log" 2>&1 || layout_status=$?
 
 function_status=0
 wait "$function_pid" || function_status=$?

@@ -8,7 +8,21 @@ estimate_parasitics -placement
 puts [format "placement setup repair: worst slack %.3f ns, tns %.3f ns before" \
   [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
-repair_timing_helper -setup -sequence size,buffer
+repair_timing -setup -sequence size,buffer -verbose
+
+# Hold is repaired after the tree. The pass above also buffers hold at the
+# ideal clock, and those buffers would carry the names that mark the later
+# repair's, so they are taken out again.
+set early_hold {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    lappend early_hold [$inst getName]
+  }
+}
+if {[llength $early_hold] > 0} {
+  remove_buffers [get_cells $early_hold]
+}
+puts "placement setup repair: [llength $early_hold] hold buffers of the ideal clock removed"
 
 detailed_placement
 check_placement -verbose

@@ -769,7 +769,9 @@ the wrapper gives (``A_REN`` is the inverse of the write).
        reverse, the same address twice, odd before even and channels
        interleaved; planted faults: the half from the address register, the
        base's read gate; ``measure`` and ``align`` on the derivative
-     - not yet run
+     - run: ``make w48-partition-lockstep``, 17 runs, no mismatch; the half
+       taken from the address register fails 16 of them (``w48-partition-
+       lockstep-bad``); the locked bench passes on the derivative
    * - W2
      - high
      - Every pass ends on word 255 and starts on word 0, so a tag that a
@@ -789,7 +791,10 @@ the wrapper gives (``A_REN`` is the inverse of the write).
        pass in every partition and of the reference read, then a trigger;
        planted faults: no clear on write, no clear on reset; the four-state
        reset simulation on the derivative's RTL and netlist
-     - not yet run
+     - run: both lockstep targets with resets at capture counts and first
+       reads, no mismatch; the unit benches' faults with the tag kept through
+       a write or a reset are caught; the four-state reset check passes on
+       the derivative's RTL and netlists (``make w48-checks``)
    * - W3
      - high
      - The reference controller derives ``capture_last``, the end of the
@@ -810,7 +815,9 @@ the wrapper gives (``A_REN`` is the inverse of the write).
        ``workload`` (``FIGURE update_cycles`` equal to the base's 9,161);
        measurement engine unit bench comparing ``ref_word`` each cycle;
        planted fault: ``capture_last`` two cycles wide
-     - not yet run
+     - run: ``make w48-lockstep`` (every output port, 553 updates), no
+       mismatch; ``bench_update_cycles`` 8,946 in the derivative's sign-off;
+       the reference unit bench and its faults
    * - W4
      - medium
      - In the base the capture's write takes the access at every count from
@@ -824,7 +831,9 @@ the wrapper gives (``A_REN`` is the inverse of the write).
        a capture is dropped as in the base, at even and odd counts.
      - partition lockstep with a read at each count 2\ *k* - 1 to
        2\ *k* + 2 of a capture, in every channel
-     - not yet run
+     - run: ``make w48-partition-lockstep`` reads at every count of four
+       captures in every channel, 17,483 refused, no mismatch; reads refused
+       only at odd counts fail 5 runs
    * - W5
      - medium
      - The read slack of +1.30 ns is a hand sum without derate, from a clock
@@ -841,7 +850,9 @@ the wrapper gives (``A_REN`` is the inverse of the write).
      - ``make checks-flat`` on the derivative (sram lead at 0 ns, with a
        planted case that needs 1.0 ns); sign-off ``slack`` of
        ``pae_quad-w48``
-     - not yet run
+     - run: flat check with the lead held to 0 ns, least lead 0.293 ns;
+       capture read +1.199 ns and reference read +0.987 ns at 7.8125 ns
+       (``make w48-checks``)
    * - W6
      - medium
      - The write side is worse, not equal. ``A_DIN`` hold at slow is
@@ -860,7 +871,9 @@ the wrapper gives (``A_REN`` is the inverse of the write).
        ``A_WEN`` and ``A_MEN`` pin; flat hold +0.03 ns; hold buffers under
        10% of cell area (base 2.45%); ``make checks-utilization``
        (52 +/- 2%)
-     - not yet run
+     - run: sign-off hold +0.062 ns at the partition (on ``A_DIN[47]``),
+       +0.097 ns at the top, flat +0.063 ns; hold buffers 4.06% and 2.58%,
+       over the plan's 4% in the partition; utilization 52.86%
    * - W7
      - medium
      - The plan lists the RTL, design and sign-off files of the derivative
@@ -879,7 +892,10 @@ the wrapper gives (``A_REN`` is the inverse of the write).
      - ``make pae_quad-identity`` and the top's DEF and GDS checksums; CI's
        unconnected-supply check and sign-off LVS on the derivative; scan
        shift and reset X-check on the derivative's netlists
-     - not yet run
+     - run: the memory master is a variable of the floorplan, grid, clock,
+       image and check scripts; ``make pae_quad-identity`` and ``make
+       chirripo_pae-identity`` pass; LVS and the early checks pass on the
+       derivative
    * - W8
      - medium
      - The lockstep is named but not its scenarios. The base's set (P1)
@@ -895,7 +911,7 @@ the wrapper gives (``A_REN`` is the inverse of the write).
        sends and masks exactly the one listed difference. Each fails on its
        planted faults and when a scenario falls short of its count.
      - lockstep targets for the derivative and their planted faults, in CI
-     - not yet run
+     - run: both lockstep targets and their planted faults in CI, no mismatch
    * - W9
      - low
      - The SRAM power takes the write ratio (1.145) for reads too, where
@@ -909,7 +925,11 @@ the wrapper gives (``A_REN`` is the inverse of the write).
      - The prediction is restated; no design change.
      - the power breakdown of the derivative's workload; sign-off power
        goals at both periods
-     - not yet run
+     - run: the first layout read 20.086 mW, over the goal, because the data
+       pins' energy per toggle, which this row and the plan both left out,
+       cost about 0.19 mW an SRAM; with the pins held still outside the
+       capture the partition reads 18.430 mW and the block 93.636 mW
+       (runs/release_4_0.rst)
    * - W10
      - low
      - Figures of the top: the die is 5,096,163 um2, not 5,096,155; the
@@ -921,4 +941,5 @@ the wrapper gives (``A_REN`` is the inverse of the write).
      - The figures are corrected.
      - ``make checks-utilization`` (die area, spine share, aspect 1.628);
        sign-off die-area goals
-     - not yet run
+     - run: ``make checks-utilization`` on the derivative: die 5,096,163 um2,
+       spine 54.17%, aspect 1.628; sign-off goals met

@@ -595,6 +595,89 @@ either level needs no new clock wire.
      - on the ``smp_clk`` register tree
      - 138.5 um
 
+Derivative with 256x48 memories
+-------------------------------
+
+Release 4.0 adds a derivative of the block with the kit's
+RM_IHPSG13_1P_256x48_c2_bm_bist in place of its 17 SRAMs (doc/plan.rst,
+Derivative with 256x48 memories). ``make w48-handoff`` collects its views
+into ``build/w48/handoff/`` in the same form as the base's, and
+``make w48-handoff-readback`` reads them back. Its pins are listed in
+doc/integration_pins_w48.rst, generated from its abstract as the base's are.
+
+What is the same: the module and port names, the order of the pins along
+each edge and the edges themselves, the supply straps' layers and their
+run from edge to edge, the clock and its budgets, the port budgets, drives
+and loads, the modes and corners signed off, and every behaviour at the
+ports, counted in cycles (doc/interface.rst). The same chip wiring serves
+both blocks once it follows the derivative's outline and pin places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - derivative
+   * - memories
+     - 17 of RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 17 of RM_IHPSG13_1P_256x48_c2_bm_bist
+   * - outline of the block
+     - 1,815.84 x 2,955.96 um, 5,367,550 um2
+     - 1,769.28 x 2,880.36 um, 5,096,163 um2
+   * - outline of a partition
+     - 1,451.52 x 725.76 um
+     - 1,404.96 x 706.86 um
+   * - west and east pins
+     - level with the partition pins they meet
+     - the same rule; the partitions are 18.9 um lower, so the pins stand at
+       other heights (doc/integration_pins_w48.rst)
+   * - ``ref_i``, ``ref_q``
+     - west, just south of the reference SRAM, 2,424.00 to 2,516.16 um
+     - west, just south of the taller reference SRAM, 2,169.12 to
+       2,260.32 um
+   * - south pins
+     - spread over the spine
+     - the same places
+   * - static IR drop, top
+     - 0.192%
+     - 0.209%
+
+The power is the sign-off's, on the testbench's workload at the typical
+corner, as for the base. The current is the power over 1.20 V, in VDD and out
+of VSS alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - leakage
+     - average current, VDD and VSS
+   * - ``pae_quad``, each copy, 128 MHz
+     - 18.43 mW
+     - 0.004 mW
+     - 15.4 mA
+   * - ``pae_quad``, each copy, 115.2 MHz
+     - 16.59 mW
+     - 0.004 mW
+     - 13.8 mA
+   * - ``chirripo_pae``, its own cells and the reference SRAM, 128 MHz
+     - 19.92 mW
+     - 0.006 mW
+     - 16.6 mA
+   * - ``chirripo_pae``, its own cells and the reference SRAM, 115.2 MHz
+     - 17.93 mW
+     - 0.006 mW
+     - 14.9 mA
+   * - ``chirripo_pae`` with its four partitions, 128 MHz
+     - 93.64 mW
+     - 0.020 mW
+     - 78.0 mA
+   * - ``chirripo_pae`` with its four partitions, 115.2 MHz
+     - 84.27 mW
+     - 0.020 mW
+     - 70.2 mA
+
 What was not run and what stays open
 ------------------------------------
 

@@ -451,15 +451,57 @@ without fill, in um2.
      -
      -
      - release_3_0.rst
+   * - derivative partition, 4.0 trial 1 (data pins driven in every cycle)
+     - pae_quad
+     - routed, sign-off
+     - +0.876
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 233,159
+     - release_4_0.rst
+   * - derivative partition, 4.0: data pins held outside the capture
+     - pae_quad
+     - routed, sign-off
+     - +0.802
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 232,387
+     - release_4_0.rst
+   * - derivative top, 4.0: setup repair on the placed database
+     - chirripo_pae
+     - placed (ideal clock, flow's estimate)
+     - +0.550
+     - 0
+     -
+     -
+     -
+     -
+     - release_4_0.rst
+   * - derivative top, 4.0: routed at 7.8125 ns
+     - chirripo_pae
+     - routed, sign-off
+     - +0.678
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 424,729
+     - release_4_0.rst
 
 ``mutant_read_enable.rst`` records the read-enable mutant that no port test
 can see, ``handoff_readback.rst`` the read-back of the hand-off set, and
 ``antenna_strict.rst`` the stricter antenna analysis of the top.
 ``clean_rebuild.rst`` records ``make signoff`` from a clean checkout of the
 first signed-off layouts, and ``release_1_0.rst``, ``release_1_1.rst``,
-``release_1_2.rst``, ``release_2_0.rst``, ``release_2_1.rst`` and ``release_3_0.rst`` the release runs from a clean clone of each release
+``release_1_2.rst``, ``release_2_0.rst``, ``release_2_1.rst``, ``release_3_0.rst`` and ``release_4_0.rst`` the release runs from a clean clone of each release
 candidate, with ``signoff run
---release`` on both levels and the hand-off set. ``top_placed_timing.rst``
+--release`` on both levels and the hand-off set; ``release_4_0.rst`` also
+holds the derivative with 256x48 memories, its trials and its comparison
+with the base. ``top_placed_timing.rst``
 records the attempts on the top's placed timing, and ``library_record.txt`` is
 an excerpt of the library record of release 1.1. ``power_2_0.rst``,
 ``power_2_1.rst`` and ``power_3_0.rst`` are power breakdowns generated from each release's sign-off

@@ -27,6 +27,20 @@ whose clean-clone run gave every figure of the sign-off runs of record and
 the partition's recorded checksums (runs/release_3_0.rst). Later commits
 change documents and run records only.
 
+**Release 4.0** adds a derivative of the block beside it, built and signed
+off from the same checkout: the 17 SRAMs are RM_IHPSG13_1P_256x48_c2_bm_bist,
+two samples a word, and the behaviour at every block port is the base's,
+cycle for cycle (doc/interface.rst, Derivative with 256x48 memories). Its
+reads keep the 0.39 ns floor with no clock lead (capture read +1.199 ns), its
+outlines are 5.7% and 5.1% smaller (993,110 and 5,096,163 um2), and it takes
+18.43 mW per partition and 93.64 mW in all at 128 MHz. The base block of
+release 3.0 stays the product of record and keeps its layouts, held by the
+checksums of both levels. The derivative's files are in rtl/w48/, flow/w48/,
+designs/*_w48.json and signoff/*_w48*.toml, its targets start with `w48-`,
+and its record is runs/release_4_0.rst. Its figures below come from the
+sign-off runs of record of its layouts at commit c7e43f3, the release
+candidate (runs/signoff.csv).
+
 | release | commit | what changed | masks changed | sign-off |
 |---|---|---|---|---|
 | 1.0 | 1028142 | first sign-off of both levels, hand-off set | all | SIGNOFF PASS, `--release`, partition 30 checks, top 31 |
@@ -35,6 +49,7 @@ change documents and run records only.
 | 2.0 | 9fe7b58 | a new footprint: the top laid out anew on a 120 um narrower outline, with the die-area goal of 5,400,000 um2; pins of the west and east edges at their heights, reference and south pins moved | all of the top; none of the partition | SIGNOFF PASS, `--release`, partition 30 checks, top 31 with the new die-area goal |
 | 2.1 | b0e87e7 | power recovered at both levels (partition 17.73 mW, block 88.88 mW, goals 18.2 and 96.6 mW); the same footprint, ports, function and timing targets | all of both levels (a new base for metal-only changes) | SIGNOFF PASS, `--release`, partition 30 checks, top 31 with both power goals |
 | 3.0 | 1909d42 | a 128 MHz grade: 7.8125 ns in both levels' constraints and design files, repairs held to the 5% floor; the same outlines, pins and function; also signed off at 115.2 MHz | all of both levels (a new base for metal-only changes) | SIGNOFF PASS, `--release`, at 7.8125 ns (partition 30 checks, top 31 with the period, die-area and power goals) and at 8.68 ns |
+| 4.0 | c7e43f3 | the derivative with 256x48 memories beside the base block, which keeps release 3.0's layouts (checksums of both levels) | none of the base; the derivative is new | SIGNOFF PASS, `--release`, for both blocks at both levels at 7.8125 ns and 8.68 ns; the derivative with its period, die-area and power goals |
 
 Earlier releases stay buildable from their commits:
 
@@ -52,6 +67,9 @@ Earlier releases stay buildable from their commits:
 
     git worktree add ../chirripo-pae-2.1 b0e87e7
     cd ../chirripo-pae-2.1 && make signoff && make handoff
+
+    git worktree add ../chirripo-pae-3.0 1909d42
+    cd ../chirripo-pae-3.0 && make signoff && make handoff
 
 Release 1.2's own make rebuilds 1.1's layouts from commit cf116a6 as its
 base and patches them, so its run needs the full history of the repository.
@@ -72,32 +90,32 @@ Figures of the top's own sign-off read the partitions by their Liberty views;
 flat figures read both levels' netlists and parasitics. The top's power counts
 each partition at its own sign-off's figure.
 
-| target | limit | measured at 128 MHz (7.8125 ns) | at 115.2 MHz (8.68 ns) | run |
-|---|---|---|---|---|
-| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | period goal 7.8125 ns (locked limit 8.68 ns), WNS at least +0.39 ns (5%) at each level and flat | partition +0.500 ns, top +0.527 ns, flat +0.500 ns | partition +1.368 ns, top +1.395 ns, flat +1.367 ns | whole sign-off of each configuration, `make checks-flat`, `make checks-speed` (runs/release_3_0.rst) |
-| every path class of the plan, setup at slow | the same floor | worst: rotators +0.500 ns, reference SRAM read +0.526 ns, demodulators +0.662 ns | | `make checks-speed` (runs/speed_3_0.rst) |
-| hold at slow and fast, 50 ps uncertainty | WNS >= 0, flat +0.03 ns | partition +0.082 ns, top +0.117 ns, flat +0.082 ns (at fast) | the same | the same |
-| SRAM read register after its SRAM's clock, slow | 0.2 ns, so that the single-cycle reads keep the floor | 0.275 ns at least | the same | `make checks-flat` |
-| scan shift, 25 MHz | met | partition +9.064 ns, top +18.186 ns setup; 8 chains of 903 to 905 flops flush in simulation | the same | sign-off, `make checks-scan` |
-| update time, trigger to apply | 9,600 cycles | 8,946 at N = 40, 9,161 at N = 255 | the same | `make bench` (workload, settle255) |
-| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.967 ns at slow | the same | `make checks-flat`, `make clock-reports` |
-| skew, flat over both levels | 0.7 ns | 0.407 ns at slow, 0.178 ns at fast | the same | the same |
-| partition pin latency against its budget | within 0.15 ns | 0.004 ns at slow, 0.015 ns at fast | the same | `make checks-flat`, doc/partition_budget.rst |
-| port registers against their mean arrival | 500 ps (with macros) | partition 0.055 ns, top 0.079 ns | the same | sign-off `clocks` |
-| hold buffers | under 10% of standard-cell area | partition 2.99%, top 3.56% | | `make checks-hold` |
-| utilization per partition | 52% +/- 2 | 51.50% with spares | | sign-off `placement`, `make checks-utilization` |
-| channels between partitions | 20 um or less | 10.08 um | | `make checks-utilization` |
-| the top's outline | die 5,400,000 um2 at most, 1.55 to 1.67 times as tall as wide | 5,367,550 um2 (1,815.84 x 2,955.96 um), 1.628 | | sign-off `goals`, `make checks-utilization` |
-| static IR drop | 1.5% per level (3% in all) | partition 0.030%, top 0.192% | partition 0.027%, top 0.173% | sign-off `ir` |
-| DRC, LVS | clean, no waiver | partition clean, top clean (the kit's main rules) | the same layouts | sign-off `drc`, `lvs` |
-| coverage | 90% of lines and branches | 100% and 100% after written exclusions | the same | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 19 of 20 | | sign-off `mutants` (runs/release_3_0.rst) |
-| die area goals | 1,054,000 and 5,723,000 um2 (locked), 5,400,000 um2 (release 2.0) | 1,053,455 and 5,367,550 um2 | the same | sign-off `goals` |
-| power on the workload, typical | 20.2 mW per partition, 107.3 mW with the four partitions (release 2.1's goals at 128 MHz); 18.2 and 96.6 mW at 115.2 MHz | partition 19.763 mW, block 99.491 mW | partition 17.787 mW, block 89.544 mW | sign-off `power` and `goals`, `make power-breakdown` (runs/power_3_0.rst) |
-| cells | about 17,000 per partition, 14,000 top, 82,000 placed in all | 16,964 per partition, 27,610 top, 95,466 in all, 1,677 spares among them (routed, without fill) | | `make cell-counts` |
-| top's setup at placement, ideal clock | about 5% of the period (-0.39 ns) | -0.621 ns, not met (see the open list) | | `make chirripo_pae-place` (runs/release_3_0.rst) |
-| spare cells within reach of every register | one of each kind within 150 um | met at both levels, placed and final: at most 139.0 um in the partition and 146.0 um at the top; spare flops on the clock tree at both levels | | `make pae_quad-checks`, `make chirripo_pae-checks` |
-| metal-only change on the routed top | masks as few as the change needs | the probe list: 0 cells added, Metal1 to Metal3 and Via1, Via2 changed, the eight upper masks kept | | `make chirripo_pae-patch-checks` |
+| target | limit | measured at 128 MHz (7.8125 ns) | at 115.2 MHz (8.68 ns) | derivative with 256x48 memories | run |
+|---|---|---|---|---|---|
+| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | period goal 7.8125 ns (locked limit 8.68 ns), WNS at least +0.39 ns (5%) at each level and flat | partition +0.500 ns, top +0.527 ns, flat +0.500 ns | partition +1.368 ns, top +1.395 ns, flat +1.367 ns | partition +0.802 ns, top +0.678 ns, flat +0.679 ns; at 8.68 ns +1.669, +1.546, +1.546 ns | whole sign-off of each configuration, `make checks-flat`, `make checks-speed` (runs/release_3_0.rst) |
+| every path class of the plan, setup at slow | the same floor | worst: rotators +0.500 ns, reference SRAM read +0.526 ns, demodulators +0.662 ns | | worst: demodulators +0.679 ns, rotators +0.802 ns, reference SRAM read +0.987 ns, capture SRAM read +1.199 ns | `make checks-speed` (runs/speed_3_0.rst) |
+| hold at slow and fast, 50 ps uncertainty | WNS >= 0, flat +0.03 ns | partition +0.082 ns, top +0.117 ns, flat +0.082 ns (at fast) | the same | partition +0.062 ns, top +0.097 ns, flat +0.063 ns (at fast) | the same |
+| SRAM read register after its SRAM's clock, slow | 0.2 ns, so that the single-cycle reads keep the floor | 0.275 ns at least | the same | bound 0 ns (reads keep the floor with no lead); 0.293 ns at least | `make checks-flat` |
+| scan shift, 25 MHz | met | partition +9.064 ns, top +18.186 ns setup; 8 chains of 903 to 905 flops flush in simulation | the same | partition +19.021 ns, top +18.252 ns setup; 8 chains of 957 to 965 flops flush in simulation | sign-off, `make checks-scan` |
+| update time, trigger to apply | 9,600 cycles | 8,946 at N = 40, 9,161 at N = 255 | the same | 8,946 at N = 40 (bench); equal to the base cycle for cycle at N = 40 and 255 (`make w48-lockstep`) | `make bench` (workload, settle255) |
+| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.967 ns at slow | the same | 1.913 ns at slow | `make checks-flat`, `make clock-reports` |
+| skew, flat over both levels | 0.7 ns | 0.407 ns at slow, 0.178 ns at fast | the same | 0.391 ns at slow, 0.196 ns at fast | the same |
+| partition pin latency against its budget | within 0.15 ns | 0.004 ns at slow, 0.015 ns at fast | the same | 0.012 ns at slow, 0.014 ns at fast | `make checks-flat`, doc/partition_budget.rst |
+| port registers against their mean arrival | 500 ps (with macros) | partition 0.055 ns, top 0.079 ns | the same | partition 0.052 ns, top 0.066 ns | sign-off `clocks` |
+| hold buffers | under 10% of standard-cell area | partition 2.99%, top 3.56% | | partition 4.06%, top 2.58% | `make checks-hold` |
+| utilization per partition | 52% +/- 2 | 51.50% with spares | | 52.86% with spares | sign-off `placement`, `make checks-utilization` |
+| channels between partitions | 20 um or less | 10.08 um | | 10.08 um | `make checks-utilization` |
+| the top's outline | die 5,400,000 um2 at most, 1.55 to 1.67 times as tall as wide | 5,367,550 um2 (1,815.84 x 2,955.96 um), 1.628 | | 5,096,163 um2 (1,769.28 x 2,880.36 um), 1.628 | sign-off `goals`, `make checks-utilization` |
+| static IR drop | 1.5% per level (3% in all) | partition 0.030%, top 0.192% | partition 0.027%, top 0.173% | partition 0.034%, top 0.209%; at 8.68 ns 0.030%, 0.188% | sign-off `ir` |
+| DRC, LVS | clean, no waiver | partition clean, top clean (the kit's main rules) | the same layouts | partition clean, top clean (the kit's main rules) | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | 100% and 100% after written exclusions | the same | 100% and 94.4% (partition), 100% and 100% (top) after written exclusions | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 19 of 20 | | top 28 of 30, 17 of 20; partition 27 of 30, 19 of 20; the survivors that a port can see fail the partition lockstep | sign-off `mutants` (runs/release_3_0.rst) |
+| die area goals | 1,054,000 and 5,723,000 um2 (locked), 5,400,000 um2 (release 2.0) | 1,053,455 and 5,367,550 um2 | the same | 993,110 and 5,096,163 um2, against goals at those figures (the plan's) | sign-off `goals` |
+| power on the workload, typical | 20.2 mW per partition, 107.3 mW with the four partitions (release 2.1's goals at 128 MHz); 18.2 and 96.6 mW at 115.2 MHz | partition 19.763 mW, block 99.491 mW | partition 17.787 mW, block 89.544 mW | partition 18.430 mW, block 93.636 mW (goals 19.2 and 97.0 mW); at 115.2 MHz 16.587 and 84.274 mW (goals 17.3 and 87.3 mW) | sign-off `power` and `goals`, `make power-breakdown` (runs/power_3_0.rst) |
+| cells | about 17,000 per partition, 14,000 top, 82,000 placed in all | 16,964 per partition, 27,610 top, 95,466 in all, 1,677 spares among them (routed, without fill) | | 18,022 per partition, 27,308 top, 99,396 in all, 1,729 spares among them | `make cell-counts` |
+| top's setup at placement, ideal clock | about 5% of the period (-0.39 ns) | -0.621 ns, not met (see the open list) | | +0.550 ns, met (a setup repair on the placed database) | `make chirripo_pae-place` (runs/release_3_0.rst) |
+| spare cells within reach of every register | one of each kind within 150 um | met at both levels, placed and final: at most 139.0 um in the partition and 146.0 um at the top; spare flops on the clock tree at both levels | | met at both levels: at most 143.6 um in the partition and 143.7 um at the top | `make pae_quad-checks`, `make chirripo_pae-checks` |
+| metal-only change on the routed top | masks as few as the change needs | the probe list: 0 cells added, Metal1 to Metal3 and Via1, Via2 changed, the eight upper masks kept | | the probe list on island 04: Metal1 to Metal3 and Via1, Via2 changed | `make chirripo_pae-patch-checks` |
 
 The sizes are COEF_WIDTH = 14, the accepted width whose partition comes
 nearest 17,000 cells. The top is 13,000 cells over its estimate, because the
@@ -124,8 +142,12 @@ fail on a planted fault, checks the top's outline (and its failure on
 release 1.2's width), runs the content stamp check and its failing case, and
 compares the RTL (release 2.1's, unchanged in 3.0) with release 2.0 in a
 lockstep simulation and a proof of the rotator, and runs the unit
-testbenches, each with its planted faults. It took about 4 minutes in a
-clean clone with an empty HOME. Other targets:
+testbenches, each with its planted faults. For the derivative it runs
+`signoff run --only lock,design,bench` at the partition, its lockstep with
+the base at both levels and its unit testbenches, each with planted faults,
+its partition's flow with the same checks, equivalence and identity with its
+record, and `signoff run --early` at both its levels. It took about
+6 minutes in a clean clone with an empty HOME. Other targets:
 
 | target | what it does |
 |---|---|
@@ -139,7 +161,7 @@ clean clone with an empty HOME. Other targets:
 | `make pae_quad-identity` | the partition's final DEF, GDS, LEF and Liberty against release 3.0's checksums (flow/pae_quad_3_0.sha256) |
 | `make model` | the reference model's self-checks |
 | `make pae_quad-place`, `make chirripo_pae-place` | a level through global placement |
-| `make signoff` | both levels from a clean checkout to GDS through the ECO stage, the partition's identity, the patch machinery on the top, then `signoff run --release` on both levels at 7.8125 ns and at 8.68 ns, the project's own checks, the power breakdown, the library record and the stricter antenna analysis |
+| `make signoff` | both levels of both blocks from a clean checkout to GDS through the ECO stage, each level's identity, the patch machinery on each top, then `signoff run --release` on both levels of both blocks at 7.8125 ns and at 8.68 ns, the project's own checks of both blocks, the power breakdowns, the library record and the stricter antenna analysis of the base's top |
 | `make handoff` | the hand-off set in `build/handoff/`; `make handoff-readback` reads it back as a chip team would |
 | `make checks`, `make clock-reports`, `make cell-counts` | path classes, flat timing at both periods and the other own checks, clock reports of each level and flat, cells per level |
 | `make library-record`, `make library-record-bad` | the Liberty files and revisions that each step read, against the Liberty of record, and the record failing on the other copy |
@@ -148,6 +170,12 @@ clean clone with an empty HOME. Other targets:
 | `make checks-rotator`, `make checks-rotator-bad` | a proof that release 2.1's rotator equals release 2.0's from reset at COEF_WIDTH 10, 12 and 14, and the proof failing on a planted fault |
 | `make power-breakdown`, `make power-breakdown-bad` | power by unit, clock gate and SRAM from the last sign-off of both levels (build/power/power.rst), and its sum check failing on a partition without its SRAMs |
 | `make images` | the routed pictures and congestion maps of both levels |
+| `make w48-pae_quad-route`, `make w48-chirripo_pae-final` | the derivative's levels to GDS in `build/w48/` (also `-place`, `-views`, `-checks`, `-checks-faults`, `-early`, `-identity`, and `-patch`, `-patch-checks`, `-patch-faults` at the top) |
+| `make w48-lockstep`, `make w48-partition-lockstep` | the derivative against the base in lockstep from X, every output port after every edge, at the block and at the partition (where the two listed differences are masked word by word); `-bad` runs each on its planted faults |
+| `make w48-unit`, `make w48-unit-bad` | unit testbenches of the derivative's channel and reference capture: packing and splitting, held half at reset, first read after reset, the read tag; each check failing on a fault of its own |
+| `make w48-checks`, `make w48-checks-bad`, `make w48-power-breakdown`, `make w48-handoff` | the project's own checks, power breakdown and hand-off set of the derivative, as the base's |
+| `make w48-images`, `make w48-doc-pins` | the derivative's pictures and its pin tables (doc/integration_pins_w48.rst) |
+| `make chirripo_pae-identity` | the base top's final DEF and GDS against release 3.0's checksums (flow/chirripo_pae_3_0.sha256) |
 | `make content-check`, `make content-check-bad` | every tracked file touched with none of make signoff's layout stages redone, a changed constraint rerunning only the stages that read it, and the check failing on a stage judged by date |
 
 Each stage is judged by the content of the committed files that it reads,
@@ -175,7 +203,45 @@ equivalence tools, their versions and the step each one runs are listed in
 
 ## Closed and open
 
-Closed in this release: the 128 MHz grade, signed off at 7.8125 ns at both
+Closed in release 4.0: the derivative with 256x48 memories, planned and
+reviewed before its RTL and layouts (rows W1 to W10 of
+doc/design_review.rst), signed off at both levels at 7.8125 and 8.68 ns with
+its period, die-area and power goals; its lockstep with the base at the
+block and the partition and its unit testbenches, each with planted faults;
+its top placed at +0.550 ns with an ideal clock; ECO margins checked
+against its own layouts' extraction gaps; identity records of its levels for
+later metal-only changes; the base top's final DEF and GDS held to release
+3.0's checksums beside the partition's (runs/release_4_0.rst).
+
+Open, or weak, in the derivative:
+
+- At a partition's own ports the derivative differs from the base in two
+  cases that no block port can see: a held even sample lost to a reset or to
+  a retrigger during a capture (doc/interface.rst). The partition lockstep
+  masks exactly those reads.
+- Its first layout missed the power goal (20.086 mW against 19.2 mW), which
+  the plan's prediction and its review had both missed: the SRAM's data
+  pins cost energy on every toggle, enabled or not. The data pins are now
+  held still outside the capture (runs/release_4_0.rst, trial 1).
+- The partition's hold buffers take 4.06%, over the plan's 4%, on the
+  256x48's larger data-pin hold; its hold is +0.062 ns (base +0.082 ns).
+- The top's IR drop rose to 0.209% (base 0.192%), on VSS at a west input
+  buffer just below the reference SRAM (12.9, 2,256.9 um); the grid is the
+  base's, and the rise was not broken down.
+- The top's global route ends with 72 tracks over the adjusted capacity on
+  43 edges, all with free tracks, at the reference SRAM's south-west corner;
+  detailed routing is clean. Release 3.0 had 6 tracks on 5 edges, and this
+  release was to end that. No fix was tried (runs/release_4_0.rst).
+- The top's placement repair met the target, but the base's worst path at
+  placement was not present in the derivative's netlist, so the base's cause
+  itself was not mended; the base keeps -0.621 ns.
+- Survivors of the sign-off's mutants on the derivative that no port can
+  see: the tag cleared only during captures, the SRAM's read enable tied
+  high, an address gate always open; they change only the number of accesses
+  or the SRAM's output during a write.
+- The stricter antenna deck ran on the base's top only.
+
+Closed in release 3.0: the 128 MHz grade, signed off at 7.8125 ns at both
 levels with the period, die-area and power goals met, and the same layouts
 signed off at 8.68 ns; every path class of release 2.1 timed at both periods
 (runs/speed_2_1.rst) and the plan's Speed grade part with its fixes, costs and
@@ -194,7 +260,7 @@ made stronger and run in CI.
 The spares take 1.94% of the partition's standard-cell area (22 islands of
 13 cells) and 1.81% of the top's (41 islands), 1,677 cells in all.
 
-Open, or weak:
+Open, or weak, in the base:
 
 - The grade rests on synthesis at 7.8125 ns and on repairs held to the
   floor; the share of the repair margin alone was not isolated. The ECO
@@ -279,3 +345,4 @@ Open, or weak:
 | [doc/integration.rst](doc/integration.rst) | what chip integration needs to know |
 | [doc/partition_budget.rst](doc/partition_budget.rst) | the partition's budget against flat slack (generated) |
 | [runs/](runs/README.rst) | the table of runs and a record of each run that decided something |
+

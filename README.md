@@ -240,6 +240,11 @@ Open, or weak, in the derivative:
   high, an address gate always open; they change only the number of accesses
   or the SRAM's output during a write.
 - The stricter antenna deck ran on the base's top only.
+- The clean-clone release run of c7e43f3 gave SIGNOFF PASS on 7 of the 8
+  configurations with every figure as recorded and all four layout
+  identities; the derivative's top at 8.68 ns, the own checks and the
+  hand-off had not finished in it (runs/release_4_0.rst), so its record is
+  incomplete.
 
 Closed in release 3.0: the 128 MHz grade, signed off at 7.8125 ns at both
 levels with the period, die-area and power goals met, and the same layouts

@@ -48,6 +48,12 @@ endef
 # a plain script of the router on a saved database
 LAYOUT_SCRIPT = $(PINNED) $(LAYOUT) -exit -no_init -threads $(THREADS)
 
+# Detailed routing starts from the global route stage's last pass, which
+# must leave no gcell edge over its adjusted capacity; the router's log of
+# the stage tells ($(1)). The log excerpt is the check's planted fault.
+ROUTE_OVERFLOW_FAULT = tools/logs/grt_overflow_excerpt.log
+check_route_overflow = python3 tools/route_overflow.py $(1)
+
 # simulation and equivalence
 SIMULATE = $(PINNED) $(SIMULATOR) sim
 PROVE_EQUAL = $(PINNED) $(EQUIVALENCE) --config

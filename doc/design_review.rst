@@ -740,6 +740,10 @@ views of the new memory (LEF, Liberty and behavioural model). In that model
 it holds while ``A_MEN`` is low and through a write with ``A_REN`` low, which
 the wrapper gives (``A_REN`` is the inverse of the write).
 
+Row W11 is no finding of that review: it was found after the derivative's
+first layouts of record, by comparing its pins with the base's, and is
+listed here with its check.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 30 27 20 10
@@ -943,3 +947,26 @@ the wrapper gives (``A_REN`` is the inverse of the write).
        sign-off die-area goals
      - run: ``make checks-utilization`` on the derivative: die 5,096,163 um2,
        spine 54.17%, aspect 1.628; sign-off goals met
+   * - W11
+     - high
+     - Found after release 4.0's first record, by reading the derivative's
+       pin places against the base's, not by the review: the derivative's
+       top kept the base's rules for its pins but not their order on the
+       west edge. Its SRAM is 179.84 um taller, so the reference pins, just
+       south of it, fell between ``smp_i[144]`` and ``smp_i[155]`` where
+       the base has them among ``smp_q[164]`` to ``smp_q[167]``; 71 of the
+       409 west places differed, and the chip's wiring to them would have
+       had to cross. No check compared the order.
+     - The base's order along every edge is recorded from its final layout
+       (flow/chirripo_pae_pin_order.txt, by scripts/pin_order.py). The
+       derivative's floorplan places the west pins in that order: each aims
+       at its level and goes no higher than 2.4 um below the pin after it,
+       so that the 24 sample pins of ``u_quad3``'s second channel and the
+       reference pins lie south of the SRAM, as in the base.
+     - ``make w48-chirripo_pae-checks`` compares every edge of the placed
+       and final derivative tops with the record;
+       ``make w48-chirripo_pae-checks-faults`` swaps two west pins in a copy
+       of the record and needs the check to report it
+     - run: the layout of 4.0's first record fails the check (71 of 409 west
+       places differ); the present layout passes on all four edges, and the
+       planted swap is reported

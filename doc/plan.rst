@@ -1420,6 +1420,24 @@ partition pins, ``smp_clk`` at mid-height, ``ref_i`` and ``ref_q`` just south
 of the SRAM's halo, ``out_i`` and ``out_q`` on the east level with their
 partition pins, and the 87 south pins spread over the spine as in the base.
 
+*Changed after the first layouts of record* (review row W11). Those rules
+alone did not keep the base's order on the west edge: with the taller SRAM
+the reference pins fell among ``u_quad3``'s first channel, where the base has
+them at the end of its second. And the 24 sample pins of that second
+channel, level with their partition pins beside the SRAM's south end, ran
+down the 10 um die margin to pass the SRAM, where 51 of the first layout's
+72 tracks over the adjusted capacity lay (and 4 of the base's 6). The west
+pins are now placed in the base's order, recorded from its layout: each aims
+at its level and goes no higher than 2.4 um below the pin after it, which
+puts that channel's pins south of the reference pins and of the SRAM, 193 to
+198 um below their level, its first channel 112 to 118 um below, and 26
+more pins by 1.4 to 11.5 um (74 of the 409 pins move). The strip
+at the SRAM's pins, 596 um long and open only at its south end, overflowed
+next by one or two tracks on the vertical layers near that end; soft
+blockages in lanes of 8 um at a 20 um pitch, the first beside the pin
+clearance, keep 40% of it free of global placement, and the north and south
+regions' split counts the strip at 60% of its area.
+
 **The top's setup at placement.** In release 3.0 the placed top misses by
 -0.621 ns with an ideal clock, on a path from ``u_track_loop.corr_sample``
 through a 16-stage compare into the coefficient generator's angle register

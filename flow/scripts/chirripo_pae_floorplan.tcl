@@ -125,15 +125,57 @@ set vertical_layer Metal2
 place_pin -pin_name smp_clk -layer $horizontal_layer -location [list 0 [expr {[um [$die dy]] / 2}]] -force_to_die_boundary
 
 # samples in at the west edge and out at the east edge, level with the
-# partition pins that they meet
-place_beside_partition $quads {smp_[iq]\[*} $horizontal_layer 0
-place_beside_partition $quads {out_[iq]\[*} $horizontal_layer [um [$die xMax]]
-
-# reference samples on the west edge just south of the SRAM, where the north
-# region starts
+# partition pins that they meet, and the reference samples on the west edge
+# just south of the SRAM, where the north region starts
 set reference [concat [ports {ref_i\[*}] [ports {ref_q\[*}]]
 set reference_top [expr {[um [$sram_box yMin]] - $halo_y}]
-spread $reference $horizontal_layer west [expr {$reference_top - 4 * [llength $reference]}] $reference_top
+set reference_bottom [expr {$reference_top - 4 * [llength $reference]}]
+if {![info exists ::env(WEST_PIN_ORDER)]} {
+  place_beside_partition $quads {smp_[iq]\[*} $horizontal_layer 0
+  place_beside_partition $quads {out_[iq]\[*} $horizontal_layer [um [$die xMax]]
+  spread $reference $horizontal_layer west $reference_bottom $reference_top
+} else {
+  place_beside_partition $quads {out_[iq]\[*} $horizontal_layer [um [$die xMax]]
+  # The west edge keeps the order given in the list. Each pin aims at the
+  # level above, and is walked from the north end down: a pin goes no higher
+  # than WEST_PIN_PITCH below the pin after it. Where the SRAM is taller than
+  # the base's, the sample pins that the base has south of the reference pins
+  # follow them south of the SRAM, rather than enter beside it.
+  set level [dict create smp_clk [expr {[um [$die dy]] / 2}]]
+  foreach name [ports {smp_[iq]\[*}] {
+    set bit [bit_of $name]
+    set quad [lindex $quads [expr {$bit / 48}]]
+    set base [regsub {\[\d+\]$} $name ""]
+    dict set level $name [um [pin_center_y $quad "$base\[[expr {$bit % 48}]\]"]]
+  }
+  set step [expr {($reference_top - $reference_bottom) / double([llength $reference])}]
+  set index 0
+  foreach name $reference {
+    dict set level $name [expr {$reference_bottom + ($index + 0.5) * $step}]
+    incr index
+  }
+  set order {}
+  set list_file [open $::env(WEST_PIN_ORDER)]
+  foreach line [split [read $list_file] "\n"] {
+    if {[lindex $line 0] eq "west"} { lappend order [lindex $line 1] }
+  }
+  close $list_file
+  if {[lsort [dict keys $level]] ne [lsort $order]} {
+    utl::error FLW 502 "the west pins differ from those listed in $::env(WEST_PIN_ORDER)"
+  }
+  set above [expr {[um [$die yMax]] + $::env(WEST_PIN_PITCH)}]
+  set moved 0
+  foreach name [lreverse $order] {
+    set y [expr {min([dict get $level $name], $above - $::env(WEST_PIN_PITCH))}]
+    if {$y < [dict get $level $name] - 0.01} { incr moved }
+    if {$y < [um [$core yMin]]} {
+      utl::error FLW 503 "west pin $name would lie below the core at [format %.2f $y] um"
+    }
+    place_pin -pin_name $name -layer $horizontal_layer -location [list 0 $y] -force_to_die_boundary
+    set above $y
+  }
+  puts [format "west pins in the listed order: %d of %d moved south of their level" $moved [llength $order]]
+}
 
 # streams, LO command and scan along the south edge of the spine
 set south {}

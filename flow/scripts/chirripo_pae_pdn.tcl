@@ -23,6 +23,9 @@ foreach inst [$block getInsts] {
 set core_west [[$block getCoreArea] xMin]
 set strip_start [expr {($quad_east - $core_west) / double($dbu) + [lindex $::env(MACRO_PLACE_HALO) 0]}]
 set top_pitch 75.6
+if {[info exists ::env(TOP_STRAP_PITCH)]} {
+  set top_pitch $::env(TOP_STRAP_PITCH)
+}
 set top_offset [expr {fmod($strip_start + 6.0, $top_pitch)}]
 
 # core grid
@@ -37,7 +40,11 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.0 -pitch 22.68 -offset 8.95
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 6.0 -pitch $top_pitch -offset $top_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 50.0 -offset 20.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+if {[info exists ::env(RAIL_VIA_COLUMNS)]} {
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(RAIL_VIA_COLUMNS)
+} else {
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -316,7 +316,18 @@ proc boxes_area {boxes} {
 }
 
 set pin_strip [list $pin_strip_west $west_top $west_east [$core yMax]]
-set west_capacity [expr {[boxes_area [column_boxes $south_pin_top $west_top]] + [boxes_area [list $pin_strip]]}]
+# With SRAM_STRIP_LANES (width and pitch in um), soft blockages run the
+# strip's length in lanes of that width at that pitch, the first beside the
+# pin clearance, where the SRAM's own pins add to the wiring, so that global
+# placement fills it less densely: the strip is a dead end, whose nets all
+# leave through its south end, where global route overflowed at the
+# placement density. Its area then counts less the lanes' share.
+set strip_weight 1.0
+if {[info exists ::env(SRAM_STRIP_LANES)]} {
+  lassign $::env(SRAM_STRIP_LANES) lane_width lane_pitch
+  set strip_weight [expr {1.0 - double($lane_width) / $lane_pitch}]
+}
+set west_capacity [expr {[boxes_area [column_boxes $south_pin_top $west_top]] + $strip_weight * [boxes_area [list $pin_strip]]}]
 set share [expr {([dict get $region_area north] + [dict get $region_area south]) / $west_capacity}]
 set low $south_pin_top
 set high $west_top
@@ -350,3 +361,14 @@ foreach region [$block getRegions] {
 }
 puts [format "regions: north and south split at %.2f um, %.0f um2 of cells in no region" \
   [expr {$split / double($dbu)}] $free_area]
+if {[info exists ::env(SRAM_STRIP_LANES)]} {
+  lassign $pin_strip strip_west strip_south strip_east strip_north
+  set lanes 0
+  for {set lane $strip_west} {$lane + [dbu $lane_width] <= $strip_east} \
+    {incr lane [dbu $lane_pitch]} {
+    set blockage [odb::dbBlockage_create $block $lane $strip_south [expr {$lane + [dbu $lane_width]}] $strip_north]
+    $blockage setSoft
+    incr lanes
+  }
+  puts [format "strip at the SRAM's pins: %d soft lanes of %s um at %s um" $lanes $lane_width $lane_pitch]
+}

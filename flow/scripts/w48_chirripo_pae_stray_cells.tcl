@@ -1,9 +1,10 @@
 # Global placement leaves some cells over the partitions, and detailed
 # placement then moves each to the nearest free row, which east of a
 # partition's middle is the output strip, up to 1,400 um from the logic that
-# the cell serves and from every spare. Each such cell whose pins lie mostly
-# in the spine is moved beside them before the spares are planned; the rest
-# are left to detailed placement.
+# the cell serves and from every spare; it may also put a cell straight into
+# the output strip. Each cell east of the spine whose pins lie mostly in the
+# spine is moved beside them before the spares are planned; the rest, the
+# output strip's own cells among them, are left where they are.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -19,21 +20,13 @@ set partition_middle [expr {($partition_left + $partition_right) / 2}]
 set core_left [[$block getCoreArea] xMin]
 set spine_right [expr {$partition_left - int(10 * $dbu)}]
 
-proc over_partition {boxes x y} {
-  foreach box $boxes {
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 set moved 0
 set left 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
   lassign [$inst getLocation] x y
-  if {![over_partition $partitions $x $y]} continue
+  if {$x < $partition_left} continue
 
   # mean place of the other pins on its signal nets
   set sum_x 0
@@ -71,6 +64,6 @@ foreach inst [$block getInsts] {
   $inst setLocation $new_x $mean_y
   incr moved
 }
-puts "stray cells: $moved moved from over the partitions into the spine, $left left to detailed placement"
+puts "stray cells: $moved moved from east of the spine into it, $left left where they are"
 
 source $::env(W48_TOP_SCAN_TCL)

@@ -20,7 +20,13 @@ W48_CHIRRIPO_PAE_CLOCK_REPORT = $(W48_CHIRRIPO_PAE_BUILD)/clock_report.txt
 W48_CHIRRIPO_PAE_IMAGE = doc/images/chirripo_pae_w48_placed.png
 W48_CHIRRIPO_PAE_RECORD = flow/w48/chirripo_pae_4_0.sha256
 W48_CHIRRIPO_PAE_PLACE_SCRIPTS = $(CHIRRIPO_PAE_PLACE_SCRIPTS) flow/scripts/w48_chirripo_pae_place_repair.tcl \
-  flow/scripts/w48_chirripo_pae_stray_cells.tcl
+  flow/scripts/w48_chirripo_pae_stray_cells.tcl \
+  $(CHIRRIPO_PAE_PIN_ORDER)
+
+# The base's order of the block's pins along each edge, which the derivative
+# keeps: its floorplan places the west edge's pins in this order, and its
+# checks compare every edge with it. Written from the base's final layout.
+CHIRRIPO_PAE_PIN_ORDER = flow/chirripo_pae_pin_order.txt
 W48_CHIRRIPO_PAE_CTS_SCRIPTS = flow/scripts/chirripo_pae_clock_pre.tcl flow/scripts/chirripo_pae_clock_trunk.tcl \
   constraints/pae_quad_budget.sdc
 
@@ -104,10 +110,13 @@ $(W48_CHIRRIPO_PAE_CTS_ODB): $(W48_CHIRRIPO_PAE_PLACED_ODB) $(W48_QUAD_ABSTRACT)
 	grep -E '^(trunk|partition|registers|memory|delay)' $(BUILD_DIR)/cts.log
 
 # antenna cells and global routing, which stops on overflow or on setup
-# beyond the allowance; detailed routing follows as a stage of its own
+# beyond the allowance; detailed routing follows as a stage of its own, and
+# only once the stage's last pass leaves no gcell edge over its adjusted
+# capacity
 $(W48_CHIRRIPO_PAE_GRT_ODB): $(W48_CHIRRIPO_PAE_CTS_ODB) $(call content,$(CHIRRIPO_PAE_ROUTE_SCRIPTS))
 	$(call w48_chirripo_pae_stage,4_cts.odb 4_cts.sdc,grt,5_* 6_*,grt)
 	grep -E '^(antenna|global route)' $(BUILD_DIR)/grt.log
+	$(call check_route_overflow,$(BUILD_DIR)/grt.log) || (rm -f $@; false)
 
 $(W48_CHIRRIPO_PAE_ROUTED_ODB): $(W48_CHIRRIPO_PAE_GRT_ODB)
 	$(call w48_chirripo_pae_stage,4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,route,5_2_* 5_3_* 5_route.* 6_*,route)
@@ -142,13 +151,30 @@ w48-chirripo_pae-checks: $(W48_CHIRRIPO_PAE_PLACED_DEF)
 	$(if $(wildcard $(W48_CHIRRIPO_PAE_FINAL_ODB)),set -o pipefail; $(call check_top_floorplan,$(W48_CHIRRIPO_PAE_FINAL_ODB)) | grep -E '^(south|excepted|PASS|FAIL|MISS)')
 	$(call check_spares,$(W48_CHIRRIPO_PAE_PLACED_ODB),$(BUILD_DIR)/check_spares.log)
 	$(if $(wildcard $(W48_CHIRRIPO_PAE_FINAL_ODB)),$(call check_spares,$(W48_CHIRRIPO_PAE_FINAL_ODB),$(BUILD_DIR)/check_spares_final.log))
+	python3 scripts/pin_order.py $(W48_CHIRRIPO_PAE_PLACED_DEF) --expect $(CHIRRIPO_PAE_PIN_ORDER)
+	$(if $(wildcard $(W48_CHIRRIPO_PAE_FINAL_DEF)),python3 scripts/pin_order.py $(W48_CHIRRIPO_PAE_FINAL_DEF) --expect $(CHIRRIPO_PAE_PIN_ORDER))
+
+.PHONY: chirripo_pae-pin-order-record
+chirripo_pae-pin-order-record: $(CHIRRIPO_PAE_FINAL_DEF)
+	python3 scripts/pin_order.py $< --write $(CHIRRIPO_PAE_PIN_ORDER)
 
 # The base's planted faults on the derivative's placed top: a south port
 # register moved to mid-height, and a spare flop moved away, a spare's output
 # joined to a live net and a spare flop's clock tied, each of which passes
-# only if the check reports it.
-w48-chirripo_pae-checks-faults: $(W48_CHIRRIPO_PAE_PLACED_ODB)
+# only if the check reports it; a pin order list with two west pins
+# swapped, which the order check must refuse; and a global route log whose
+# last pass left an edge over capacity, which the route gate must refuse.
+w48-chirripo_pae-checks-faults: $(W48_CHIRRIPO_PAE_PLACED_ODB) $(W48_CHIRRIPO_PAE_PLACED_DEF)
 	mkdir -p $(BUILD_DIR)/checks
+	! $(call check_route_overflow,$(ROUTE_OVERFLOW_FAULT)) > $(BUILD_DIR)/checks/route_overflow.log
+	grep '^FAIL global route overflow: the last pass leaves 1 tracks on 1 edges$$' $(BUILD_DIR)/checks/route_overflow.log \
+	  | sed 's/^/planted fault reported: /'
+	sed -e 's/^west ref_i\[0\]$$/west SWAP/' -e 's/^west smp_q\[164\]$$/west ref_i[0]/' -e 's/^west SWAP$$/west smp_q[164]/' \
+	  $(CHIRRIPO_PAE_PIN_ORDER) > $(BUILD_DIR)/checks/pin_order_swapped.txt
+	! cmp -s $(CHIRRIPO_PAE_PIN_ORDER) $(BUILD_DIR)/checks/pin_order_swapped.txt
+	! python3 scripts/pin_order.py $(W48_CHIRRIPO_PAE_PLACED_DEF) --expect $(BUILD_DIR)/checks/pin_order_swapped.txt \
+	  > $(BUILD_DIR)/checks/pin_order_swapped.log
+	grep '^MISS west edge: 2 of ' $(BUILD_DIR)/checks/pin_order_swapped.log | sed 's/^/planted fault reported: /'
 	DESIGN_ODB=$< FAULTS_ODB=$(BUILD_DIR)/checks/faults.odb \
 	  $(LAYOUT_SCRIPT) tests/cases/chirripo_pae_faults/plant.tcl > $(BUILD_DIR)/checks/plant.log 2>&1
 	! $(call check_top_floorplan,$(BUILD_DIR)/checks/faults.odb) > $(BUILD_DIR)/checks/floorplan.log 2>&1

@@ -42,10 +42,32 @@ export MACRO_PLACE_HALO = 2 10
 # keep this far from them, for the router's access.
 export SRAM_PIN_CLEARANCE = 6
 export ROW_MIN_WIDTH = 20
+# The block's pins keep the base's order along each edge. The SRAM is taller
+# than the base's, so the west edge's pins are placed in the base's order
+# (the list is written from the base's layout) at this least pitch, and the
+# sample pins that the base has south of the reference pins follow those south
+# of the SRAM. Beside its south end, 24 sample nets ran down the 10 um die
+# margin to pass the SRAM and overflowed there at global route.
+export WEST_PIN_ORDER = $(PROJECT_ROOT)/flow/chirripo_pae_pin_order.txt
+export WEST_PIN_PITCH = 2.4
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_die.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_floorplan.tcl
 export PRE_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_pdn.tcl
+# The TopMetal1 strap pairs stack vias down to every rail, which takes about
+# six of the 15 to 17 upright tracks from each gcell column under a strap. At
+# the base's pitch of 75.6 um one pair fell at 305.7 to 316.1 um, in the
+# spine's busiest upright band beside the partitions (277 to 327 um, 15 to 18
+# routes a gcell column), where global route overflowed. At 78 um the pair
+# stands at 260 to 270 um, west of that band, the next one over the
+# partitions, where it is cut, and the spine keeps four pairs.
+export TOP_STRAP_PITCH = 78.0
+# The stack of vias from each rail up to a strap was five cuts wide, as wide
+# as the strap, on Metal2 to Metal5: under each strap a gcell column kept
+# about 10 of its 15 to 17 upright tracks, and there global route left an
+# edge over capacity where the neighbouring columns had room. Two cuts a
+# layer leave those columns about 14.
+export RAIL_VIA_COLUMNS = 2
 
 # placement
 export PORT_COLUMN_WIDTH = 67
@@ -61,12 +83,22 @@ export SOUTH_EXCEPT = u_track_loop.trigger* u_track_loop.apply*
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_regions.tcl
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_resize_pre.tcl
 export PLACE_DENSITY = 0.52
+# The strip beside the SRAM's pins is 596 um long and open only at its south
+# end; at the placement density its vertical wiring overflowed global route
+# by one track on 10 to 20 edges near that end. Soft lanes of this width and
+# pitch, in um, keep a quarter of it free of global placement.
+export SRAM_STRIP_LANES = 8 20
 export GPL_TIMING_DRIVEN = 1
 # Timing-driven placement weights nets by slack but keeps none of its own
 # buffers, which would join no region and sit in the rows between regions.
 # The resize step buffers those nets once the regions are removed.
 export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# The placer swells cells until the routes' demand meets the capacity, which
+# left the spine's upright layers at 85 to 100% and global route with one to
+# three edges over capacity; it aims at 90% instead, as it does for a block
+# that is placed for sign-off.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 # cells left over the partitions are brought back to the spine, then the
 # base's scan stitching and spare planning run
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/w48_chirripo_pae_stray_cells.tcl

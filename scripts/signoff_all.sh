@@ -3,8 +3,8 @@
 # 256x48 memories from a clean build to GDS through the ECO stage, each
 # level's identity with its record and the metal-only patch machinery on
 # each top, then the sign-off command on each level with the release bars at
-# both rates, the project's own checks, the power breakdowns, the library
-# record and the stricter antenna analysis of the base's top
+# both rates, the project's own checks of both blocks, the power breakdowns,
+# the library record and the stricter antenna analysis of both tops
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,8 +29,9 @@ make pae_quad-place pae_quad-route pae_quad-views pae_quad-checks build/pae_quad
 }
 grep -E '^(eco|patch:|south|same|masks changed|used|PASS|FAIL|planted)' "$out/layout.log"
 
-# The antenna deck runs on one core, beside the sign-off runs.
-make checks-antenna > "$out/antenna.log" 2>&1 &
+# The antenna deck runs on one core, beside the sign-off runs, on the base's
+# top and then on the derivative's.
+(make checks-antenna && make w48-checks-antenna) > "$out/antenna.log" 2>&1 &
 antenna_pid=$!
 
 # the 128 MHz grade, then the same layouts at the specification's 115.2 MHz,
@@ -47,6 +48,13 @@ make THREADS="$threads" CPUS="$cpus" checks checks-speed-bad clock-reports cell-
   power-breakdown power-breakdown-bad > "$out/checks.log" 2>&1 || status=1
 grep -E '^(PASS|FAIL|MISS)' "$out/checks.log" || true
 tail -1 "$out/checks.log"
+
+# the same checks of the derivative, on its sign-off runs, and the planted
+# faults of its top's own checks
+make THREADS="$threads" CPUS="$cpus" w48-checks w48-checks-bad w48-clock-reports w48-cell-counts \
+  w48-power-breakdown w48-power-breakdown-bad w48-chirripo_pae-checks-faults > "$out/w48_checks.log" 2>&1 || status=1
+grep -E '^(PASS|FAIL|MISS|planted)' "$out/w48_checks.log" || true
+tail -1 "$out/w48_checks.log"
 
 wait "$antenna_pid" || status=1
 grep -E '^(PASS|FAIL|MISS)' "$out/antenna.log" || tail -5 "$out/antenna.log"

@@ -53,11 +53,11 @@ $(W48_CHIRRIPO_PAE_BUILD)/% $(W48_CHIRRIPO_PAE_TARGETS) $(W48_CHIRRIPO_PAE_IMAGE
 $(W48_CHIRRIPO_PAE_BUILD)/% $(W48_CHIRRIPO_PAE_TARGETS) $(W48_CHIRRIPO_PAE_IMAGE): private MACRO_NAMES = $(W48_CHIRRIPO_PAE_MEMORY)
 $(W48_CHIRRIPO_PAE_BUILD)/% $(W48_CHIRRIPO_PAE_TARGETS) $(W48_CHIRRIPO_PAE_IMAGE): private LIBRARY_MEMORY = $(W48_CHIRRIPO_PAE_MEMORY)
 $(W48_CHIRRIPO_PAE_BUILD)/% $(W48_CHIRRIPO_PAE_TARGETS) $(W48_CHIRRIPO_PAE_IMAGE): private QUAD_DIR = $(abspath $(W48_QUAD_BUILD))
-# ECO margins from the derivative's own layouts of record: the stage read the
-# top's setup 0.025 ns and its hold 0.031 ns above the sign-off's, so the
-# floors (0.39 and 0.03 ns) with those gaps and 0.005 to 0.01 ns more are the
-# base's 0.42 and 0.07 ns.
-$(W48_CHIRRIPO_PAE_BUILD)/% $(W48_CHIRRIPO_PAE_TARGETS) $(W48_CHIRRIPO_PAE_IMAGE): private ECO_SETUP_MARGIN = 0.42
+# ECO margins from the derivative's own layout of record: the stage read the
+# top's setup 0.058 ns and its hold 0.014 ns above the sign-off's, so the
+# floors (0.39 and 0.03 ns) with those gaps and 0.01 to 0.03 ns more are
+# 0.46 and 0.07 ns.
+$(W48_CHIRRIPO_PAE_BUILD)/% $(W48_CHIRRIPO_PAE_TARGETS) $(W48_CHIRRIPO_PAE_IMAGE): private ECO_SETUP_MARGIN = 0.46
 $(W48_CHIRRIPO_PAE_BUILD)/% $(W48_CHIRRIPO_PAE_TARGETS) $(W48_CHIRRIPO_PAE_IMAGE): private ECO_HOLD_MARGIN = 0.07
 $(W48_CHIRRIPO_PAE_BUILD)/% $(W48_CHIRRIPO_PAE_TARGETS) $(W48_CHIRRIPO_PAE_IMAGE): export MEMORY_MASTER = $(W48_CHIRRIPO_PAE_MEMORY)
 $(W48_CHIRRIPO_PAE_BUILD)/% $(W48_CHIRRIPO_PAE_TARGETS) $(W48_CHIRRIPO_PAE_IMAGE): export LIBRARY_RECORD_DIR = $(abspath build/w48/libraries)

@@ -629,18 +629,25 @@ both blocks once it follows the derivative's outline and pin places.
      - 1,404.96 x 706.86 um
    * - west and east pins
      - level with the partition pins they meet
-     - the same rule; the partitions are 18.9 um lower, so the pins stand at
-       other heights (doc/integration_pins_w48.rst)
+     - the same rule and the base's order along each edge; the partitions
+       are 18.9 um lower, so the pins stand at other heights, and to keep the
+       order south of the taller reference SRAM, 74 of the 409 west pins stand
+       up to 198 um south of their level: ``u_quad3``'s first two channels
+       (``smp_i``, ``smp_q`` bits 144 to 167) below the reference pins, and
+       ``u_quad2``'s last channel packed below them
+       (doc/integration_pins_w48.rst)
    * - ``ref_i``, ``ref_q``
      - west, just south of the reference SRAM, 2,424.00 to 2,516.16 um
-     - west, just south of the taller reference SRAM, 2,169.12 to
-       2,260.32 um
+     - west, just south of the taller reference SRAM, 2,164.32 to
+       2,260.32 um, with ``ref_i[0]`` and ``ref_i[1]`` among ``smp_q[164]``
+       to ``smp_q[167]`` as in the base
    * - south pins
      - spread over the spine
      - the same places
    * - static IR drop, top
      - 0.192%
-     - 0.209%
+     - 0.279%, with the top's TopMetal1 straps at a 78 um pitch and its rail
+       vias two cuts wide (runs/release_4_0.rst)
 
 The power is the sign-off's, on the testbench's workload at the typical
 corner, as for the base. The current is the power over 1.20 V, in VDD and out
@@ -662,21 +669,21 @@ of VSS alike.
      - 0.004 mW
      - 13.8 mA
    * - ``chirripo_pae``, its own cells and the reference SRAM, 128 MHz
-     - 19.92 mW
+     - 20.07 mW
      - 0.006 mW
-     - 16.6 mA
+     - 16.7 mA
    * - ``chirripo_pae``, its own cells and the reference SRAM, 115.2 MHz
-     - 17.93 mW
+     - 18.06 mW
      - 0.006 mW
-     - 14.9 mA
+     - 15.1 mA
    * - ``chirripo_pae`` with its four partitions, 128 MHz
-     - 93.64 mW
+     - 93.79 mW
      - 0.020 mW
-     - 78.0 mA
+     - 78.2 mA
    * - ``chirripo_pae`` with its four partitions, 115.2 MHz
-     - 84.27 mW
+     - 84.41 mW
      - 0.020 mW
-     - 70.2 mA
+     - 70.3 mA
 
 What was not run and what stays open
 ------------------------------------

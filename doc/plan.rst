@@ -1436,7 +1436,16 @@ at the SRAM's pins, 596 um long and open only at its south end, overflowed
 next by one or two tracks on the vertical layers near that end; soft
 blockages in lanes of 8 um at a 20 um pitch, the first beside the pin
 clearance, keep 40% of it free of global placement, and the north and south
-regions' split counts the strip at 60% of its area.
+regions' split counts the strip at 60% of its area. The one to three edges
+over capacity that were left stood in gcell columns under TopMetal1 straps,
+whose stacked vias to every rail, five cuts wide, left those columns about 10
+of their 15 to 17 upright tracks; one strap pair also stood in the spine's
+busiest upright band beside the partitions. The derivative's rail vias are
+two cuts wide, its strap pitch is 78 um instead of 75.6 um, which moves that
+pair west of the band and the next one over the partitions, and its placer
+aims at 90% of the routing capacity instead of 100%. Global route then ends
+every pass with no edge over the adjusted capacity, and the stage fails
+otherwise.
 
 **The top's setup at placement.** In release 3.0 the placed top misses by
 -0.621 ns with an ideal clock, on a path from ``u_track_loop.corr_sample``
@@ -1477,7 +1486,9 @@ Clock tree, scan, spares and power grid
   Metal4 stripes like the 512x32's (VDD, VSS and VDDARRAY, 52 + 52 + 48), so
   the partition's Metal5 straps at a 25 um pitch cross them as in the base,
   and the top's upright TopMetal1 straps over the turned reference SRAM cross
-  its pins, now east to west, as in the base.
+  its pins, now east to west, as in the base. Changed after the first layouts
+  of record (top floorplan, above): the top's core grid has its TopMetal1
+  straps at a 78 um pitch and its rail vias two cuts wide.
 
 Verification
 ^^^^^^^^^^^^

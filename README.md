@@ -33,13 +33,14 @@ two samples a word, and the behaviour at every block port is the base's,
 cycle for cycle (doc/interface.rst, Derivative with 256x48 memories). Its
 reads keep the 0.39 ns floor with no clock lead (capture read +1.199 ns), its
 outlines are 5.7% and 5.1% smaller (993,110 and 5,096,163 um2), and it takes
-18.43 mW per partition and 93.64 mW in all at 128 MHz. The base block of
+18.43 mW per partition and 93.79 mW in all at 128 MHz. The base block of
 release 3.0 stays the product of record and keeps its layouts, held by the
 checksums of both levels. The derivative's files are in rtl/w48/, flow/w48/,
 designs/*_w48.json and signoff/*_w48*.toml, its targets start with `w48-`,
 and its record is runs/release_4_0.rst. Its figures below come from the
-sign-off runs of record of its layouts at commit c7e43f3, the release
-candidate (runs/signoff.csv).
+sign-off runs of record of its layouts at commit 6e09010, the release
+candidate (runs/signoff.csv); later commits change documents and run records
+only.
 
 | release | commit | what changed | masks changed | sign-off |
 |---|---|---|---|---|
@@ -49,7 +50,7 @@ candidate (runs/signoff.csv).
 | 2.0 | 9fe7b58 | a new footprint: the top laid out anew on a 120 um narrower outline, with the die-area goal of 5,400,000 um2; pins of the west and east edges at their heights, reference and south pins moved | all of the top; none of the partition | SIGNOFF PASS, `--release`, partition 30 checks, top 31 with the new die-area goal |
 | 2.1 | b0e87e7 | power recovered at both levels (partition 17.73 mW, block 88.88 mW, goals 18.2 and 96.6 mW); the same footprint, ports, function and timing targets | all of both levels (a new base for metal-only changes) | SIGNOFF PASS, `--release`, partition 30 checks, top 31 with both power goals |
 | 3.0 | 1909d42 | a 128 MHz grade: 7.8125 ns in both levels' constraints and design files, repairs held to the 5% floor; the same outlines, pins and function; also signed off at 115.2 MHz | all of both levels (a new base for metal-only changes) | SIGNOFF PASS, `--release`, at 7.8125 ns (partition 30 checks, top 31 with the period, die-area and power goals) and at 8.68 ns |
-| 4.0 | c7e43f3 | the derivative with 256x48 memories beside the base block, which keeps release 3.0's layouts (checksums of both levels) | none of the base; the derivative is new | SIGNOFF PASS, `--release`, for both blocks at both levels at 7.8125 ns and 8.68 ns; the derivative with its period, die-area and power goals |
+| 4.0 | 6e09010 | the derivative with 256x48 memories beside the base block, which keeps release 3.0's layouts (checksums of both levels) | none of the base; the derivative is new | SIGNOFF PASS, `--release`, for both blocks at both levels at 7.8125 ns and 8.68 ns; the derivative with its period, die-area and power goals |
 
 Earlier releases stay buildable from their commits:
 
@@ -92,30 +93,30 @@ each partition at its own sign-off's figure.
 
 | target | limit | measured at 128 MHz (7.8125 ns) | at 115.2 MHz (8.68 ns) | derivative with 256x48 memories | run |
 |---|---|---|---|---|---|
-| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | period goal 7.8125 ns (locked limit 8.68 ns), WNS at least +0.39 ns (5%) at each level and flat | partition +0.500 ns, top +0.527 ns, flat +0.500 ns | partition +1.368 ns, top +1.395 ns, flat +1.367 ns | partition +0.802 ns, top +0.678 ns, flat +0.679 ns; at 8.68 ns +1.669, +1.546, +1.546 ns | whole sign-off of each configuration, `make checks-flat`, `make checks-speed` (runs/release_3_0.rst) |
-| every path class of the plan, setup at slow | the same floor | worst: rotators +0.500 ns, reference SRAM read +0.526 ns, demodulators +0.662 ns | | worst: demodulators +0.679 ns, rotators +0.802 ns, reference SRAM read +0.987 ns, capture SRAM read +1.199 ns | `make checks-speed` (runs/speed_3_0.rst) |
-| hold at slow and fast, 50 ps uncertainty | WNS >= 0, flat +0.03 ns | partition +0.082 ns, top +0.117 ns, flat +0.082 ns (at fast) | the same | partition +0.062 ns, top +0.097 ns, flat +0.063 ns (at fast) | the same |
-| SRAM read register after its SRAM's clock, slow | 0.2 ns, so that the single-cycle reads keep the floor | 0.275 ns at least | the same | bound 0 ns (reads keep the floor with no lead); 0.293 ns at least | `make checks-flat` |
-| scan shift, 25 MHz | met | partition +9.064 ns, top +18.186 ns setup; 8 chains of 903 to 905 flops flush in simulation | the same | partition +19.021 ns, top +18.252 ns setup; 8 chains of 957 to 965 flops flush in simulation | sign-off, `make checks-scan` |
+| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | period goal 7.8125 ns (locked limit 8.68 ns), WNS at least +0.39 ns (5%) at each level and flat | partition +0.500 ns, top +0.527 ns, flat +0.500 ns | partition +1.368 ns, top +1.395 ns, flat +1.367 ns | partition +0.802 ns, top +0.776 ns, flat +0.768 ns; at 8.68 ns +1.669, +1.643, +1.635 ns | whole sign-off of each configuration, `make checks-flat`, `make checks-speed` (runs/release_3_0.rst) |
+| every path class of the plan, setup at slow | the same floor | worst: rotators +0.500 ns, reference SRAM read +0.526 ns, demodulators +0.662 ns | | worst: south inputs +0.768 ns, rotators +0.802 ns, demodulators +1.075 ns, capture SRAM read +1.199 ns, reference SRAM read +1.244 ns (runs/speed_4_0_w48.rst) | `make checks-speed` (runs/speed_3_0.rst) |
+| hold at slow and fast, 50 ps uncertainty | WNS >= 0, flat +0.03 ns | partition +0.082 ns, top +0.117 ns, flat +0.082 ns (at fast) | the same | partition +0.062 ns, top +0.100 ns, flat +0.063 ns (at fast) | the same |
+| SRAM read register after its SRAM's clock, slow | 0.2 ns, so that the single-cycle reads keep the floor | 0.275 ns at least | the same | bound 0 ns (reads keep the floor with no lead); 0.305 ns at least | `make checks-flat` |
+| scan shift, 25 MHz | met | partition +9.064 ns, top +18.186 ns setup; 8 chains of 903 to 905 flops flush in simulation | the same | partition +19.021 ns, top +18.253 ns setup; 8 chains of 957 to 965 flops flush in simulation | sign-off, `make checks-scan` |
 | update time, trigger to apply | 9,600 cycles | 8,946 at N = 40, 9,161 at N = 255 | the same | 8,946 at N = 40 (bench); equal to the base cycle for cycle at N = 40 and 255 (`make w48-lockstep`) | `make bench` (workload, settle255) |
-| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.967 ns at slow | the same | 1.913 ns at slow | `make checks-flat`, `make clock-reports` |
-| skew, flat over both levels | 0.7 ns | 0.407 ns at slow, 0.178 ns at fast | the same | 0.391 ns at slow, 0.196 ns at fast | the same |
-| partition pin latency against its budget | within 0.15 ns | 0.004 ns at slow, 0.015 ns at fast | the same | 0.012 ns at slow, 0.014 ns at fast | `make checks-flat`, doc/partition_budget.rst |
-| port registers against their mean arrival | 500 ps (with macros) | partition 0.055 ns, top 0.079 ns | the same | partition 0.052 ns, top 0.066 ns | sign-off `clocks` |
-| hold buffers | under 10% of standard-cell area | partition 2.99%, top 3.56% | | partition 4.06%, top 2.58% | `make checks-hold` |
+| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.967 ns at slow | the same | 1.922 ns at slow | `make checks-flat`, `make clock-reports` |
+| skew, flat over both levels | 0.7 ns | 0.407 ns at slow, 0.178 ns at fast | the same | 0.403 ns at slow, 0.222 ns at fast | the same |
+| partition pin latency against its budget | within 0.15 ns | 0.004 ns at slow, 0.015 ns at fast | the same | 0.017 ns at slow, 0.015 ns at fast | `make checks-flat`, doc/partition_budget.rst |
+| port registers against their mean arrival | 500 ps (with macros) | partition 0.055 ns, top 0.079 ns | the same | partition 0.052 ns, top 0.072 ns | sign-off `clocks` |
+| hold buffers | under 10% of standard-cell area | partition 2.99%, top 3.56% | | partition 4.06%, top 3.40% | `make checks-hold` |
 | utilization per partition | 52% +/- 2 | 51.50% with spares | | 52.86% with spares | sign-off `placement`, `make checks-utilization` |
 | channels between partitions | 20 um or less | 10.08 um | | 10.08 um | `make checks-utilization` |
 | the top's outline | die 5,400,000 um2 at most, 1.55 to 1.67 times as tall as wide | 5,367,550 um2 (1,815.84 x 2,955.96 um), 1.628 | | 5,096,163 um2 (1,769.28 x 2,880.36 um), 1.628 | sign-off `goals`, `make checks-utilization` |
-| static IR drop | 1.5% per level (3% in all) | partition 0.030%, top 0.192% | partition 0.027%, top 0.173% | partition 0.034%, top 0.209%; at 8.68 ns 0.030%, 0.188% | sign-off `ir` |
+| static IR drop | 1.5% per level (3% in all) | partition 0.030%, top 0.192% | partition 0.027%, top 0.173% | partition 0.034%, top 0.279%; at 8.68 ns 0.030%, 0.251% | sign-off `ir` |
 | DRC, LVS | clean, no waiver | partition clean, top clean (the kit's main rules) | the same layouts | partition clean, top clean (the kit's main rules) | sign-off `drc`, `lvs` |
 | coverage | 90% of lines and branches | 100% and 100% after written exclusions | the same | 100% and 94.4% (partition), 100% and 100% (top) after written exclusions | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 19 of 20 | | top 28 of 30, 17 of 20; partition 27 of 30, 19 of 20; the survivors that a port can see fail the partition lockstep | sign-off `mutants` (runs/release_3_0.rst) |
 | die area goals | 1,054,000 and 5,723,000 um2 (locked), 5,400,000 um2 (release 2.0) | 1,053,455 and 5,367,550 um2 | the same | 993,110 and 5,096,163 um2, against goals at those figures (the plan's) | sign-off `goals` |
-| power on the workload, typical | 20.2 mW per partition, 107.3 mW with the four partitions (release 2.1's goals at 128 MHz); 18.2 and 96.6 mW at 115.2 MHz | partition 19.763 mW, block 99.491 mW | partition 17.787 mW, block 89.544 mW | partition 18.430 mW, block 93.636 mW (goals 19.2 and 97.0 mW); at 115.2 MHz 16.587 and 84.274 mW (goals 17.3 and 87.3 mW) | sign-off `power` and `goals`, `make power-breakdown` (runs/power_3_0.rst) |
-| cells | about 17,000 per partition, 14,000 top, 82,000 placed in all | 16,964 per partition, 27,610 top, 95,466 in all, 1,677 spares among them (routed, without fill) | | 18,022 per partition, 27,308 top, 99,396 in all, 1,729 spares among them | `make cell-counts` |
-| top's setup at placement, ideal clock | about 5% of the period (-0.39 ns) | -0.621 ns, not met (see the open list) | | +0.550 ns, met (a setup repair on the placed database) | `make chirripo_pae-place` (runs/release_3_0.rst) |
-| spare cells within reach of every register | one of each kind within 150 um | met at both levels, placed and final: at most 139.0 um in the partition and 146.0 um at the top; spare flops on the clock tree at both levels | | met at both levels: at most 143.6 um in the partition and 143.7 um at the top | `make pae_quad-checks`, `make chirripo_pae-checks` |
-| metal-only change on the routed top | masks as few as the change needs | the probe list: 0 cells added, Metal1 to Metal3 and Via1, Via2 changed, the eight upper masks kept | | the probe list on island 04: Metal1 to Metal3 and Via1, Via2 changed | `make chirripo_pae-patch-checks` |
+| power on the workload, typical | 20.2 mW per partition, 107.3 mW with the four partitions (release 2.1's goals at 128 MHz); 18.2 and 96.6 mW at 115.2 MHz | partition 19.763 mW, block 99.491 mW | partition 17.787 mW, block 89.544 mW | partition 18.430 mW, block 93.787 mW (goals 19.2 and 97.0 mW); at 115.2 MHz 16.587 and 84.411 mW (goals 17.3 and 87.3 mW) (runs/power_4_0_w48.rst) | sign-off `power` and `goals`, `make power-breakdown` (runs/power_3_0.rst) |
+| cells | about 17,000 per partition, 14,000 top, 82,000 placed in all | 16,964 per partition, 27,610 top, 95,466 in all, 1,677 spares among them (routed, without fill) | | 18,022 per partition, 27,445 top, 99,533 in all, 1,729 spares among them | `make cell-counts` |
+| top's setup at placement, ideal clock | about 5% of the period (-0.39 ns) | -0.621 ns, not met (see the open list) | | +0.618 ns, met (a setup repair on the placed database) | `make chirripo_pae-place` (runs/release_3_0.rst) |
+| spare cells within reach of every register | one of each kind within 150 um | met at both levels, placed and final: at most 139.0 um in the partition and 146.0 um at the top; spare flops on the clock tree at both levels | | met at both levels: at most 143.6 um in the partition and 146.1 um at the top | `make pae_quad-checks`, `make chirripo_pae-checks` |
+| metal-only change on the routed top | masks as few as the change needs | the probe list: 0 cells added, Metal1 to Metal3 and Via1, Via2 changed, the eight upper masks kept | | the probe list on island 30: Metal1 to Metal3 and Via1, Via2 changed | `make chirripo_pae-patch-checks` |
 
 The sizes are COEF_WIDTH = 14, the accepted width whose partition comes
 nearest 17,000 cells. The top is 13,000 cells over its estimate, because the
@@ -173,7 +174,7 @@ record, and `signoff run --early` at both its levels. It took about
 | `make w48-pae_quad-route`, `make w48-chirripo_pae-final` | the derivative's levels to GDS in `build/w48/` (also `-place`, `-views`, `-checks`, `-checks-faults`, `-early`, `-identity`, and `-patch`, `-patch-checks`, `-patch-faults` at the top) |
 | `make w48-lockstep`, `make w48-partition-lockstep` | the derivative against the base in lockstep from X, every output port after every edge, at the block and at the partition (where the two listed differences are masked word by word); `-bad` runs each on its planted faults |
 | `make w48-unit`, `make w48-unit-bad` | unit testbenches of the derivative's channel and reference capture: packing and splitting, held half at reset, first read after reset, the read tag; each check failing on a fault of its own |
-| `make w48-checks`, `make w48-checks-bad`, `make w48-power-breakdown`, `make w48-handoff` | the project's own checks, power breakdown and hand-off set of the derivative, as the base's |
+| `make w48-checks`, `make w48-checks-bad`, `make w48-power-breakdown`, `make w48-handoff`, `make w48-checks-antenna` | the project's own checks, power breakdown, hand-off set and stricter antenna analysis of the derivative, as the base's; the derivative's top also checks its pins' order on every edge against the base's (flow/chirripo_pae_pin_order.txt, written by `make chirripo_pae-pin-order-record`) and stops before detailed routing where global route's last pass leaves an edge over capacity |
 | `make w48-images`, `make w48-doc-pins` | the derivative's pictures and its pin tables (doc/integration_pins_w48.rst) |
 | `make chirripo_pae-identity` | the base top's final DEF and GDS against release 3.0's checksums (flow/chirripo_pae_3_0.sha256) |
 | `make content-check`, `make content-check-bad` | every tracked file touched with none of make signoff's layout stages redone, a changed constraint rerunning only the stages that read it, and the check failing on a stage judged by date |
@@ -208,10 +209,16 @@ reviewed before its RTL and layouts (rows W1 to W10 of
 doc/design_review.rst), signed off at both levels at 7.8125 and 8.68 ns with
 its period, die-area and power goals; its lockstep with the base at the
 block and the partition and its unit testbenches, each with planted faults;
-its top placed at +0.550 ns with an ideal clock; ECO margins checked
-against its own layouts' extraction gaps; identity records of its levels for
-later metal-only changes; the base top's final DEF and GDS held to release
-3.0's checksums beside the partition's (runs/release_4_0.rst).
+its top placed at +0.618 ns with an ideal clock; its top's pins in the base's
+order on every edge, held by a check against a record of the base's layout
+(row W11, found after the first record); its top's global route with no
+gcell edge over the adjusted capacity on any pass, where the first layout of
+record had 72 tracks on 43 edges and release 3.0 has 6 on 5, with a gate
+that stops the flow before detailed routing otherwise; ECO margins set
+from its own layouts' extraction gaps; the stricter antenna analysis on its
+top; identity records of its levels for later metal-only changes; the base
+top's final DEF and GDS held to release 3.0's checksums beside the
+partition's (runs/release_4_0.rst).
 
 Open, or weak, in the derivative:
 
@@ -225,13 +232,15 @@ Open, or weak, in the derivative:
   held still outside the capture (runs/release_4_0.rst, trial 1).
 - The partition's hold buffers take 4.06%, over the plan's 4%, on the
   256x48's larger data-pin hold; its hold is +0.062 ns (base +0.082 ns).
-- The top's IR drop rose to 0.209% (base 0.192%), on VSS at a west input
-  buffer just below the reference SRAM (12.9, 2,256.9 um); the grid is the
-  base's, and the rise was not broken down.
-- The top's global route ends with 72 tracks over the adjusted capacity on
-  43 edges, all with free tracks, at the reference SRAM's south-west corner;
-  detailed routing is clean. Release 3.0 had 6 tracks on 5 edges, and this
-  release was to end that. No fix was tried (runs/release_4_0.rst).
+- The top's IR drop is 0.279% (base 0.192%), on VDD at a west input buffer
+  near the south-west corner. Its rail vias are two cuts wide to free
+  routing tracks under the straps; that they cause the rise is reasoned, not
+  measured by a layout with the base's vias.
+- 48 of the top's west sample pins stand 112 to 198 um south of the
+  partition pins they feed, so that the west edge keeps the base's order
+  south of the taller reference SRAM (doc/integration_pins_w48.rst).
+- The stricter antenna analysis of the top found a worst metal ratio of
+  199.8 against the limit of 200: met, with no room.
 - The top's placement repair met the target, but the base's worst path at
   placement was not present in the derivative's netlist, so the base's cause
   itself was not mended; the base keeps -0.621 ns.
@@ -239,12 +248,8 @@ Open, or weak, in the derivative:
   see: the tag cleared only during captures, the SRAM's read enable tied
   high, an address gate always open; they change only the number of accesses
   or the SRAM's output during a write.
-- The stricter antenna deck ran on the base's top only.
-- The clean-clone release run of c7e43f3 gave SIGNOFF PASS on 7 of the 8
-  configurations with every figure as recorded and all four layout
-  identities; the derivative's top at 8.68 ns, the own checks and the
-  hand-off had not finished in it (runs/release_4_0.rst), so its record is
-  incomplete.
+- The read-chain hold-buffer trace (82 against the base's 192) was a script
+  run by hand, not a make target.
 
 Closed in release 3.0: the 128 MHz grade, signed off at 7.8125 ns at both
 levels with the period, die-area and power goals met, and the same layouts

@@ -234,8 +234,8 @@ Open, or weak, in the derivative:
   256x48's larger data-pin hold; its hold is +0.062 ns (base +0.082 ns).
 - The top's IR drop is 0.279% (base 0.192%), on VDD at a west input buffer
   near the south-west corner. Its rail vias are two cuts wide to free
-  routing tracks under the straps; that they cause the rise is reasoned, not
-  measured by a layout with the base's vias.
+  routing tracks under the straps; a trial layout with five-cut vias read
+  0.122% in the sign-off's IR check alone (runs/release_4_0.rst).
 - 48 of the top's west sample pins stand 112 to 198 um south of the
   partition pins they feed, so that the west edge keeps the base's order
   south of the taller reference SRAM (doc/integration_pins_w48.rst).

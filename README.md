@@ -40,7 +40,10 @@ designs/*_w48.json and signoff/*_w48*.toml, its targets start with `w48-`,
 and its record is runs/release_4_0.rst. Its figures below come from the
 sign-off runs of record of its layouts at commit 6e09010, the release
 candidate (runs/signoff.csv); later commits change documents and run records
-only.
+only. A clean clone of 6e09010 rebuilt all four layouts to their checksums
+and gave SIGNOFF PASS with the lock compared on all eight configurations,
+every figure as recorded, with the own checks, both hand-off sets and their
+read-back (runs/release_4_0.rst, Clean-clone release run).
 
 | release | commit | what changed | masks changed | sign-off |
 |---|---|---|---|---|
@@ -50,7 +53,7 @@ only.
 | 2.0 | 9fe7b58 | a new footprint: the top laid out anew on a 120 um narrower outline, with the die-area goal of 5,400,000 um2; pins of the west and east edges at their heights, reference and south pins moved | all of the top; none of the partition | SIGNOFF PASS, `--release`, partition 30 checks, top 31 with the new die-area goal |
 | 2.1 | b0e87e7 | power recovered at both levels (partition 17.73 mW, block 88.88 mW, goals 18.2 and 96.6 mW); the same footprint, ports, function and timing targets | all of both levels (a new base for metal-only changes) | SIGNOFF PASS, `--release`, partition 30 checks, top 31 with both power goals |
 | 3.0 | 1909d42 | a 128 MHz grade: 7.8125 ns in both levels' constraints and design files, repairs held to the 5% floor; the same outlines, pins and function; also signed off at 115.2 MHz | all of both levels (a new base for metal-only changes) | SIGNOFF PASS, `--release`, at 7.8125 ns (partition 30 checks, top 31 with the period, die-area and power goals) and at 8.68 ns |
-| 4.0 | 6e09010 | the derivative with 256x48 memories beside the base block, which keeps release 3.0's layouts (checksums of both levels) | none of the base; the derivative is new | SIGNOFF PASS, `--release`, for both blocks at both levels at 7.8125 ns and 8.68 ns; the derivative with its period, die-area and power goals |
+| 4.0 | 6e09010 | the derivative with 256x48 memories beside the base block, which keeps release 3.0's layouts (checksums of both levels) | none of the base; the derivative is new | SIGNOFF PASS, `--release` with the lock compared, for both blocks at both levels at 7.8125 ns and 8.68 ns (partitions 30 checks, tops 31); the derivative with its period, die-area and power goals; from a clean clone with `make signoff` and `make handoff` (runs/release_4_0.rst) |
 
 Earlier releases stay buildable from their commits:
 
@@ -218,7 +221,9 @@ that stops the flow before detailed routing otherwise; ECO margins set
 from its own layouts' extraction gaps; the stricter antenna analysis on its
 top; identity records of its levels for later metal-only changes; the base
 top's final DEF and GDS held to release 3.0's checksums beside the
-partition's (runs/release_4_0.rst).
+partition's; and the clean-clone release run of both blocks, all eight
+sign-offs with the lock compared, the own checks and both hand-off sets
+(runs/release_4_0.rst).
 
 Open, or weak, in the derivative:
 

@@ -854,9 +854,10 @@ listed here with its check.
      - ``make checks-flat`` on the derivative (sram lead at 0 ns, with a
        planted case that needs 1.0 ns); sign-off ``slack`` of
        ``pae_quad-w48``
-     - run: flat check with the lead held to 0 ns, least lead 0.293 ns;
-       capture read +1.199 ns and reference read +0.987 ns at 7.8125 ns
-       (``make w48-checks``)
+     - run: flat check with the lead held to 0 ns, least lead 0.305 ns;
+       capture read +1.199 ns and reference read +1.244 ns at 7.8125 ns
+       (``make w48-checks`` on the layouts of record; the first top of
+       record: 0.293 ns and +0.987 ns)
    * - W6
      - medium
      - The write side is worse, not equal. ``A_DIN`` hold at slow is
@@ -876,7 +877,7 @@ listed here with its check.
        10% of cell area (base 2.45%); ``make checks-utilization``
        (52 +/- 2%)
      - run: sign-off hold +0.062 ns at the partition (on ``A_DIN[47]``),
-       +0.097 ns at the top, flat +0.063 ns; hold buffers 4.06% and 2.58%,
+       +0.100 ns at the top, flat +0.063 ns; hold buffers 4.06% and 3.40%,
        over the plan's 4% in the partition; utilization 52.86%
    * - W7
      - medium
@@ -932,7 +933,7 @@ listed here with its check.
      - run: the first layout read 20.086 mW, over the goal, because the data
        pins' energy per toggle, which this row and the plan both left out,
        cost about 0.19 mW an SRAM; with the pins held still outside the
-       capture the partition reads 18.430 mW and the block 93.636 mW
+       capture the partition reads 18.430 mW and the block 93.787 mW
        (runs/release_4_0.rst)
    * - W10
      - low

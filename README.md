@@ -43,7 +43,8 @@ candidate (runs/signoff.csv); later commits change documents and run records
 only. A clean clone of 6e09010 rebuilt all four layouts to their checksums
 and gave SIGNOFF PASS with the lock compared on all eight configurations,
 every figure as recorded, with the own checks, both hand-off sets and their
-read-back (runs/release_4_0.rst, Clean-clone release run).
+read-back (runs/release_4_0.rst, Clean-clone release run). CI on a clean
+clone passed in 338 s.
 
 | release | commit | what changed | masks changed | sign-off |
 |---|---|---|---|---|

@@ -54,6 +54,13 @@ LAYOUT_SCRIPT = $(PINNED) $(LAYOUT) -exit -no_init -threads $(THREADS)
 ROUTE_OVERFLOW_FAULT = tools/logs/grt_overflow_excerpt.log
 check_route_overflow = python3 tools/route_overflow.py $(1)
 
+# Every routed net keeps ANTENNA_RATIO_MARGIN percent below its antenna
+# limits, by the router's own verbose report of each net's ratios ($(1)).
+# The report excerpt is the check's planted fault.
+ANTENNA_MARGIN_CHECK = tools/antenna_margin.py
+ANTENNA_MARGIN_FAULT = tools/logs/antenna_margin_excerpt.rpt
+check_antenna_margin = python3 $(ANTENNA_MARGIN_CHECK) --margin $(ANTENNA_RATIO_MARGIN) $(1)
+
 # simulation and equivalence
 SIMULATE = $(PINNED) $(SIMULATOR) sim
 PROVE_EQUAL = $(PINNED) $(EQUIVALENCE) --config

@@ -28,6 +28,7 @@ include flow/images.mk
 include flow/w48/chirripo_pae/chirripo_pae.mk
 include flow/w48_images.mk
 include flow/w48_checks.mk
+include flow/layout_gates.mk
 
 .PHONY: all model cases bench ci signoff clean
 

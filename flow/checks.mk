@@ -223,28 +223,11 @@ checks-reset-bad:
 	  | tee $(CHECK_DIR)/bad/reset.log)
 	grep -q '^MISS cmd_ready unknown' $(CHECK_DIR)/bad/reset.log
 
-# The stricter antenna deck on the merged top layout. It runs on one core for
-# over 20 minutes, so it stays out of the checks target.
-ANTENNA_GDS ?= build/chirripo_pae/chirripo_pae.gds
-ANTENNA_LIMIT ?= 200
-ANTENNA_TIMEOUT = 120
-
-.PHONY: checks-antenna checks-antenna-bad
-
-checks-antenna:
-	python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top chirripo_pae --out $(CHECK_DIR)/antenna \
-	  --limit $(ANTENNA_LIMIT) --timeout $(ANTENNA_TIMEOUT) \
-	  --def $(CHECK_TOP_DEF) --block-def pae_quad=$(CHECK_QUAD_DEF) --lef $(CHECK_LEFS)
-
-checks-antenna-bad:
-	mkdir -p $(CHECK_DIR)/bad
-	! (set -o pipefail; python3 scripts/antenna_strict.py --plant --top planted --out $(CHECK_DIR)/bad/antenna \
-	  | tee $(CHECK_DIR)/bad/antenna.log)
-	test $$(grep -c '^MISS metal ratio 397.6 ' $(CHECK_DIR)/bad/antenna.log) = 2
-	test $$(grep -c '^MISS' $(CHECK_DIR)/bad/antenna.log) = 2
-	! (set -o pipefail; python3 scripts/antenna_strict.py --plant --top planted --timeout 0.001 \
-	  --out $(CHECK_DIR)/bad/antenna_time | tee $(CHECK_DIR)/bad/antenna_time.log)
-	grep -q '^FAIL antenna_strict: the deck did not finish' $(CHECK_DIR)/bad/antenna_time.log
+# The stricter antenna analysis of the top's GDS (scripts/antenna_strict.py,
+# make checks-antenna) was retired in release 4.1: it built a changed copy of
+# the kit's deck to judge a rule that the sign-off's antenna check already
+# judges. The router's repair now keeps each net 10% below its limits, which
+# make antenna-margin checks on the router's own report (flow/layout_gates.mk).
 
 # Clock reports of the partition alone, the top with the partitions by their
 # views, and both levels flat, at slow and fast: insertion and spread over

@@ -17,6 +17,17 @@ ECO_SETUP_MARGIN ?= 0.5
 ECO_HOLD_MARGIN ?= 0.07
 ECO_ROUNDS ?= 2
 
+# Antenna repair in the stage keeps every net 10% below its limits, in up to
+# three rounds of repair and detailed routing; the margin check reads the
+# router's own report of each net's ratios.
+ANTENNA_RATIO_MARGIN ?= 10
+ANTENNA_ROUNDS ?= 3
+ECO_ANTENNA_CELL = sg13g2_antennanp
+
+# what the stage reads besides its database and constraints
+ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/routed_edit.tcl flow/scripts/route_adjustments.tcl \
+	flow/eco.mk $(ANTENNA_MARGIN_CHECK)
+
 # $(1) variant
 define eco_prepare
 	mkdir -p $(ORFS_DIR)/results/ihp-sg13g2/$(LEVEL)/$(1)
@@ -28,6 +39,9 @@ endef
 eco_command = ECO_SOURCE=$(abspath $(ORFS_RESULTS))/5_route.odb \
 	ECO_OUTPUT=$(abspath $(ORFS_DIR))/results/ihp-sg13g2/$(LEVEL)/$(1)/5_route.odb \
 	ECO_REPORT=$(abspath $(BUILD_DIR))/$(1)_report.txt ECO_SDC="$(2)" \
+	ECO_ANTENNA_REPORT=$(abspath $(BUILD_DIR))/$(1)_antennas.rpt ECO_ANTENNA_CELL=$(ECO_ANTENNA_CELL) \
+	ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
+	ANTENNA_MARGIN_CHECK=$(abspath $(ANTENNA_MARGIN_CHECK)) \
 	$(ORFS_MAKE) FLOW_VARIANT=$(1) RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run \
 	> $(BUILD_DIR)/$(1).log 2>&1
 

@@ -80,19 +80,28 @@ chirripo_pae-patch-faults: $(PATCH_DEF) $(CHIRRIPO_PAE_FINAL_DEF) $(PAE_QUAD_VIE
 	grep -q '^FAIL masks to keep that changed: Metal2$$' $(CHECK_DIR)/bad/patch/kept.log
 	sed -n 's/^FAIL /planted fault reported, Metal2 to be kept: /p' $(CHECK_DIR)/bad/patch/kept.log
 	sed '0,/ cell (/s/ cell (/ cell  (/' build/pae_quad/pae_quad_typ.lib > $(CHECK_DIR)/bad/patch/pae_quad_typ.lib
-	! python3 scripts/layout_identity.py --expect flow/pae_quad_3_0.sha256 $(CHECK_DIR)/bad/patch/pae_quad_typ.lib \
+	! python3 scripts/layout_identity.py --expect $(PAE_QUAD_RECORD) $(CHECK_DIR)/bad/patch/pae_quad_typ.lib \
 	  > $(CHECK_DIR)/bad/patch/identity.log
 	grep -q '^FAIL .*pae_quad_typ.lib: differs from the record$$' $(CHECK_DIR)/bad/patch/identity.log
 	sed 's/^FAIL /planted fault reported: /' $(CHECK_DIR)/bad/patch/identity.log | head -1
 
-# The partition's layout and views are release 3.0's, and
-# flow/pae_quad_3_0.sha256 holds their checksums (GDS with dates zeroed), so
-# that a rebuild shows the layout repeating exactly.
+# The partition's layout and views are release 4.1's, and PAE_QUAD_RECORD
+# holds their checksums (GDS with dates zeroed), so that a rebuild shows the
+# layout repeating exactly. Release 3.0's record, flow/pae_quad_3_0.sha256,
+# stays as history; its commit rebuilds to it.
+PAE_QUAD_RECORD = flow/pae_quad_4_1.sha256
+CHIRRIPO_PAE_RECORD = flow/chirripo_pae_4_1.sha256
 PAE_QUAD_IDENTITY_FILES = pae_quad_final.def pae_quad.gds pae_quad.lef pae_quad_slow.lib pae_quad_typ.lib pae_quad_fast.lib
 pae_quad-identity: $(PAE_QUAD_FINAL_DEF) $(PAE_QUAD_GDS) $(PAE_QUAD_VIEWS)
-	python3 scripts/layout_identity.py --expect flow/pae_quad_3_0.sha256 $(addprefix build/pae_quad/,$(PAE_QUAD_IDENTITY_FILES))
+	python3 scripts/layout_identity.py --expect $(PAE_QUAD_RECORD) $(addprefix build/pae_quad/,$(PAE_QUAD_IDENTITY_FILES))
 
-# the top's final DEF and GDS of release 3.0, held the same way
-.PHONY: chirripo_pae-identity
+# the top's final DEF and GDS of release 4.1, held the same way
+.PHONY: chirripo_pae-identity pae_quad-identity-record chirripo_pae-identity-record
 chirripo_pae-identity: $(CHIRRIPO_PAE_FINAL_DEF) $(CHIRRIPO_PAE_GDS)
-	python3 scripts/layout_identity.py --expect flow/chirripo_pae_3_0.sha256 $^
+	python3 scripts/layout_identity.py --expect $(CHIRRIPO_PAE_RECORD) $^
+
+pae_quad-identity-record: $(PAE_QUAD_FINAL_DEF) $(PAE_QUAD_GDS) $(PAE_QUAD_VIEWS)
+	python3 scripts/layout_identity.py --write --expect $(PAE_QUAD_RECORD) $(addprefix build/pae_quad/,$(PAE_QUAD_IDENTITY_FILES))
+
+chirripo_pae-identity-record: $(CHIRRIPO_PAE_FINAL_DEF) $(CHIRRIPO_PAE_GDS)
+	python3 scripts/layout_identity.py --write --expect $(CHIRRIPO_PAE_RECORD) $^

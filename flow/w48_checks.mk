@@ -59,11 +59,6 @@ w48-checks:
 w48-checks-bad:
 	$(MAKE) --no-print-directory $(W48_CHECKS_SETTINGS) checks-speed-bad checks-flat-bad checks-hold-bad checks-utilization-bad checks-scan-bad checks-reset-bad
 
-# the stricter antenna analysis of the derivative's merged top layout
-.PHONY: w48-checks-antenna
-w48-checks-antenna:
-	$(MAKE) --no-print-directory $(W48_CHECKS_SETTINGS) ANTENNA_GDS=$(W48_CHECKS_TOP_BUILD)/chirripo_pae.gds checks-antenna
-
 w48-clock-reports:
 	$(MAKE) --no-print-directory $(W48_CHECKS_SETTINGS) clock-reports
 

@@ -13,7 +13,8 @@
 # planted faults, and its partition's flow with the same checks, equivalence
 # and identity, the early checks of both its levels, and its top's placement
 # with its checks (the base's pin order among them) and their planted faults,
-# the global route gate's among them
+# the global route gate's among them; the planted faults of the antenna
+# margin, the clock-tree record and the hold-buffer trace
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -64,7 +65,8 @@ make pae_quad-place pae_quad-checks pae_quad-checks-faults pae_quad-equivalence 
   chirripo_pae-patch chirripo_pae-patch-checks chirripo_pae-patch-faults \
   checks-utilization checks-utilization-bad content-check content-check-bad \
   w48-pae_quad-place w48-pae_quad-checks w48-pae_quad-checks-faults w48-pae_quad-equivalence w48-pae_quad-early \
-  w48-pae_quad-identity w48-chirripo_pae-early w48-chirripo_pae-checks w48-chirripo_pae-checks-faults > "$out/layout.log" 2>&1 || layout_status=$?
+  w48-pae_quad-identity w48-chirripo_pae-early w48-chirripo_pae-checks w48-chirripo_pae-checks-faults \
+  antenna-margin-fault cts-identity-fault hold-trace-bad > "$out/layout.log" 2>&1 || layout_status=$?
 
 function_status=0
 wait "$function_pid" || function_status=$?

@@ -2,9 +2,11 @@
 # release sign-off: both levels of the base and of the derivative with
 # 256x48 memories from a clean build to GDS through the ECO stage, each
 # level's identity with its record and the metal-only patch machinery on
-# each top, then the sign-off command on each level with the release bars at
-# both rates, the project's own checks of both blocks, the power breakdowns,
-# the library record and the stricter antenna analysis of both tops
+# each top, the route gate, the antenna margin, the clock-tree record and the
+# read chain's hold-buffer trace of all levels with their planted faults, then
+# the sign-off command on each level with the release bars at both rates, the
+# project's own checks of both blocks, the power breakdowns and the library
+# record. The kit's whole DRC deck runs after this, as make drc-extra.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,10 +31,9 @@ make pae_quad-place pae_quad-route pae_quad-views pae_quad-checks build/pae_quad
 }
 grep -E '^(eco|patch:|south|same|masks changed|used|PASS|FAIL|planted)' "$out/layout.log"
 
-# The antenna deck runs on one core, beside the sign-off runs, on the base's
-# top and then on the derivative's.
-(make checks-antenna && make w48-checks-antenna) > "$out/antenna.log" 2>&1 &
-antenna_pid=$!
+make route-gates antenna-margin antenna-margin-fault cts-identity cts-identity-fault hold-trace hold-trace-bad \
+  > "$out/gates.log" 2>&1 || status=1
+grep -E '^(pae_quad|chirripo_pae|w48|antenna|changed|hold_trace|PASS|FAIL|planted)' "$out/gates.log"
 
 # the 128 MHz grade, then the same layouts at the specification's 115.2 MHz,
 # for the base and then the derivative
@@ -56,6 +57,4 @@ make THREADS="$threads" CPUS="$cpus" w48-checks w48-checks-bad w48-clock-reports
 grep -E '^(PASS|FAIL|MISS|planted)' "$out/w48_checks.log" || true
 tail -1 "$out/w48_checks.log"
 
-wait "$antenna_pid" || status=1
-grep -E '^(PASS|FAIL|MISS)' "$out/antenna.log" || tail -5 "$out/antenna.log"
 exit "$status"

@@ -12,11 +12,6 @@ gds = "build/chirripo_pae/chirripo_pae.gds"
 figure = "die_area_um2"
 max = 5400000
 
-[decks]
-# as at a release of over 10,000 cells; the extra rules took over 20 minutes
-# on one core each on a single partition
-extra_rules = false
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

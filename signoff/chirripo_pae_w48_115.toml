@@ -34,3 +34,9 @@ lef = "$quad/pae_quad.lef"
 gds = "$quad/pae_quad.gds"
 lib = { slow = "$quad/pae_quad_slow.lib", typical = "$quad/pae_quad_typ.lib", fast = "$quad/pae_quad_fast.lib" }
 report = "build/signoff/pae_quad-w48-115/report.json"
+
+[decks]
+# As at a release of over 10,000 cells. The kit's extra rules run in a
+# configuration of their own, signoff/*_drc_extra.toml, through
+# make drc-extra.
+extra_rules = false

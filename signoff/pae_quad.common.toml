@@ -4,11 +4,6 @@ synth = "build/pae_quad/synth/pae_quad.v"
 def = "build/pae_quad/pae_quad_final.def"
 gds = "build/pae_quad/pae_quad.gds"
 
-[decks]
-# as at a release of over 10,000 cells; the extra rules took over 20 minutes
-# on one core each at this size
-extra_rules = false
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

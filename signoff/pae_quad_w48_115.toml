@@ -27,3 +27,9 @@ vars = { SMP_PERIOD = "8.68" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/pae_quad_shift.sdc"]
+
+[decks]
+# As at a release of over 10,000 cells. The kit's extra rules run in a
+# configuration of their own, signoff/*_drc_extra.toml, through
+# make drc-extra.
+extra_rules = false

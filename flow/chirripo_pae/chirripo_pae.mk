@@ -6,6 +6,7 @@ CHIRRIPO_PAE_NETLIST = build/chirripo_pae/synth/chirripo_pae.v
 CHIRRIPO_PAE_ORFS_RESULTS = build/chirripo_pae/orfs/results/ihp-sg13g2/chirripo_pae/base
 CHIRRIPO_PAE_PLACED_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/3_place.odb
 CHIRRIPO_PAE_CTS_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/4_cts.odb
+CHIRRIPO_PAE_GRT_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/5_1_grt.odb
 CHIRRIPO_PAE_ROUTED_ODB = $(CHIRRIPO_PAE_ORFS_RESULTS)/5_route.odb
 CHIRRIPO_PAE_ECO_RESULTS = build/chirripo_pae/orfs/results/ihp-sg13g2/chirripo_pae/eco
 CHIRRIPO_PAE_ECO_ODB = $(CHIRRIPO_PAE_ECO_RESULTS)/5_route.odb
@@ -22,6 +23,10 @@ CHIRRIPO_PAE_CTS_SCRIPTS = flow/scripts/chirripo_pae_clock_pre.tcl flow/scripts/
   constraints/pae_quad_budget.sdc
 CHIRRIPO_PAE_ROUTE_SCRIPTS = flow/scripts/chirripo_pae_antenna.tcl flow/scripts/chirripo_pae_route_check.tcl \
   flow/scripts/chirripo_pae_fastroute.tcl
+# the tops' hook before global routing, with the routing stage's layer
+# adjustments
+CHIRRIPO_PAE_TOP_ROUTE_SCRIPTS = $(CHIRRIPO_PAE_ROUTE_SCRIPTS) flow/scripts/chirripo_pae_route_pre.tcl \
+  flow/scripts/route_adjustments.tcl
 CHIRRIPO_PAE_SDC = constraints/chirripo_pae_func.sdc constraints/chirripo_pae_shift.sdc
 QUAD_DIR ?= $(abspath build/pae_quad)
 QUAD_ABSTRACT = $(QUAD_DIR)/pae_quad.lef $(QUAD_DIR)/pae_quad_slow.lib $(QUAD_DIR)/pae_quad_fast.lib
@@ -89,13 +94,22 @@ $(CHIRRIPO_PAE_CTS_ODB): $(CHIRRIPO_PAE_PLACED_ODB) $(call content,$(CHIRRIPO_PA
 	$(call chirripo_pae_stage,3_place.odb 3_place.sdc,cts,4 5 6,cts)
 	grep -E '^(trunk|partition|registers|delay)' $(BUILD_DIR)/cts.log
 
-# antenna cells, global and detailed routing, on the database with the tree
-$(CHIRRIPO_PAE_ROUTED_ODB): $(CHIRRIPO_PAE_CTS_ODB) $(call content,$(CHIRRIPO_PAE_ROUTE_SCRIPTS))
-	$(call chirripo_pae_stage,4_cts.odb 4_cts.sdc,route,5 6,route)
-	grep -E '^(antenna|global route)' $(BUILD_DIR)/route.log
+# antenna cells and global routing, on the database with the tree; detailed
+# routing follows as a stage of its own, and only once global routing's last
+# pass leaves no gcell edge over its adjusted capacity
+$(CHIRRIPO_PAE_GRT_ODB): $(CHIRRIPO_PAE_CTS_ODB) $(call content,$(CHIRRIPO_PAE_TOP_ROUTE_SCRIPTS))
+	$(call chirripo_pae_stage,4_cts.odb 4_cts.sdc,grt,5 6,grt)
+	grep -E '^(antenna|global route|routing stage)' $(BUILD_DIR)/grt.log
+	$(call check_route_overflow,$(BUILD_DIR)/grt.log) || (rm -f $@; false)
+
+$(CHIRRIPO_PAE_ROUTED_ODB): $(CHIRRIPO_PAE_GRT_ODB)
+	rm -f $(CHIRRIPO_PAE_ORFS_RESULTS)/5_2_* $(CHIRRIPO_PAE_ORFS_RESULTS)/5_3_* $(CHIRRIPO_PAE_ORFS_RESULTS)/5_route.* \
+	  $(CHIRRIPO_PAE_ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) $(foreach file,4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,-o $(abspath $(CHIRRIPO_PAE_ORFS_RESULTS)/$(file))) route \
+	  > $(BUILD_DIR)/route.log 2>&1 || (tail -30 $(BUILD_DIR)/route.log; false)
 
 # ECO stage on the routed database
-$(CHIRRIPO_PAE_ECO_ODB): $(CHIRRIPO_PAE_ROUTED_ODB) $(call content,flow/scripts/eco.tcl flow/eco.mk $(CHIRRIPO_PAE_SDC)) $(QUAD_ABSTRACT)
+$(CHIRRIPO_PAE_ECO_ODB): $(CHIRRIPO_PAE_ROUTED_ODB) $(call content,$(ECO_SCRIPTS) $(CHIRRIPO_PAE_SDC)) $(QUAD_ABSTRACT)
 	$(call eco_stage,$(FUNC_SDC))
 
 # fill, reports and the layout merged with the partition and memory layouts,

@@ -108,7 +108,16 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_fastroute.tcl
 export ANTENNA_CELL = sg13g2_antennanp
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_antenna.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_route_pre.tcl
+# Channel 14's and 15's sample pins face the reference SRAM's west side, which
+# blocks Metal1 to Metal4, so their nets run north and south in the 10 um die
+# margin beside it. At the SRAM's south corner the margin's upright gcell
+# edges were 4 tracks over the adjusted capacity on 3 edges in the last global
+# route pass. The margin has no rows, so Metal2 carries no cell pins there;
+# the routing stage keeps less of Metal2 back for them (0.5 in place of the
+# floorplan's 0.65), which clears the margin. Placement and the tree are
+# unchanged.
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.5
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_route_check.tcl
 export ROUTE_SETUP_ALLOWANCE = 0.1
 

@@ -3,6 +3,7 @@ PAE_QUAD_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 PAE_QUAD_NETLIST = build/pae_quad/synth/pae_quad.v
 PAE_QUAD_PLACED_ODB = build/pae_quad/orfs/results/ihp-sg13g2/pae_quad/base/3_place.odb
 PAE_QUAD_PLACED_DEF = build/pae_quad/pae_quad_placed.def
+PAE_QUAD_GRT_ODB = build/pae_quad/orfs/results/ihp-sg13g2/pae_quad/base/5_1_grt.odb
 PAE_QUAD_ROUTED_ODB = build/pae_quad/orfs/results/ihp-sg13g2/pae_quad/base/5_route.odb
 PAE_QUAD_ECO_ODB = build/pae_quad/orfs/results/ihp-sg13g2/pae_quad/eco/5_route.odb
 PAE_QUAD_FINAL_ODB = build/pae_quad/orfs/results/ihp-sg13g2/pae_quad/eco/6_final.odb
@@ -43,17 +44,25 @@ $(PAE_QUAD_PLACED_DEF): $(PAE_QUAD_PLACED_ODB) $(call content,flow/scripts/place
 	DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) DEF_OUT=$@ \
 	  $(LAYOUT_SCRIPT) flow/scripts/placed_report.tcl | tee $(BUILD_DIR)/placed_report.txt
 
-# Clock tree and routing, on from the placed database. The stock flow judges
-# its floorplan by the dates of the grid and macro scripts, so the placed
-# database is taken as given, and the tree and routes of an earlier run are
-# removed so that they are redone.
-$(PAE_QUAD_ROUTED_ODB): $(PAE_QUAD_PLACED_ODB) $(call content,flow/scripts/pae_quad_post_cts.tcl)
+# Clock tree and global routing, on from the placed database. The stock flow
+# judges its floorplan by the dates of the grid and macro scripts, so the
+# placed database is taken as given, and the tree and routes of an earlier run
+# are removed so that they are redone. Detailed routing follows as a stage of
+# its own, and only once global routing's last pass leaves no gcell edge over
+# its adjusted capacity.
+$(PAE_QUAD_GRT_ODB): $(PAE_QUAD_PLACED_ODB) $(call content,flow/scripts/pae_quad_post_cts.tcl)
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_*
-	$(ORFS_MAKE) -o $(abspath $(ORFS_RESULTS))/3_place.odb -o $(abspath $(ORFS_RESULTS))/3_place.sdc route \
+	$(ORFS_MAKE) -o $(abspath $(ORFS_RESULTS))/3_place.odb -o $(abspath $(ORFS_RESULTS))/3_place.sdc grt \
+	  > $(BUILD_DIR)/grt.log 2>&1 || (tail -30 $(BUILD_DIR)/grt.log; false)
+	$(call check_route_overflow,$(BUILD_DIR)/grt.log) || (rm -f $@; false)
+
+$(PAE_QUAD_ROUTED_ODB): $(PAE_QUAD_GRT_ODB)
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
+	$(ORFS_MAKE) $(foreach file,3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,-o $(abspath $(ORFS_RESULTS))/$(file)) route \
 	  > $(BUILD_DIR)/route.log 2>&1 || (tail -30 $(BUILD_DIR)/route.log; false)
 
 # ECO stage on the routed database, then fill and the merged GDS from its output
-$(PAE_QUAD_ECO_ODB): $(PAE_QUAD_ROUTED_ODB) $(call content,flow/scripts/eco.tcl flow/eco.mk $(PAE_QUAD_SDC))
+$(PAE_QUAD_ECO_ODB): $(PAE_QUAD_ROUTED_ODB) $(call content,$(ECO_SCRIPTS) $(PAE_QUAD_SDC))
 	$(call eco_stage,$(FUNC_SDC))
 
 $(PAE_QUAD_FINAL_ODB): $(PAE_QUAD_ECO_ODB)

@@ -60,12 +60,57 @@ proc net_pins {} {
   return $nets
 }
 
+# Antenna repair keeps every net ANTENNA_RATIO_MARGIN percent below its
+# limits. The router's own check writes each net's ratios and limits, and the
+# margin check (ANTENNA_MARGIN_CHECK) counts the nets still above that share.
+proc antenna_count {label} {
+  check_antennas -verbose -report_file $::env(ECO_ANTENNA_REPORT)
+  set summary [exec python3 $::env(ANTENNA_MARGIN_CHECK) --summary \
+    --margin $::env(ANTENNA_RATIO_MARGIN) $::env(ECO_ANTENNA_REPORT)]
+  if {![regexp {worst ([0-9.]+)% of its limit: (\S+)} $summary -> worst net]
+      || ![regexp {nets above [0-9]+% of their limit: ([0-9]+)} $summary -> over]} {
+    stop "antenna margin check unread: $summary"
+  }
+  note [format "%-7s antenna worst %s%% of its limit (%s), %d nets above %d%%" \
+    $label $worst $net $over [expr {100 - $::env(ANTENNA_RATIO_MARGIN)}]]
+  return $over
+}
+
+proc antenna_cells {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(ECO_ANTENNA_CELL)} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# repair and route again until no net is above the margin; returns the rounds
+proc antenna_repair {label over} {
+  set round 0
+  while {$over > 0 && $round < $::env(ANTENNA_ROUNDS)} {
+    incr round
+    set diodes [antenna_cells]
+    repair_antennas $::env(ECO_ANTENNA_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    note "$label round $round: [expr {[antenna_cells] - $diodes}] diodes added"
+    route_detail "$label round $round"
+    set over [antenna_count "$label $round"]
+  }
+  if {$over > 0} {
+    stop "$over nets above the antenna margin after $round rounds"
+  }
+  return $round
+}
+
 extract
 note [format "%-7s %-5s %9s %9s %6s %9s %9s %6s" "" corner "setup ns" "tns ns" misses "hold ns" "tns ns" misses]
 set misses [slack_summary before]
+set over [antenna_count before]
+set first_diodes [antenna_cells]
 
-if {$misses == 0} {
-  note "eco: no miss, the database is passed on unchanged"
+if {$misses == 0 && $over == 0} {
+  note "eco: no miss and no net above the antenna margin, the database is passed on unchanged"
   file copy -force $::env(ECO_SOURCE) $::env(ECO_OUTPUT)
   # The copy keeps the source's time to the second only, which would leave it
   # older than its source and make the stage run again on every make.
@@ -81,6 +126,13 @@ remove_fillers
 set first_cells [cell_state 1]
 set first_wires [wire_shapes]
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_adjustments.tcl]
+
+# antennas first, so that the rounds time the diodes' load
+if {$over > 0 && [antenna_repair antenna $over] > 0} {
+  extract
+  set misses [slack_summary antenna]
+}
 
 for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   set cells [cell_state 1]
@@ -142,6 +194,16 @@ for {set round 1} {$round <= $rounds && $misses > 0} {incr round} {
   extract
   set misses [slack_summary "round $round"]
 }
+
+# The rounds' new routes are held to the same margin.
+if {$round > 1} {
+  set over [antenna_count rounds]
+  if {$over > 0 && [antenna_repair again $over] > 0} {
+    extract
+    set misses [slack_summary again]
+  }
+}
+note "eco: [expr {[antenna_cells] - $first_diodes}] antenna diodes added"
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -18,7 +18,7 @@ W48_CHIRRIPO_PAE_FINAL_DEF = $(W48_CHIRRIPO_PAE_BUILD)/chirripo_pae_final.def
 W48_CHIRRIPO_PAE_GDS = $(W48_CHIRRIPO_PAE_BUILD)/chirripo_pae.gds
 W48_CHIRRIPO_PAE_CLOCK_REPORT = $(W48_CHIRRIPO_PAE_BUILD)/clock_report.txt
 W48_CHIRRIPO_PAE_IMAGE = doc/images/chirripo_pae_w48_placed.png
-W48_CHIRRIPO_PAE_RECORD = flow/w48/chirripo_pae_4_0.sha256
+W48_CHIRRIPO_PAE_RECORD = flow/w48/chirripo_pae_4_1.sha256
 W48_CHIRRIPO_PAE_PLACE_SCRIPTS = $(CHIRRIPO_PAE_PLACE_SCRIPTS) flow/scripts/w48_chirripo_pae_place_repair.tcl \
   flow/scripts/w48_chirripo_pae_stray_cells.tcl \
   $(CHIRRIPO_PAE_PIN_ORDER)
@@ -113,7 +113,7 @@ $(W48_CHIRRIPO_PAE_CTS_ODB): $(W48_CHIRRIPO_PAE_PLACED_ODB) $(W48_QUAD_ABSTRACT)
 # beyond the allowance; detailed routing follows as a stage of its own, and
 # only once the stage's last pass leaves no gcell edge over its adjusted
 # capacity
-$(W48_CHIRRIPO_PAE_GRT_ODB): $(W48_CHIRRIPO_PAE_CTS_ODB) $(call content,$(CHIRRIPO_PAE_ROUTE_SCRIPTS))
+$(W48_CHIRRIPO_PAE_GRT_ODB): $(W48_CHIRRIPO_PAE_CTS_ODB) $(call content,$(CHIRRIPO_PAE_TOP_ROUTE_SCRIPTS))
 	$(call w48_chirripo_pae_stage,4_cts.odb 4_cts.sdc,grt,5_* 6_*,grt)
 	grep -E '^(antenna|global route)' $(BUILD_DIR)/grt.log
 	$(call check_route_overflow,$(BUILD_DIR)/grt.log) || (rm -f $@; false)
@@ -123,7 +123,7 @@ $(W48_CHIRRIPO_PAE_ROUTED_ODB): $(W48_CHIRRIPO_PAE_GRT_ODB)
 
 # ECO stage on the routed database
 $(W48_CHIRRIPO_PAE_ECO_ODB): $(W48_CHIRRIPO_PAE_ROUTED_ODB) $(W48_QUAD_ABSTRACT) \
-  $(call content,flow/scripts/eco.tcl flow/eco.mk $(CHIRRIPO_PAE_SDC))
+  $(call content,$(ECO_SCRIPTS) $(CHIRRIPO_PAE_SDC))
 	$(call eco_stage,$(FUNC_SDC))
 
 # fill, reports and the layout merged with the partition and memory layouts

@@ -67,6 +67,13 @@ export SETUP_SLACK_MARGIN = 0.4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pae_quad_fastroute.tcl
+# The last global route pass left one upright gcell edge one track over its
+# adjusted capacity, among the logic 95 um above the west end of channel 1's
+# memory (208.8 to 216.0, 216.0 to 223.2 um). The routing stage keeps a little
+# less of Metal2 back (0.6 in place of the floorplan's 0.65), which clears it.
+# Placement and the tree are unchanged.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/route_adjustments.tcl
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.6
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

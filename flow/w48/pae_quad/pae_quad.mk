@@ -8,6 +8,7 @@ W48_PAE_QUAD_NETLIST = $(W48_PAE_QUAD_BUILD)/synth/pae_quad.v
 W48_PAE_QUAD_RESULTS = $(W48_PAE_QUAD_BUILD)/orfs/results/ihp-sg13g2/pae_quad
 W48_PAE_QUAD_PLACED_ODB = $(W48_PAE_QUAD_RESULTS)/base/3_place.odb
 W48_PAE_QUAD_PLACED_DEF = $(W48_PAE_QUAD_BUILD)/pae_quad_placed.def
+W48_PAE_QUAD_GRT_ODB = $(W48_PAE_QUAD_RESULTS)/base/5_1_grt.odb
 W48_PAE_QUAD_ROUTED_ODB = $(W48_PAE_QUAD_RESULTS)/base/5_route.odb
 W48_PAE_QUAD_ECO_ODB = $(W48_PAE_QUAD_RESULTS)/eco/5_route.odb
 W48_PAE_QUAD_FINAL_ODB = $(W48_PAE_QUAD_RESULTS)/eco/6_final.odb
@@ -16,7 +17,7 @@ W48_PAE_QUAD_GDS = $(W48_PAE_QUAD_BUILD)/pae_quad.gds
 W48_PAE_QUAD_IMAGE = doc/images/pae_quad_w48_placed.png
 W48_PAE_QUAD_VIEWS = $(addprefix $(W48_PAE_QUAD_BUILD)/,pae_quad.lef pae_quad_slow.lib pae_quad_typ.lib pae_quad_fast.lib)
 W48_PAE_QUAD_CONFIG = flow/w48/pae_quad/config.mk
-W48_PAE_QUAD_RECORD = flow/w48/pae_quad_4_0.sha256
+W48_PAE_QUAD_RECORD = flow/w48/pae_quad_4_1.sha256
 
 $(W48_PAE_QUAD_BUILD)/% w48-pae_quad-% $(W48_PAE_QUAD_IMAGE): LEVEL = pae_quad
 $(W48_PAE_QUAD_BUILD)/% w48-pae_quad-% $(W48_PAE_QUAD_IMAGE): BUILD_DIR = $(W48_PAE_QUAD_BUILD)
@@ -57,13 +58,21 @@ $(W48_PAE_QUAD_PLACED_DEF): $(W48_PAE_QUAD_PLACED_ODB) $(call content,flow/scrip
 	DESIGN_ODB=$< DESIGN_SDC=$(FUNC_SDC) DEF_OUT=$@ \
 	  $(LAYOUT_SCRIPT) flow/scripts/placed_report.tcl | tee $(BUILD_DIR)/placed_report.txt
 
-# Tree and routes are redone on the placed database, as for the base.
-$(W48_PAE_QUAD_ROUTED_ODB): $(W48_PAE_QUAD_PLACED_ODB) $(call content,flow/scripts/pae_quad_post_cts.tcl)
+# Tree and routes are redone on the placed database, as for the base, with
+# the route gate between global and detailed routing. The global route takes
+# the routing stage's own layer adjustments (flow/scripts/route_adjustments.tcl).
+$(W48_PAE_QUAD_GRT_ODB): $(W48_PAE_QUAD_PLACED_ODB) $(call content,flow/scripts/pae_quad_post_cts.tcl flow/scripts/route_adjustments.tcl)
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_*
-	$(ORFS_MAKE) -o $(abspath $(ORFS_RESULTS))/3_place.odb -o $(abspath $(ORFS_RESULTS))/3_place.sdc route \
+	$(ORFS_MAKE) -o $(abspath $(ORFS_RESULTS))/3_place.odb -o $(abspath $(ORFS_RESULTS))/3_place.sdc grt \
+	  > $(BUILD_DIR)/grt.log 2>&1 || (tail -30 $(BUILD_DIR)/grt.log; false)
+	$(call check_route_overflow,$(BUILD_DIR)/grt.log) || (rm -f $@; false)
+
+$(W48_PAE_QUAD_ROUTED_ODB): $(W48_PAE_QUAD_GRT_ODB)
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
+	$(ORFS_MAKE) $(foreach file,3_place.odb 3_place.sdc 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc,-o $(abspath $(ORFS_RESULTS))/$(file)) route \
 	  > $(BUILD_DIR)/route.log 2>&1 || (tail -30 $(BUILD_DIR)/route.log; false)
 
-$(W48_PAE_QUAD_ECO_ODB): $(W48_PAE_QUAD_ROUTED_ODB) $(call content,flow/scripts/eco.tcl flow/eco.mk $(PAE_QUAD_SDC))
+$(W48_PAE_QUAD_ECO_ODB): $(W48_PAE_QUAD_ROUTED_ODB) $(call content,$(ECO_SCRIPTS) $(PAE_QUAD_SDC))
 	$(call eco_stage,$(FUNC_SDC))
 
 $(W48_PAE_QUAD_FINAL_ODB): $(W48_PAE_QUAD_ECO_ODB)

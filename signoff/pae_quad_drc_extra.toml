@@ -1,0 +1,12 @@
+# The kit's whole DRC deck, the extra rules included, on the final layout of
+# this level. It runs only the drc check (make drc-extra); the sign-off of
+# record is signoff/pae_quad.toml, which leaves the extra rules out as a release
+# of over 10,000 cells does.
+include = ["signoff/pae_quad.limits.toml", "signoff/libraries.toml", "signoff/pae_quad.common.toml"]
+name = "pae_quad-drc-extra"
+design = "designs/pae_quad.json"
+# the extra rules run on one core and take far longer than the main rules
+patience = 12
+
+[decks]
+extra_rules = true

@@ -8,6 +8,7 @@ SHELL := /bin/bash
 unexport SMP_PERIOD
 
 include flow/content.mk
+include flow/record_partitions.mk
 include flow/libraries.mk
 include flow/spares.mk
 include tools/tools.mk

@@ -4,8 +4,9 @@
 #    stage already stops on it);
 #  - the antenna margin on each final layout: no net above 90% of its
 #    limits in the router's own report;
-#  - the clock-tree databases against their record, so that a change from
-#    the routing stage on is shown to leave placement and trees as they were;
+#  - the clock-tree databases against their record (3.0's and 4.0's), so
+#    that the changes, all from the routing stage on, are shown to leave
+#    placement and trees as they were;
 #  - the kit's whole DRC deck, the extra rules included, on each final layout
 #    (make drc-extra, after make signoff: the tops' runs read the
 #    partitions' sign-off reports).
@@ -26,7 +27,8 @@ DRC_EXTRA_DIR = build/drc_extra
 .PHONY: route-gates antenna-margin antenna-margin-fault cts-identity cts-identity-fault drc-extra
 
 route-gates: $(GATE_FINAL_ODBS)
-	set -e; $(foreach level,$(GATE_LEVELS),echo "$(level):"; $(call check_route_overflow,build/$(level)/grt.log);)
+	set -e; $(foreach level,$(GATE_LEVELS),echo "$(level):"; \
+	  $(call check_route_overflow,build/$(level)/orfs/logs/ihp-sg13g2/$(notdir $(level))/base/5_1_grt.log);)
 
 antenna-margin: $(GATE_FINAL_ODBS)
 	set -e; $(foreach level,$(GATE_LEVELS),\
@@ -47,19 +49,14 @@ antenna-margin-fault:
 	grep -q '^FAIL antenna margin: unparsed line' $(GATE_BAD_DIR)/antenna_cut.log
 	sed 's/^/planted fault reported: /' $(GATE_BAD_DIR)/antenna_cut.log | cut -c1-90
 
-# The partitions must match their record. The tops are placed again on the
-# partitions' new views (runs/release_4_1.rst, Placement and trees), so theirs
-# must differ and are reported with the count of cells placed elsewhere.
-CTS_CHANGED = chirripo_pae w48/chirripo_pae
+# Every level must match its record: the partitions' changes are made from
+# the routing stage on, and the tops' placement and trees read the partitions
+# of record (flow/record_partitions.mk).
 cts-identity: $(GATE_CTS_ODBS)
 	set -e; $(foreach level,$(GATE_LEVELS),\
 	  $(call write_layout_def,build/$(level)/orfs/results/ihp-sg13g2/$(notdir $(level))/base/4_cts.odb,build/$(level)/$(notdir $(level))_cts.def) \
 	    > build/$(level)/cts_def.log 2>&1; \
-	  echo "$(level):"; \
-	  $(if $(filter $(level),$(CTS_CHANGED)),\
-	    ! python3 scripts/layout_identity.py --expect $(CTS_RECORD_$(level)) build/$(level)/$(notdir $(level))_cts.def; \
-	    echo "changed as recorded: the top placed again on the partitions' new views";,\
-	    python3 scripts/layout_identity.py --expect $(CTS_RECORD_$(level)) build/$(level)/$(notdir $(level))_cts.def;))
+	  echo "$(level):"; python3 scripts/layout_identity.py --expect $(CTS_RECORD_$(level)) build/$(level)/$(notdir $(level))_cts.def;)
 
 # a clock-tree DEF with one cell moved by one site must differ from the record
 cts-identity-fault: $(PAE_QUAD_GRT_ODB)
@@ -106,3 +103,21 @@ hold-trace-bad: $(CHIRRIPO_PAE_FINAL_DEF)
 	! python3 scripts/hold_trace.py --level chirripo_pae $(GATE_BAD_DIR)/no_nets.def > $(GATE_BAD_DIR)/hold_trace.log
 	grep -q '^FAIL hold_trace chirripo_pae: .*: no NETS section$$' $(GATE_BAD_DIR)/hold_trace.log
 	sed 's/^/planted fault reported: /' $(GATE_BAD_DIR)/hold_trace.log
+
+# The kit's own deck on the kit's SRAM layouts alone, with the grid rules: the
+# markers that the whole deck finds in both tops at the memories' Metal1 pins
+# (metal1_pin_Offgrid) lie in the kit's own layout. The run must name that
+# rule and no other.
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+.PHONY: kit-sram-drc
+kit-sram-drc:
+	mkdir -p build/kit_sram_drc
+	set -e; for sram in $(KIT_SRAMS); do \
+	  rm -rf build/kit_sram_drc/$$sram; \
+	  ! $(PYTHON_EXE) $(KIT_DRC) --path=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$$sram.gds --topcell=$$sram \
+	    --run_dir=build/kit_sram_drc/$$sram --no_feol --no_beol --no_density --no_angle \
+	    > build/kit_sram_drc/$$sram.log 2>&1; \
+	  grep -q "Violated rules are : {'metal1_pin_Offgrid'}" build/kit_sram_drc/$$sram.log; \
+	  echo "$$sram alone: $$(grep -c '<item>' build/kit_sram_drc/$$sram/*_full.lyrdb) markers, rule metal1_pin_Offgrid only"; \
+	done

@@ -71,8 +71,13 @@ chirripo_pae-final: $(CHIRRIPO_PAE_FINAL_DEF) $(CHIRRIPO_PAE_GDS) build/chirripo
 $(CHIRRIPO_PAE_NETLIST): $(call content,$(CHIRRIPO_PAE_RTL) tools/synth.tcl $(CHIRRIPO_PAE_SDC) flow/libraries.mk)
 	$(run_synthesis)
 
+# Placement and the clock tree read release 3.0's partition views
+# (flow/record_partitions.mk); routing, the ECO stage and finishing read this
+# release's.
+$(CHIRRIPO_PAE_PLACED_ODB) $(CHIRRIPO_PAE_CTS_ODB): private export QUAD_DIR = $(RECORD_BASE_QUAD)
+
 # floorplan, grid, regions, scan and placement
-$(CHIRRIPO_PAE_PLACED_ODB): $(CHIRRIPO_PAE_NETLIST) $(QUAD_ABSTRACT) \
+$(CHIRRIPO_PAE_PLACED_ODB): $(CHIRRIPO_PAE_NETLIST) $(RECORD_BASE_VIEWS) \
   $(call content,flow/chirripo_pae/config.mk $(CHIRRIPO_PAE_PLACE_SCRIPTS) $(CHIRRIPO_PAE_SDC))
 	rm -rf $(ORFS_DIR)
 	$(seed_layout)
@@ -90,14 +95,14 @@ $(CHIRRIPO_PAE_IMAGE): $(CHIRRIPO_PAE_PLACED_DEF) $(call content,flow/scripts/ch
 	  openroad -gui -no_init -no_splash -exit flow/scripts/chirripo_pae_image.tcl
 
 # clock trunk and tree, on the placed database
-$(CHIRRIPO_PAE_CTS_ODB): $(CHIRRIPO_PAE_PLACED_ODB) $(call content,$(CHIRRIPO_PAE_CTS_SCRIPTS)) $(QUAD_ABSTRACT) $(QUAD_CLOCK_REPORT)
+$(CHIRRIPO_PAE_CTS_ODB): $(CHIRRIPO_PAE_PLACED_ODB) $(call content,$(CHIRRIPO_PAE_CTS_SCRIPTS)) $(RECORD_BASE_VIEWS)
 	$(call chirripo_pae_stage,3_place.odb 3_place.sdc,cts,4 5 6,cts)
 	grep -E '^(trunk|partition|registers|delay)' $(BUILD_DIR)/cts.log
 
 # antenna cells and global routing, on the database with the tree; detailed
 # routing follows as a stage of its own, and only once global routing's last
 # pass leaves no gcell edge over its adjusted capacity
-$(CHIRRIPO_PAE_GRT_ODB): $(CHIRRIPO_PAE_CTS_ODB) $(call content,$(CHIRRIPO_PAE_TOP_ROUTE_SCRIPTS))
+$(CHIRRIPO_PAE_GRT_ODB): $(CHIRRIPO_PAE_CTS_ODB) $(QUAD_ABSTRACT) $(call content,$(CHIRRIPO_PAE_TOP_ROUTE_SCRIPTS))
 	$(call chirripo_pae_stage,4_cts.odb 4_cts.sdc,grt,5 6,grt)
 	grep -E '^(antenna|global route|routing stage)' $(BUILD_DIR)/grt.log
 	$(call check_route_overflow,$(BUILD_DIR)/grt.log) || (rm -f $@; false)

@@ -84,8 +84,13 @@ $(W48_CHIRRIPO_PAE_NETLIST): $(call content,$(W48_CHIRRIPO_PAE_RTL) designs/chir
   $(CHIRRIPO_PAE_SDC) flow/libraries.mk)
 	$(run_synthesis)
 
+# Placement and the clock tree read release 4.0's partition views
+# (flow/record_partitions.mk); routing, the ECO stage and finishing read this
+# release's.
+$(W48_CHIRRIPO_PAE_PLACED_ODB) $(W48_CHIRRIPO_PAE_CTS_ODB): private export QUAD_DIR = $(RECORD_W48_QUAD)
+
 # floorplan, grid, regions, scan, placement and the setup repair after it
-$(W48_CHIRRIPO_PAE_PLACED_ODB): $(W48_CHIRRIPO_PAE_NETLIST) $(W48_QUAD_ABSTRACT) \
+$(W48_CHIRRIPO_PAE_PLACED_ODB): $(W48_CHIRRIPO_PAE_NETLIST) $(RECORD_W48_VIEWS) \
   $(call content,$(W48_CHIRRIPO_PAE_CONFIG) $(W48_CHIRRIPO_PAE_PLACE_SCRIPTS) $(CHIRRIPO_PAE_SDC))
 	rm -rf $(ORFS_DIR)
 	$(seed_layout)
@@ -104,7 +109,7 @@ $(W48_CHIRRIPO_PAE_IMAGE): $(W48_CHIRRIPO_PAE_PLACED_DEF) $(call content,flow/sc
 	  openroad -gui -no_init -no_splash -exit flow/scripts/chirripo_pae_image.tcl
 
 # clock trunk and tree, on the placed database
-$(W48_CHIRRIPO_PAE_CTS_ODB): $(W48_CHIRRIPO_PAE_PLACED_ODB) $(W48_QUAD_ABSTRACT) $(W48_QUAD_CLOCK_REPORT) \
+$(W48_CHIRRIPO_PAE_CTS_ODB): $(W48_CHIRRIPO_PAE_PLACED_ODB) $(RECORD_W48_VIEWS) \
   $(call content,$(W48_CHIRRIPO_PAE_CTS_SCRIPTS) $(W48_CHIRRIPO_PAE_CONFIG))
 	$(call w48_chirripo_pae_stage,3_place.odb 3_place.sdc,cts,4_* 5_* 6_*,cts)
 	grep -E '^(trunk|partition|registers|memory|delay)' $(BUILD_DIR)/cts.log
@@ -113,7 +118,7 @@ $(W48_CHIRRIPO_PAE_CTS_ODB): $(W48_CHIRRIPO_PAE_PLACED_ODB) $(W48_QUAD_ABSTRACT)
 # beyond the allowance; detailed routing follows as a stage of its own, and
 # only once the stage's last pass leaves no gcell edge over its adjusted
 # capacity
-$(W48_CHIRRIPO_PAE_GRT_ODB): $(W48_CHIRRIPO_PAE_CTS_ODB) $(call content,$(CHIRRIPO_PAE_TOP_ROUTE_SCRIPTS))
+$(W48_CHIRRIPO_PAE_GRT_ODB): $(W48_CHIRRIPO_PAE_CTS_ODB) $(W48_QUAD_ABSTRACT) $(call content,$(CHIRRIPO_PAE_ROUTE_SCRIPTS))
 	$(call w48_chirripo_pae_stage,4_cts.odb 4_cts.sdc,grt,5_* 6_*,grt)
 	grep -E '^(antenna|global route)' $(BUILD_DIR)/grt.log
 	$(call check_route_overflow,$(BUILD_DIR)/grt.log) || (rm -f $@; false)

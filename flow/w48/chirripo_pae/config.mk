@@ -148,13 +148,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_fastroute.tcl
 export ANTENNA_CELL = sg13g2_antennanp
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_route_pre.tcl
-# Placed again on the partition's new views, the top's last global route
-# pass left one upright gcell edge one track over its adjusted capacity, among
-# the read chain's and the clock's nets at (296.1, 1096.2) um. The routing
-# stage keeps Metal2 at 0.5 in place of the floorplan's 0.65, as the base's
-# top does, which clears it.
-export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_antenna.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/chirripo_pae_route_check.tcl
 export ROUTE_SETUP_ALLOWANCE = 0.1
 

@@ -16,10 +16,14 @@ CHIRRIPO_PAE_GRT_DEF = build/chirripo_pae/chirripo_pae_grt.def
 $(CHIRRIPO_PAE_GRT_DEF): $(CHIRRIPO_PAE_ROUTED_ODB)
 	$(call write_layout_def,$(CHIRRIPO_PAE_ORFS_RESULTS)/5_1_grt.odb,$@)
 
+# the routing stage's own layer adjustments of a level, from its flow settings
+route_adjustments_of = $(shell sed -n 's/^export ROUTE_LAYER_ADJUSTMENTS = //p' $(1))
+
 images: doc/images/chirripo_pae_congestion.png
 doc/images/chirripo_pae_congestion.png: $(CHIRRIPO_PAE_GRT_DEF) build/pae_quad/pae_quad.lef \
-  $(call content,flow/scripts/congestion_image.tcl flow/scripts/chirripo_pae_fastroute.tcl)
+  $(call content,flow/scripts/congestion_image.tcl flow/scripts/chirripo_pae_fastroute.tcl flow/scripts/route_adjustments.tcl)
 	DESIGN_DEF=$< EXTRA_LEFS=build/pae_quad/pae_quad.lef FASTROUTE_TCL=flow/scripts/chirripo_pae_fastroute.tcl \
+	  ROUTE_LAYER_ADJUSTMENTS="$(call route_adjustments_of,flow/chirripo_pae/config.mk)" \
 	  HEATMAP=build/chirripo_pae/congestion.csv AREA="0 0 420 2956" RESOLUTION=2 IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/scripts/congestion_image.tcl
 

@@ -21,7 +21,6 @@ CTS_RECORD_chirripo_pae = flow/chirripo_pae_cts_3_0.sha256
 CTS_RECORD_w48/pae_quad = flow/w48/pae_quad_cts_4_0.sha256
 CTS_RECORD_w48/chirripo_pae = flow/w48/chirripo_pae_cts_4_0.sha256
 GATE_BAD_DIR = build/checks/bad/gates
-DRC_EXTRA_CONFIGS = pae_quad pae_quad_w48 chirripo_pae chirripo_pae_w48
 DRC_EXTRA_DIR = build/drc_extra
 
 .PHONY: route-gates antenna-margin antenna-margin-fault cts-identity cts-identity-fault drc-extra
@@ -70,21 +69,25 @@ cts-identity-fault: $(PAE_QUAD_GRT_ODB)
 	grep -q '^FAIL .*pae_quad_cts.def: differs from the record$$' $(GATE_BAD_DIR)/cts_identity.log
 	sed 's/^/planted fault reported: /' $(GATE_BAD_DIR)/cts_identity.log | grep FAIL
 
-# The kit's whole deck on the four final layouts, side by side, each in a run
-# of its own with the level's locked limits; each run's time is recorded.
+# The kit's whole deck on the four final layouts, each in a run of its own
+# with the level's locked limits; each run's time is recorded. A top's run
+# holds up to 40 GB while its parts run side by side, so the two tops run one
+# after the other, beside the partitions' runs.
+DRC_EXTRA_PARTITIONS = pae_quad pae_quad_w48
+DRC_EXTRA_TOPS = chirripo_pae chirripo_pae_w48
+drc_extra_run = start=$$(date +%s); \
+	signoff run signoff/$(1)_drc_extra.toml --only drc --out $(DRC_EXTRA_DIR)/$(1) > $(DRC_EXTRA_DIR)/$(1).log 2>&1; \
+	echo "$$? $$(( $$(date +%s) - start ))" > $(DRC_EXTRA_DIR)/$(1).status
+
 drc-extra: $(GATE_FINAL_ODBS)
 	rm -rf $(DRC_EXTRA_DIR)
 	mkdir -p $(DRC_EXTRA_DIR)
-	for config in $(DRC_EXTRA_CONFIGS); do \
-	  ( start=$$(date +%s); \
-	    signoff run signoff/$${config}_drc_extra.toml --only drc --out $(DRC_EXTRA_DIR)/$$config \
-	      > $(DRC_EXTRA_DIR)/$$config.log 2>&1; \
-	    echo "$$? $$(( $$(date +%s) - start ))" > $(DRC_EXTRA_DIR)/$$config.status ) & \
-	done; wait
-	status=0; for config in $(DRC_EXTRA_CONFIGS); do \
+	$(foreach config,$(DRC_EXTRA_PARTITIONS),( $(call drc_extra_run,$(config)) ) & ) \
+	$(foreach config,$(DRC_EXTRA_TOPS),$(call drc_extra_run,$(config));) wait
+	status=0; for config in $(DRC_EXTRA_PARTITIONS) $(DRC_EXTRA_TOPS); do \
 	  read code seconds < $(DRC_EXTRA_DIR)/$$config.status; \
 	  echo "drc-extra $$config: exit $$code, $$seconds s"; \
-	  grep -E '^(PASS|FAIL|ERROR) +drc|^ +(fail|note)' $(DRC_EXTRA_DIR)/$$config.log || true; \
+	  grep -E '^(PASS|FAIL|ERROR|OPEN) +drc|^ +(fail|note|open)' $(DRC_EXTRA_DIR)/$$config.log || true; \
 	  tail -1 $(DRC_EXTRA_DIR)/$$config.log; \
 	  [ "$$code" = 0 ] || status=1; \
 	done; exit $$status

@@ -21,8 +21,9 @@ build/w48/pae_quad/pae_quad_grt.def: $(W48_PAE_QUAD_FINAL_ODB)
 	$(call write_layout_def,$(W48_PAE_QUAD_RESULTS)/base/5_1_grt.odb,$@)
 
 doc/images/pae_quad_w48_congestion.png: build/w48/pae_quad/pae_quad_grt.def \
-  $(call content,flow/scripts/congestion_image.tcl flow/scripts/pae_quad_fastroute.tcl)
+  $(call content,flow/scripts/congestion_image.tcl flow/scripts/pae_quad_fastroute.tcl flow/scripts/route_adjustments.tcl)
 	DESIGN_DEF=$< EXTRA_LEFS= FASTROUTE_TCL=flow/scripts/pae_quad_fastroute.tcl \
+	  ROUTE_LAYER_ADJUSTMENTS="$(call route_adjustments_of,flow/w48/pae_quad/config.mk)" \
 	  HEATMAP=build/w48/pae_quad/congestion.csv AREA="0 0 1405 707" RESOLUTION=1.2 IMAGE=$@ $(W48_IMAGE_ENV) \
 	  openroad -gui -no_init -no_splash -exit flow/scripts/congestion_image.tcl
 

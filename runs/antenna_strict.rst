@@ -1,6 +1,12 @@
 Stricter antenna analysis of the top
 ====================================
 
+Retired in release 4.1: it built a changed copy of the kit's deck to judge a
+rule that the sign-off's antenna check already judges; the router now keeps
+every net 10% below its antenna limits (runs/release_4_1.rst). This page
+and the script's runs below are kept as history; the script is in the
+commits of releases 1.0 to 4.0.
+
 The sign-off command runs the kit's antenna deck, which takes a net as
 protected once any diffusion joins it, at whatever metal that happens. A gate
 whose driver or diode joins only through a higher metal therefore passes with

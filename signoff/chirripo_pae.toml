@@ -26,6 +26,10 @@ name = "pae_quad"
 lef = "$quad/pae_quad.lef"
 gds = "$quad/pae_quad.gds"
 lib = { slow = "$quad/pae_quad_slow.lib", typical = "$quad/pae_quad_typ.lib", fast = "$quad/pae_quad_fast.lib" }
+# The partition's run at this configuration's period. Without it the latest
+# run of the partition is taken, which is the 8.68 ns one when that ran last,
+# and the top's power then counts each partition at 115.2 MHz.
+report = "build/signoff/pae_quad/report.json"
 
 [decks]
 # As at a release of over 10,000 cells. The kit's extra rules run in a

@@ -15,6 +15,7 @@ read_def -continue_on_errors $::env(DESIGN_DEF)
 # global routing again, with the flow's layers and adjustments, for the
 # congestion map; signal wires and cells stay hidden under it
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] route_adjustments.tcl]
 global_route -allow_congestion
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false

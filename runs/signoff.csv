@@ -57,7 +57,7 @@ pae_quad,core_area_um2,1.03559e+06
 pae_quad,die_area_um2,1.05346e+06
 pae_quad,excepted_endpoints,2
 pae_quad,exceptions,3
-pae_quad,hold_slack_ns,0.08235
+pae_quad,hold_slack_ns,0.082345
 pae_quad,period_ns,7.8125
 pae_quad,power_mw,19.7627
 pae_quad,setup_slack_ns,0.500044
@@ -70,7 +70,7 @@ pae_quad-115,core_area_um2,1.03559e+06
 pae_quad-115,die_area_um2,1.05346e+06
 pae_quad-115,excepted_endpoints,2
 pae_quad-115,exceptions,3
-pae_quad-115,hold_slack_ns,0.08235
+pae_quad-115,hold_slack_ns,0.082345
 pae_quad-115,period_ns,8.68
 pae_quad-115,power_mw,17.7868
 pae_quad-115,setup_slack_ns,1.36754
@@ -78,28 +78,28 @@ pae_quad-115,synth_cells,14181
 pae_quad-115,timed_endpoints,4624
 pae_quad-115,wire_length_um,761748
 pae_quad-w48,bench_update_cycles,8946
-pae_quad-w48,cell_area_um2,232387
+pae_quad-w48,cell_area_um2,232358
 pae_quad-w48,core_area_um2,975775
 pae_quad-w48,die_area_um2,993110
 pae_quad-w48,excepted_endpoints,2
 pae_quad-w48,exceptions,3
-pae_quad-w48,hold_slack_ns,0.062453
+pae_quad-w48,hold_slack_ns,0.041203
 pae_quad-w48,period_ns,7.8125
-pae_quad-w48,power_mw,18.4295
-pae_quad-w48,setup_slack_ns,0.801679
+pae_quad-w48,power_mw,18.4237
+pae_quad-w48,setup_slack_ns,0.793852
 pae_quad-w48,synth_cells,14717
 pae_quad-w48,timed_endpoints,5264
-pae_quad-w48,wire_length_um,839186
+pae_quad-w48,wire_length_um,840466
 pae_quad-w48-115,bench_update_cycles,8946
-pae_quad-w48-115,cell_area_um2,232387
+pae_quad-w48-115,cell_area_um2,232358
 pae_quad-w48-115,core_area_um2,975775
 pae_quad-w48-115,die_area_um2,993110
 pae_quad-w48-115,excepted_endpoints,2
 pae_quad-w48-115,exceptions,3
-pae_quad-w48-115,hold_slack_ns,0.062453
+pae_quad-w48-115,hold_slack_ns,0.041203
 pae_quad-w48-115,period_ns,8.68
-pae_quad-w48-115,power_mw,16.5869
-pae_quad-w48-115,setup_slack_ns,1.66918
+pae_quad-w48-115,power_mw,16.5817
+pae_quad-w48-115,setup_slack_ns,1.66135
 pae_quad-w48-115,synth_cells,14717
 pae_quad-w48-115,timed_endpoints,5264
-pae_quad-w48-115,wire_length_um,839186
+pae_quad-w48-115,wire_length_um,840466

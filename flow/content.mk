@@ -37,7 +37,7 @@ content-adopt:
 CONTENT_TARGETS ?= pae_quad-place pae_quad-route pae_quad-views build/pae_quad/pae_quad_clock_slow.txt \
   chirripo_pae-place chirripo_pae-final chirripo_pae-patch
 CONTENT_CHANGE ?= constraints/pae_quad_budget.sdc
-CONTENT_READERS ?= $(CHIRRIPO_PAE_CTS_ODB) $(CHIRRIPO_PAE_ROUTED_ODB) $(CHIRRIPO_PAE_ECO_ODB) $(CHIRRIPO_PAE_FINAL_ODB) \
+CONTENT_READERS ?= $(CHIRRIPO_PAE_CTS_ODB) $(CHIRRIPO_PAE_GRT_ODB) $(CHIRRIPO_PAE_ROUTED_ODB) $(CHIRRIPO_PAE_ECO_ODB) $(CHIRRIPO_PAE_FINAL_ODB) \
   $(CHIRRIPO_PAE_FINAL_DEF) $(CHIRRIPO_PAE_GDS) build/chirripo_pae/clock_report.txt $(PATCH_ODB) $(PATCH_FINAL_ODB) $(PATCH_DEF)
 content_check = bash scripts/content_check.sh --targets "$(CONTENT_TARGETS)" --change $(CONTENT_CHANGE) \
 	--readers "$(CONTENT_READERS)"

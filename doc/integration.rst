@@ -94,10 +94,12 @@ every layer from Metal1 to TopMetal2 over the whole outline, and TopMetal2
 carries the block's supply straps from edge to edge, so no chip wiring may
 cross the block.
 
-Input pins carry no antenna diode of their own. Inside the block their nets
-reach an antenna ratio of up to 199 against the limit of 200 in the stricter
-analysis (runs/antenna_strict.rst), so the chip's wire to each input must
-bring its own protection.
+Input pins carry no antenna diode of their own. Since release 4.1 every net
+inside the block stays at or below 90% of its antenna limits in the router's
+own report (runs/release_4_1.rst); the earlier stricter analysis, now
+retired, read ratios of up to 199 against 200 on the input nets
+(runs/antenna_strict.rst). The chip's wire to each input must bring its own
+protection.
 
 The tables below are generated from the abstract that ``make handoff`` builds
 (``make doc-pins``, with ``DOC_LEF`` set to use another LEF).
@@ -699,8 +701,10 @@ What was not run and what stays open
   partition passed DRC and LVS in its sign-off run, and the SRAM is the
   kit's.
 - An antenna deck stricter than the kit's, one that gives no credit to a
-  driver joined only on a higher metal, ran once on the top's merged GDS
-  (runs/antenna_strict.rst). The sign-off antenna check found no fault.
+  driver joined only on a higher metal, ran on the top's merged GDS up to
+  release 4.0 (runs/antenna_strict.rst) and is retired; release 4.1 keeps
+  every net 10% below its limits in the router's repair and checks that on
+  the router's report. The sign-off antenna check found no fault.
 - At the typical corner only the partition clock pins were timed flat, for
   the budget; setup and hold were timed flat at slow and fast. A clock edge
   at the pin slower than the one above was not timed flat.

@@ -502,13 +502,67 @@ without fill, in um2.
      - 0
      - 428,739
      - release_4_0.rst (trial 5)
+   * - base partition, 4.1: antenna repair at a 10% margin (7 jumpers)
+     - pae_quad
+     - routed, sign-off
+     - +0.500
+     - 0
+     - +0.082
+     - none on any pass
+     - 0
+     - 214,460
+     - release_4_1.rst
+   * - base top, 4.1: 3.0's placement and tree, Metal2 0.5 in the routing
+       stage, antenna repair at a 10% margin (40 jumpers)
+     - chirripo_pae
+     - global route, then routed, sign-off
+     - +0.528
+     - 0
+     - +0.113
+     - none on any pass (3.0: 4 tracks on 3 edges in the last)
+     - 0
+     - 425,590
+     - release_4_1.rst
+   * - derivative partition, 4.1: Metal2 0.6 in the routing stage, antenna
+       repair at a 10% margin (5 jumpers)
+     - pae_quad
+     - global route, then routed, sign-off
+     - +0.794
+     - 0
+     - +0.041
+     - none on any pass (4.0: 1 track on 1 edge in the last)
+     - 0
+     - 232,360
+     - release_4_1.rst
+   * - derivative top, 4.1: 4.0's placement and tree, antenna repair at a
+       10% margin (37 jumpers)
+     - chirripo_pae
+     - global route, then routed, sign-off
+     - +0.768
+     - 0
+     - +0.092
+     - none on any pass
+     - 0
+     - 428,750
+     - release_4_1.rst
+   * - both tops, 4.1 trial: placed again on the partitions' new views
+     - chirripo_pae
+     - routed (flow's report)
+     - not signed off
+     -
+     -
+     - derivative: 1 track on 1 edge in the last pass
+     -
+     -
+     - release_4_1.rst (What stays fixed)
 
 ``mutant_read_enable.rst`` records the read-enable mutant that no port test
 can see, ``handoff_readback.rst`` the read-back of the hand-off set, and
-``antenna_strict.rst`` the stricter antenna analysis of the top.
+``antenna_strict.rst`` the stricter antenna analysis of the top, retired in
+release 4.1.
 ``clean_rebuild.rst`` records ``make signoff`` from a clean checkout of the
 first signed-off layouts, and ``release_1_0.rst``, ``release_1_1.rst``,
-``release_1_2.rst``, ``release_2_0.rst``, ``release_2_1.rst``, ``release_3_0.rst`` and ``release_4_0.rst`` the release runs from a clean clone of each release
+``release_1_2.rst``, ``release_2_0.rst``, ``release_2_1.rst``, ``release_3_0.rst``, ``release_4_0.rst`` and ``release_4_1.rst`` the release runs from a clean clone of each release
 candidate, with ``signoff run
 --release`` on both levels and the hand-off set; ``release_4_0.rst`` also
 holds the derivative with 256x48 memories, its trials and its comparison

@@ -55,6 +55,25 @@ clone passed in 338 s.
 | 2.1 | b0e87e7 | power recovered at both levels (partition 17.73 mW, block 88.88 mW, goals 18.2 and 96.6 mW); the same footprint, ports, function and timing targets | all of both levels (a new base for metal-only changes) | SIGNOFF PASS, `--release`, partition 30 checks, top 31 with both power goals |
 | 3.0 | 1909d42 | a 128 MHz grade: 7.8125 ns in both levels' constraints and design files, repairs held to the 5% floor; the same outlines, pins and function; also signed off at 115.2 MHz | all of both levels (a new base for metal-only changes) | SIGNOFF PASS, `--release`, at 7.8125 ns (partition 30 checks, top 31 with the period, die-area and power goals) and at 8.68 ns |
 | 4.0 | 6e09010 | the derivative with 256x48 memories beside the base block, which keeps release 3.0's layouts (checksums of both levels) | none of the base; the derivative is new | SIGNOFF PASS, `--release` with the lock compared, for both blocks at both levels at 7.8125 ns and 8.68 ns (partitions 30 checks, tops 31); the derivative with its period, die-area and power goals; from a clean clone with `make signoff` and `make handoff` (runs/release_4_0.rst) |
+| 4.1 | 0af1951 | tape-out checks on both blocks: every net 10% below its antenna limits (router's jumpers in the ECO stage), a global route gate at every level with the base top's and the derivative partition's last edges cleared in the routing stage, the kit's whole DRC deck run on the layouts, placement and clock trees of 3.0 and 4.0 kept (checksums of every level's clock-tree DEF) | base partition: Metal3 to Metal5 and Via3, Via4 (and its fill); base top, derivative partition and top: Metal1 to Metal5 and Via1 to Via4 and the cells that routing-stage repair changed; no mask above Metal5 at any level | SIGNOFF PASS, `--release` with the lock compared, for both blocks at both levels and both rates (partitions 30 checks, tops 31), every goal and floor of 3.0 and 4.0; the kit's whole deck: partitions clean, tops only the kit SRAMs' own `metal1_pin_Offgrid` markers (pending, `tool:`) in the parts of their runs that finished; neither top's run on its final layout has a verdict (runs/release_4_1.rst) |
+
+**Release 4.1** takes both blocks through three tape-out checks at every
+level, with no change to RTL, constraints, outlines, pins, macro places,
+placement or clock trees (every level's clock-tree DEF equals its 3.0 or
+4.0 record): every routed net stays at or below 90% of its antenna limits
+(the router's jumpers in the ECO stage; worst 90.0%), the global route of
+every level passes a gate before detailed routing (the base top's 4 tracks
+on 3 edges beside its reference SRAM and the derivative partition's last
+edge are cleared in the routing stage), and the kit's whole DRC deck, the
+extra rules included, ran on the layouts: the partitions are clean, and in
+the parts of the tops' runs that finished the only markers are the kit
+SRAMs' own `metal1_pin_Offgrid` shapes (pending rows with `tool:` reasons);
+neither top's run on its final layout has a verdict. The tops are placed and clocked on the
+partitions of record, rebuilt from releases 3.0 and 4.0 by their commits.
+Both blocks give SIGNOFF PASS at both levels and both rates with the lock
+compared, every goal and floor of 3.0 and 4.0 met. The figures come from the
+clean-clone release run of 0af1951, the release candidate
+(runs/release_4_1.rst); later commits change documents and run records only.
 
 Earlier releases stay buildable from their commits:
 
@@ -75,6 +94,9 @@ Earlier releases stay buildable from their commits:
 
     git worktree add ../chirripo-pae-3.0 1909d42
     cd ../chirripo-pae-3.0 && make signoff && make handoff
+
+    git worktree add ../chirripo-pae-4.0 6e09010
+    cd ../chirripo-pae-4.0 && make signoff && make handoff
 
 Release 1.2's own make rebuilds 1.1's layouts from commit cf116a6 as its
 base and patches them, so its run needs the full history of the repository.
@@ -97,26 +119,28 @@ each partition at its own sign-off's figure.
 
 | target | limit | measured at 128 MHz (7.8125 ns) | at 115.2 MHz (8.68 ns) | derivative with 256x48 memories | run |
 |---|---|---|---|---|---|
-| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | period goal 7.8125 ns (locked limit 8.68 ns), WNS at least +0.39 ns (5%) at each level and flat | partition +0.500 ns, top +0.527 ns, flat +0.500 ns | partition +1.368 ns, top +1.395 ns, flat +1.367 ns | partition +0.802 ns, top +0.776 ns, flat +0.768 ns; at 8.68 ns +1.669, +1.643, +1.635 ns | whole sign-off of each configuration, `make checks-flat`, `make checks-speed` (runs/release_3_0.rst) |
-| every path class of the plan, setup at slow | the same floor | worst: rotators +0.500 ns, reference SRAM read +0.526 ns, demodulators +0.662 ns | | worst: south inputs +0.768 ns, rotators +0.802 ns, demodulators +1.075 ns, capture SRAM read +1.199 ns, reference SRAM read +1.244 ns (runs/speed_4_0_w48.rst) | `make checks-speed` (runs/speed_3_0.rst) |
-| hold at slow and fast, 50 ps uncertainty | WNS >= 0, flat +0.03 ns | partition +0.082 ns, top +0.117 ns, flat +0.082 ns (at fast) | the same | partition +0.062 ns, top +0.100 ns, flat +0.063 ns (at fast) | the same |
-| SRAM read register after its SRAM's clock, slow | 0.2 ns, so that the single-cycle reads keep the floor | 0.275 ns at least | the same | bound 0 ns (reads keep the floor with no lead); 0.305 ns at least | `make checks-flat` |
+| clock, setup at slow (1.08 V, 125 C), 5% OCV, 0.26 ns uncertainty | period goal 7.8125 ns (locked limit 8.68 ns), WNS at least +0.39 ns (5%) at each level and flat | partition +0.500 ns, top +0.528 ns, flat +0.500 ns | partition +1.368 ns, top +1.396 ns, flat +1.367 ns | partition +0.794 ns, top +0.768 ns, flat +0.779 ns; at 8.68 ns +1.661, +1.635, +1.646 ns | whole sign-off of each configuration, `make checks-flat`, `make checks-speed` (release 4.1: runs/release_4_1.rst) |
+| every path class of the plan, setup at slow | the same floor | worst: rotators +0.500 ns, reference SRAM read +0.526 ns, demodulators +0.662 ns | | worst: south inputs +0.779 ns, rotators +0.792 ns, demodulators +1.086 ns, capture SRAM read +1.189 ns, reference SRAM read +1.249 ns (release 4.1 run; runs/speed_4_0_w48.rst for 4.0) | `make checks-speed` (runs/speed_3_0.rst) |
+| hold at slow and fast, 50 ps uncertainty | WNS >= 0, flat +0.03 ns | partition +0.082 ns, top +0.113 ns, flat +0.082 ns (at fast) | the same | partition +0.041 ns, top +0.092 ns, flat +0.041 ns (at fast) | the same |
+| SRAM read register after its SRAM's clock, slow | 0.2 ns, so that the single-cycle reads keep the floor | 0.275 ns at least | the same | bound 0 ns (reads keep the floor with no lead); 0.294 ns at least | `make checks-flat` |
 | scan shift, 25 MHz | met | partition +9.064 ns, top +18.186 ns setup; 8 chains of 903 to 905 flops flush in simulation | the same | partition +19.021 ns, top +18.253 ns setup; 8 chains of 957 to 965 flops flush in simulation | sign-off, `make checks-scan` |
 | update time, trigger to apply | 9,600 cycles | 8,946 at N = 40, 9,161 at N = 255 | the same | 8,946 at N = 40 (bench); equal to the base cycle for cycle at N = 40 and 255 (`make w48-lockstep`) | `make bench` (workload, settle255) |
-| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.967 ns at slow | the same | 1.922 ns at slow | `make checks-flat`, `make clock-reports` |
-| skew, flat over both levels | 0.7 ns | 0.407 ns at slow, 0.178 ns at fast | the same | 0.403 ns at slow, 0.222 ns at fast | the same |
-| partition pin latency against its budget | within 0.15 ns | 0.004 ns at slow, 0.015 ns at fast | the same | 0.017 ns at slow, 0.015 ns at fast | `make checks-flat`, doc/partition_budget.rst |
-| port registers against their mean arrival | 500 ps (with macros) | partition 0.055 ns, top 0.079 ns | the same | partition 0.052 ns, top 0.072 ns | sign-off `clocks` |
-| hold buffers | under 10% of standard-cell area | partition 2.99%, top 3.56% | | partition 4.06%, top 3.40% | `make checks-hold` |
+| insertion delay, flat, every flop and SRAM clock pin | 5.1 ns | 1.974 ns at slow | the same | 1.920 ns at slow | `make checks-flat`, `make clock-reports` |
+| skew, flat over both levels | 0.7 ns | 0.415 ns at slow, 0.184 ns at fast | the same | 0.413 ns at slow, 0.226 ns at fast | the same |
+| partition pin latency against its budget | within 0.15 ns | 0.007 ns at slow, 0.013 ns at fast | the same | 0.016 ns at slow, 0.017 ns at fast | `make checks-flat`, doc/partition_budget.rst |
+| port registers against their mean arrival | 500 ps (with macros) | partition 0.054 ns, top 0.077 ns | the same | partition 0.054 ns, top 0.069 ns | sign-off `clocks` |
+| hold buffers | under 10% of standard-cell area | partition 2.99%, top 3.58% | | partition 4.05%, top 3.41% | `make checks-hold` |
 | utilization per partition | 52% +/- 2 | 51.50% with spares | | 52.86% with spares | sign-off `placement`, `make checks-utilization` |
 | channels between partitions | 20 um or less | 10.08 um | | 10.08 um | `make checks-utilization` |
 | the top's outline | die 5,400,000 um2 at most, 1.55 to 1.67 times as tall as wide | 5,367,550 um2 (1,815.84 x 2,955.96 um), 1.628 | | 5,096,163 um2 (1,769.28 x 2,880.36 um), 1.628 | sign-off `goals`, `make checks-utilization` |
-| static IR drop | 1.5% per level (3% in all) | partition 0.030%, top 0.192% | partition 0.027%, top 0.173% | partition 0.034%, top 0.279%; at 8.68 ns 0.030%, 0.251% | sign-off `ir` |
-| DRC, LVS | clean, no waiver | partition clean, top clean (the kit's main rules) | the same layouts | partition clean, top clean (the kit's main rules) | sign-off `drc`, `lvs` |
+| static IR drop | 1.5% per level (3% in all) | partition 0.030%, top 0.192% | partition 0.027%, top 0.173% | partition 0.034%, top 0.278%; at 8.68 ns 0.030%, 0.250% | sign-off `ir` |
+| DRC, LVS | clean, no waiver | partition clean, top clean (the kit's main rules); the kit's whole deck (862 rules): partition clean, top: no verdict on the final layout yet; on 3.0's layout no marker but the kit SRAMs' own `metal1_pin_Offgrid` in the parts that finished (runs/release_4_1.rst) | the same layouts | partition clean, top clean (the kit's main rules); the kit's whole deck: partition clean, top: not run on the final layout; on 4.0's layout no marker but the kit SRAMs' own `metal1_pin_Offgrid` in the parts that finished | sign-off `drc`, `lvs`; `make drc-extra` (runs/release_4_1.rst) |
+| antenna ratio | the kit's limits; the project's margin of 10% | every net at or below 90% of its limit: partition 88.0%, top 89.9% at worst | the same layouts | partition 89.2%, top 90.0% at worst | sign-off `antenna`, `make antenna-margin` |
+| global route, last pass | no gcell edge over the adjusted capacity | none at either level | the same layouts | none at either level | the route gate of each level's stage, `make route-gates` |
 | coverage | 90% of lines and branches | 100% and 100% after written exclusions | the same | 100% and 94.4% (partition), 100% and 100% (top) after written exclusions | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 19 of 20 | | top 28 of 30, 17 of 20; partition 27 of 30, 19 of 20; the survivors that a port can see fail the partition lockstep | sign-off `mutants` (runs/release_3_0.rst) |
 | die area goals | 1,054,000 and 5,723,000 um2 (locked), 5,400,000 um2 (release 2.0) | 1,053,455 and 5,367,550 um2 | the same | 993,110 and 5,096,163 um2, against goals at those figures (the plan's) | sign-off `goals` |
-| power on the workload, typical | 20.2 mW per partition, 107.3 mW with the four partitions (release 2.1's goals at 128 MHz); 18.2 and 96.6 mW at 115.2 MHz | partition 19.763 mW, block 99.491 mW | partition 17.787 mW, block 89.544 mW | partition 18.430 mW, block 93.787 mW (goals 19.2 and 97.0 mW); at 115.2 MHz 16.587 and 84.411 mW (goals 17.3 and 87.3 mW) (runs/power_4_0_w48.rst) | sign-off `power` and `goals`, `make power-breakdown` (runs/power_3_0.rst) |
+| power on the workload, typical | 20.2 mW per partition, 107.3 mW with the four partitions (release 2.1's goals at 128 MHz); 18.2 and 96.6 mW at 115.2 MHz | partition 19.763 mW, block 99.515 mW | partition 17.787 mW, block 89.566 mW | partition 18.424 mW, block 93.756 mW (goals 19.2 and 97.0 mW); at 115.2 MHz 16.582 and 84.382 mW (goals 17.3 and 87.3 mW) (runs/power_4_0_w48.rst) | sign-off `power` and `goals`, `make power-breakdown` (runs/power_3_0.rst) |
 | cells | about 17,000 per partition, 14,000 top, 82,000 placed in all | 16,964 per partition, 27,610 top, 95,466 in all, 1,677 spares among them (routed, without fill) | | 18,022 per partition, 27,445 top, 99,533 in all, 1,729 spares among them | `make cell-counts` |
 | top's setup at placement, ideal clock | about 5% of the period (-0.39 ns) | -0.621 ns, not met (see the open list) | | +0.618 ns, met (a setup repair on the placed database) | `make chirripo_pae-place` (runs/release_3_0.rst) |
 | spare cells within reach of every register | one of each kind within 150 um | met at both levels, placed and final: at most 139.0 um in the partition and 146.0 um at the top; spare flops on the clock tree at both levels | | met at both levels: at most 143.6 um in the partition and 146.1 um at the top | `make pae_quad-checks`, `make chirripo_pae-checks` |
@@ -138,7 +162,7 @@ It runs both reference models' checks, `signoff run --only
 lock,design,bench,coverage,mutants` at the top and `--only lock,design,bench`
 at the partition, the partition's flow to its views with its floorplan, flow
 and spare-cell checks, an equivalence proof and its identity with release
-3.0's checksums, the top's flow to its final layout with the check of its
+4.1's checksums (release 3.0's partition rebuilt from its commit beside it), the top's flow to its final layout with the check of its
 south port registers and spares, each check of the spares and the south
 region on a planted fault, the library record and its failing case, and
 `signoff run --early` at both levels. It then patches the routed top from
@@ -151,8 +175,12 @@ testbenches, each with its planted faults. For the derivative it runs
 `signoff run --only lock,design,bench` at the partition, its lockstep with
 the base at both levels and its unit testbenches, each with planted faults,
 its partition's flow with the same checks, equivalence and identity with its
-record, and `signoff run --early` at both its levels. It took about
-6 minutes in a clean clone with an empty HOME. Other targets:
+record, and `signoff run --early` at both its levels. The tops' placement
+reads the partitions of record, so CI rebuilds release 3.0's and 4.0's
+partitions from their commits in `build/record/` (the clone needs the
+history). It also sees the antenna margin check, the clock-tree record
+check and the hold-buffer trace fail on their planted faults. It took
+8 minutes (475 s) in a clean clone with an empty HOME. Other targets:
 
 | target | what it does |
 |---|---|
@@ -163,10 +191,15 @@ record, and `signoff run --early` at both its levels. It took about
 | `make unit`, `make unit-chirripo_pae_ctrl`, `make unit-pae_quad`, `make unit-pae_meas_engine` | the unit testbenches in tests/unit/: the control path with a stand-in for the measurement engine, the partition at COEF_WIDTH 10, 12 and 14, and the measurement engine; one line per run with its time and verdict, in about 2 s in all |
 | `make unit-bad` | each unit testbench failing on a fault planted in a copy of one RTL file (the refused bit, the rotator's carry, an arctangent entry), and a run failing at its time limit |
 | `make chirripo_pae-patch`, `make chirripo_pae-patch-checks`, `make chirripo_pae-patch-faults` | a metal-only patch of the routed top from a list (`PATCH_PINS`, the probe list by default), its masks against the base with the upper eight held and its spares against the list, and those checks failing on planted faults |
-| `make pae_quad-identity` | the partition's final DEF, GDS, LEF and Liberty against release 3.0's checksums (flow/pae_quad_3_0.sha256) |
+| `make pae_quad-identity` | the partition's final DEF, GDS, LEF and Liberty against release 4.1's checksums (flow/pae_quad_4_1.sha256) |
 | `make model` | the reference model's self-checks |
 | `make pae_quad-place`, `make chirripo_pae-place` | a level through global placement |
-| `make signoff` | both levels of both blocks from a clean checkout to GDS through the ECO stage, each level's identity, the patch machinery on each top, then `signoff run --release` on both levels of both blocks at 7.8125 ns and at 8.68 ns, the project's own checks of both blocks, the power breakdowns, the library record and the stricter antenna analysis of the base's top |
+| `make signoff` | both levels of both blocks from a clean checkout to GDS through the ECO stage (the tops placed and clocked on the partitions of record, rebuilt from releases 3.0 and 4.0), each level's identity, the patch machinery on each top, the route gate, antenna margin, clock-tree record and read-chain hold-buffer trace of every level with their planted faults, then `signoff run --release` on both levels of both blocks at 7.8125 ns and at 8.68 ns, the project's own checks of both blocks, the power breakdowns and the library record |
+| `make drc-extra` | after `make signoff`: the kit's whole DRC deck, the extra rules included, on the four final layouts, each in a configuration of its own (signoff/*_drc_extra.toml) with the level's locked limits; the partitions side by side with the tops, the tops one after the other; each run's time is printed. Outside CI. `make kit-sram-drc` runs the kit's deck on the kit's SRAM layouts alone |
+| `make route-gates`, `make antenna-margin`, `make antenna-margin-fault` | the global route gate of every level read again from its stage log; every final layout's nets at or below 90% of their antenna limits in the router's own report, and the check failing on a report excerpt and on a cut line |
+| `make cts-identity`, `make cts-identity-fault` | each level's clock-tree database, as DEF, against release 3.0's (base) and 4.0's (derivative) checksums, and the check failing on a cell moved by one site |
+| `make hold-trace`, `make hold-trace-bad` | the read chain's hold buffers of both tops followed to the registers that they feed, and the trace failing on a DEF without its nets |
+| `make record-partitions` | the partitions of record rebuilt from their commits in `build/record/` (release 3.0's and 4.0's, each to its recorded checksums), whose views the tops' placement and clock tree read |
 | `make handoff` | the hand-off set in `build/handoff/`; `make handoff-readback` reads it back as a chip team would |
 | `make checks`, `make clock-reports`, `make cell-counts` | path classes, flat timing at both periods and the other own checks, clock reports of each level and flat, cells per level |
 | `make library-record`, `make library-record-bad` | the Liberty files and revisions that each step read, against the Liberty of record, and the record failing on the other copy |
@@ -178,9 +211,9 @@ record, and `signoff run --early` at both its levels. It took about
 | `make w48-pae_quad-route`, `make w48-chirripo_pae-final` | the derivative's levels to GDS in `build/w48/` (also `-place`, `-views`, `-checks`, `-checks-faults`, `-early`, `-identity`, and `-patch`, `-patch-checks`, `-patch-faults` at the top) |
 | `make w48-lockstep`, `make w48-partition-lockstep` | the derivative against the base in lockstep from X, every output port after every edge, at the block and at the partition (where the two listed differences are masked word by word); `-bad` runs each on its planted faults |
 | `make w48-unit`, `make w48-unit-bad` | unit testbenches of the derivative's channel and reference capture: packing and splitting, held half at reset, first read after reset, the read tag; each check failing on a fault of its own |
-| `make w48-checks`, `make w48-checks-bad`, `make w48-power-breakdown`, `make w48-handoff`, `make w48-checks-antenna` | the project's own checks, power breakdown, hand-off set and stricter antenna analysis of the derivative, as the base's; the derivative's top also checks its pins' order on every edge against the base's (flow/chirripo_pae_pin_order.txt, written by `make chirripo_pae-pin-order-record`) and stops before detailed routing where global route's last pass leaves an edge over capacity |
+| `make w48-checks`, `make w48-checks-bad`, `make w48-power-breakdown`, `make w48-handoff` | the project's own checks, power breakdown and hand-off set of the derivative, as the base's; the derivative's top also checks its pins' order on every edge against the base's (flow/chirripo_pae_pin_order.txt, written by `make chirripo_pae-pin-order-record`) and stops before detailed routing where global route's last pass leaves an edge over capacity |
 | `make w48-images`, `make w48-doc-pins` | the derivative's pictures and its pin tables (doc/integration_pins_w48.rst) |
-| `make chirripo_pae-identity` | the base top's final DEF and GDS against release 3.0's checksums (flow/chirripo_pae_3_0.sha256) |
+| `make chirripo_pae-identity` | the base top's final DEF and GDS against release 4.1's checksums (flow/chirripo_pae_4_1.sha256) |
 | `make content-check`, `make content-check-bad` | every tracked file touched with none of make signoff's layout stages redone, a changed constraint rerunning only the stages that read it, and the check failing on a stage judged by date |
 
 Each stage is judged by the content of the committed files that it reads,
@@ -207,6 +240,36 @@ equivalence tools, their versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst).
 
 ## Closed and open
+
+Closed in release 4.1: antenna ratios with a margin at every level (the
+router's repair at 10%, judged on its own report; the stricter antenna
+analysis retired); a global route with no gcell edge over the adjusted
+capacity on the last pass at every level, with the gate at every level;
+the read chain's hold-buffer trace as a make target in the release run
+(`make hold-trace`; 180 and 82 buffers); the kit's whole DRC deck run on the
+layouts of record and on the 4.1 partitions (clean); placement and trees
+held to 3.0's and 4.0's clock-tree records; the base top's sign-off naming
+its partition's run at its own period, whose absence had made its power
+depend on which partition run came last (runs/release_4_1.rst).
+
+Open in release 4.1:
+
+- Neither top's run of the kit's whole deck on its final layout has a
+  verdict. A top's run takes about two hours (its latch-up part on one
+  core) and up to 40 GB, so the tops run one after the other; on the
+  layouts of record one part of each top's run was killed for memory
+  (runs/release_4_1.rst). The sign-off's main rules pass on both.
+- Every marker of the tops' whole-deck runs is `metal1_pin_Offgrid` on the
+  Metal1 pin shapes of the kit's own SRAM layouts inside the partitions;
+  the kit's deck on the SRAM layouts alone gives the same markers
+  (`make kit-sram-drc`). They stand in signoff/pending as `tool:` rows.
+- The derivative top's wider rail vias outside the spine's busiest band were
+  not tried; its IR drop stays 0.278%.
+- The derivative partition's hold fell to +0.041 ns (4.0: +0.062 ns) on its
+  new route, at the same SRAM data-pin path; flat hold is +0.041 ns against
+  the floor of +0.03 ns.
+- The worst antenna share is 90.0% of its limit on the derivative's top
+  (net30999, 179.95 of 200): at the margin, as the repair aims.
 
 Closed in release 4.0: the derivative with 256x48 memories, planned and
 reviewed before its RTL and layouts (rows W1 to W10 of
@@ -236,17 +299,16 @@ Open, or weak, in the derivative:
   the plan's prediction and its review had both missed: the SRAM's data
   pins cost energy on every toggle, enabled or not. The data pins are now
   held still outside the capture (runs/release_4_0.rst, trial 1).
-- The partition's hold buffers take 4.06%, over the plan's 4%, on the
-  256x48's larger data-pin hold; its hold is +0.062 ns (base +0.082 ns).
-- The top's IR drop is 0.279% (base 0.192%), on VDD at a west input buffer
+- The partition's hold buffers take 4.05% (4.06% in 4.0), over the plan's
+  4%, on the 256x48's larger data-pin hold; its hold is +0.041 ns (base
+  +0.082 ns).
+- The top's IR drop is 0.278% (0.279% in 4.0; base 0.192%), on VDD at a west input buffer
   near the south-west corner. Its rail vias are two cuts wide to free
   routing tracks under the straps; a trial layout with five-cut vias read
   0.122% in the sign-off's IR check alone (runs/release_4_0.rst).
 - 48 of the top's west sample pins stand 112 to 198 um south of the
   partition pins they feed, so that the west edge keeps the base's order
   south of the taller reference SRAM (doc/integration_pins_w48.rst).
-- The stricter antenna analysis of the top found a worst metal ratio of
-  199.8 against the limit of 200: met, with no room.
 - The top's placement repair met the target, but the base's worst path at
   placement was not present in the derivative's netlist, so the base's cause
   itself was not mended; the base keeps -0.621 ns.
@@ -254,8 +316,6 @@ Open, or weak, in the derivative:
   see: the tag cleared only during captures, the SRAM's read enable tied
   high, an address gate always open; they change only the number of accesses
   or the SRAM's output during a write.
-- The read-chain hold-buffer trace (82 against the base's 192) was a script
-  run by hand, not a make target.
 
 Closed in release 3.0: the 128 MHz grade, signed off at 7.8125 ns at both
 levels with the period, die-area and power goals met, and the same layouts
@@ -296,10 +356,11 @@ Open, or weak, in the base:
   tracking loop to the coefficient generator's angle register (66 to 99 fF on
   ``a22oi_1``, ``inv_1`` and ``xor2_1``) wait for the repair after the tree.
   The routed top has +0.527 ns.
-- Hold buffers rose to 3.56% of the top's area (2.66% in 2.1), 127 more of
-  them in the read chain beside the partitions; the top's wire length rose
-  7.6% and its global route ends with 6 tracks over the adjusted capacity on
-  5 edges (all with free tracks; detailed routing clean). Neither was broken
+- Hold buffers rose to 3.56% of the top's area (2.66% in 2.1; 3.58% in
+  4.1), 127 more of them in the read chain beside the partitions; the top's
+  wire length rose 7.6% and its global route ended with 6 tracks over the
+  adjusted capacity on 5 edges in 3.0's record (4 on 3 in its last pass;
+  none since 4.1). Neither was broken
   down by net. Flat insertion rose from 1.788 to 1.967 ns with one more delay
   cell on the register branch.
 - The top's static IR drop rose from 0.171% to 0.192% of its 1.5% share; its

@@ -8,8 +8,8 @@
 #    that the changes, all from the routing stage on, are shown to leave
 #    placement and trees as they were;
 #  - the kit's whole DRC deck, the extra rules included, on each final layout
-#    (make drc-extra, after make signoff: the tops' runs read the
-#    partitions' sign-off reports).
+#    (make drc-extra: the partitions first, with lvs, since the tops' runs
+#    take each partition as a black box by that run's report).
 GATE_LEVELS = pae_quad chirripo_pae w48/pae_quad w48/chirripo_pae
 GATE_FINAL_ODBS = $(PAE_QUAD_FINAL_ODB) $(CHIRRIPO_PAE_FINAL_ODB) $(W48_PAE_QUAD_FINAL_ODB) $(W48_CHIRRIPO_PAE_FINAL_ODB)
 GATE_CTS_ODBS = build/pae_quad/orfs/results/ihp-sg13g2/pae_quad/base/4_cts.odb $(CHIRRIPO_PAE_CTS_ODB) \
@@ -70,24 +70,26 @@ cts-identity-fault: $(PAE_QUAD_GRT_ODB)
 	sed 's/^/planted fault reported: /' $(GATE_BAD_DIR)/cts_identity.log | grep FAIL
 
 # The kit's whole deck on the four final layouts, each in a run of its own
-# with the level's locked limits; each run's time is recorded. A top's run
-# holds up to 40 GB while its parts run side by side, so the two tops run one
-# after the other, beside the partitions' runs.
+# with the level's locked limits; each run's time is recorded. The two
+# partitions run side by side, with lvs, so that each report shows drc and
+# lvs passed on the partition's GDS; each top's run then takes its
+# partitions as black boxes by that report, and the tops run one after the
+# other.
 DRC_EXTRA_PARTITIONS = pae_quad pae_quad_w48
 DRC_EXTRA_TOPS = chirripo_pae chirripo_pae_w48
 drc_extra_run = start=$$(date +%s); \
-	signoff run signoff/$(1)_drc_extra.toml --only drc --out $(DRC_EXTRA_DIR)/$(1) > $(DRC_EXTRA_DIR)/$(1).log 2>&1; \
+	signoff run signoff/$(1)_drc_extra.toml --only $(2) --out $(DRC_EXTRA_DIR)/$(1) > $(DRC_EXTRA_DIR)/$(1).log 2>&1; \
 	echo "$$? $$(( $$(date +%s) - start ))" > $(DRC_EXTRA_DIR)/$(1).status
 
 drc-extra: $(GATE_FINAL_ODBS)
 	rm -rf $(DRC_EXTRA_DIR)
 	mkdir -p $(DRC_EXTRA_DIR)
-	$(foreach config,$(DRC_EXTRA_PARTITIONS),( $(call drc_extra_run,$(config)) ) & ) \
-	$(foreach config,$(DRC_EXTRA_TOPS),$(call drc_extra_run,$(config));) wait
+	$(foreach config,$(DRC_EXTRA_PARTITIONS),( $(call drc_extra_run,$(config),drc$(comma)lvs) ) & ) wait
+	$(foreach config,$(DRC_EXTRA_TOPS),$(call drc_extra_run,$(config),drc);) true
 	status=0; for config in $(DRC_EXTRA_PARTITIONS) $(DRC_EXTRA_TOPS); do \
 	  read code seconds < $(DRC_EXTRA_DIR)/$$config.status; \
 	  echo "drc-extra $$config: exit $$code, $$seconds s"; \
-	  grep -E '^(PASS|FAIL|ERROR|OPEN) +drc|^ +(fail|note|open)' $(DRC_EXTRA_DIR)/$$config.log || true; \
+	  grep -E '^(PASS|FAIL|ERROR|OPEN) +(drc|lvs)|^ +(fail|note|open)' $(DRC_EXTRA_DIR)/$$config.log || true; \
 	  tail -1 $(DRC_EXTRA_DIR)/$$config.log; \
 	  [ "$$code" = 0 ] || status=1; \
 	done; exit $$status

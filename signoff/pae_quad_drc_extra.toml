@@ -1,5 +1,6 @@
 # The kit's whole DRC deck, the extra rules included, on the final layout of
-# this level. It runs only the drc check (make drc-extra); the sign-off of
+# this level. It runs the drc and lvs checks (make drc-extra), so that
+# its report lets the top take the partition as a black box; the sign-off of
 # record is signoff/pae_quad.toml, which leaves the extra rules out as a release
 # of over 10,000 cells does.
 include = ["signoff/pae_quad.limits.toml", "signoff/libraries.toml", "signoff/pae_quad.common.toml"]

@@ -73,8 +73,9 @@ cts-identity-fault: $(PAE_QUAD_GRT_ODB)
 # with the level's locked limits; each run's time is recorded. The two
 # partitions run side by side, with lvs, so that each report shows drc and
 # lvs passed on the partition's GDS; each top's run then takes its
-# partitions as black boxes by that report, and the tops run one after the
-# other.
+# partitions as black boxes by that report. The two tops then run side by
+# side (about 20 minutes and 5 GB each; checked inside, a top's partitions
+# took about two hours and up to 40 GB).
 DRC_EXTRA_PARTITIONS = pae_quad pae_quad_w48
 DRC_EXTRA_TOPS = chirripo_pae chirripo_pae_w48
 drc_extra_run = start=$$(date +%s); \
@@ -85,7 +86,7 @@ drc-extra: $(GATE_FINAL_ODBS)
 	rm -rf $(DRC_EXTRA_DIR)
 	mkdir -p $(DRC_EXTRA_DIR)
 	$(foreach config,$(DRC_EXTRA_PARTITIONS),( $(call drc_extra_run,$(config),drc$(comma)lvs) ) & ) wait
-	$(foreach config,$(DRC_EXTRA_TOPS),$(call drc_extra_run,$(config),drc);) true
+	$(foreach config,$(DRC_EXTRA_TOPS),( $(call drc_extra_run,$(config),drc) ) & ) wait
 	status=0; for config in $(DRC_EXTRA_PARTITIONS) $(DRC_EXTRA_TOPS); do \
 	  read code seconds < $(DRC_EXTRA_DIR)/$$config.status; \
 	  echo "drc-extra $$config: exit $$code, $$seconds s"; \

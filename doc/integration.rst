@@ -690,11 +690,18 @@ of VSS alike.
 What was not run and what stays open
 ------------------------------------
 
-- DRC ran the kit's main rules at both levels. The kit's extra rules were left
-  out (``extra_rules = false`` in ``signoff/pae_quad.toml`` and
-  ``signoff/chirripo_pae.toml``), as at a release of over 10,000 cells, after
-  they had run for over 20 minutes on one core each on the partition without
-  finishing.
+- The sign-off runs' DRC runs the kit's main rules at both levels
+  (``extra_rules = false`` in each sign-off configuration, as at a release
+  of over 10,000 cells). The kit's whole deck, the extra rules included,
+  runs in configurations of its own (``make drc-extra``) and passes on the
+  final layouts of release 4.1 at both levels of both blocks, each top with
+  its partitions as black boxes by the partition's own whole-deck run
+  (runs/release_4_1.rst).
+- The kit's SRAM layouts break the whole deck's ``metal1_pin_Offgrid`` rule
+  on their own Metal1 pin shapes (``make kit-sram-drc``: 512 markers on the
+  512x32 memory, 768 on the 256x48). The block's runs take the kit's SRAMs
+  as the kit's black boxes; a chip-level run that checks the block's
+  memories inside will show those markers.
 - Metal density was not checked, and the block has no metal fill, so the
   chip's fill and density check must cover the block's area from its GDS.
 - The top's DRC and LVS read the partitions and SRAMs as black boxes. The

@@ -568,7 +568,10 @@ candidate, with ``signoff run
 holds the derivative with 256x48 memories, its trials and its comparison
 with the base. ``top_placed_timing.rst``
 records the attempts on the top's placed timing, and ``library_record.txt`` is
-an excerpt of the library record of release 1.1. ``power_2_0.rst``,
+an excerpt of the library record of release 1.1. ``signoff_4_1.txt`` and
+``drc_extra_4_1.txt`` are excerpts of the eight ``signoff run --release``
+runs and of ``make drc-extra`` in the clean-clone release run of release
+4.1. ``power_2_0.rst``,
 ``power_2_1.rst``, ``power_3_0.rst`` and ``power_4_0_w48.rst`` (the derivative)
 are power breakdowns generated from each release's sign-off
 runs by scripts/power_breakdown.py. ``speed_2_1.rst``, ``speed_3_0_trial.rst``,

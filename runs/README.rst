@@ -555,6 +555,30 @@ without fill, in um2.
      -
      -
      - release_4_1.rst (What stays fixed)
+   * - derivative top, 4.1 trials: rail vias three and four cuts wide at
+       the floorplan (new placement and tree); not kept
+     - chirripo_pae
+     - routed, sign-off checks placement, slack, routing, antenna, clocks,
+       power, ir
+     - +0.860 and +0.811
+     - 0
+     - +0.114 and +0.126
+     - none on the last pass
+     - deck not run
+     - 425,010 and 427,080
+     - release_4_1.rst (Wider rail vias)
+   * - derivative top, 4.1 trial: the grid drawn again with four-cut rail
+       vias before global routing, on 4.0's placement and tree; IR 0.175%;
+       not kept
+     - chirripo_pae
+     - routed, the same sign-off checks
+     - +0.765
+     - 0
+     - +0.117
+     - none on the last pass
+     - deck not run
+     - 429,070
+     - release_4_1.rst (Wider rail vias)
 
 ``mutant_read_enable.rst`` records the read-enable mutant that no port test
 can see, ``handoff_readback.rst`` the read-back of the hand-off set, and

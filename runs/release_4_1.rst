@@ -340,9 +340,90 @@ channel 1's memory. On its first pass Metal2 0.65 left one track on one
 edge, and 0.6, 0.55 and 0.5 none; the routing stage takes 0.6, the least
 change that clears it, and all four passes are clear.
 
-The derivative top's trial of wider rail vias outside the spine's busiest
-band was not run in this release (see What was not run); its rail vias and
-its IR drop are 4.0's.
+Wider rail vias on the derivative top (trials, not kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative top's TopMetal1 strap pairs stand at a pitch of 78 um, so
+that none falls in the spine's busiest upright band (277 to 327 um); its
+rail vias, the stacks from each Metal1 rail up to a strap, are two cuts wide
+(``RAIL_VIA_COLUMNS = 2``), where five cuts had left global route over
+capacity in 4.0. Wider vias under every strap are therefore wider vias
+outside that band. Three trials ran after the release run, each in a
+worktree of c5a1867 beside the working checkout, on the 4.1 partitions;
+each was judged by the route gate and by ``signoff run
+signoff/chirripo_pae_w48.toml --only`` the placement, slack, routing,
+antenna, clocks, power and ir checks (all PASS in each; power counts the
+partitions by their sign-off report), against the release run of 6b32883:
+
+.. list-table::
+   :header-rows: 1
+
+   * - derivative top
+     - route gate (last pass)
+     - IR drop, VDD / VSS
+     - setup / hold (ns)
+     - power (mW)
+     - cells, area (um2), wire (um)
+   * - layout of record: two cuts, at the floorplan
+     - none over
+     - 0.278% / 0.203%
+     - +0.768 / +0.092
+     - 93.756
+     - 428,754; 1,648,827
+   * - three cuts at the floorplan
+     - none over
+     - 0.178% / 0.142%
+     - +0.860 / +0.114
+     - 93.659
+     - 425,010; 1,635,300; 23,883 of the 25,270 cells that both layouts
+       hold moved
+   * - four cuts at the floorplan
+     - none over
+     - 0.122% / 0.129%
+     - +0.811 / +0.126
+     - 93.473
+     - 427,080; 1,551,900; 21,853 of 22,494 moved
+   * - two cuts at the floorplan, the grid drawn again with four cuts
+       before global routing
+     - none over
+     - 0.175% / 0.130%
+     - +0.765 / +0.117
+     - 93.798
+     - 429,070; 1,650,100; clock-tree DEF equal to 4.0's record
+       (``same``, PASS layout identity)
+
+The rail vias are drawn with the power grid at the floorplan, and the
+placer, which is timing- and routability-driven, reads them: at the
+floorplan either width re-places the top and builds a new tree, which this
+release holds to 4.0's record. The fourth row keeps the floorplan's
+two-cut grid for placement and the tree, and in the hook before global
+routing removes the grid and draws it again with four-cut rail vias
+(``pdngen -ripup``, ``pdngen -reset``, the top's grid script with
+``RAIL_VIA_COLUMNS`` at 4, ``pdngen``), then places the partition antenna
+diodes as before. The route gate holds, IR drop falls from 0.278% to
+0.175%, setup stays within 3 ps and hold gains 25 ps. It meets both
+conditions for keeping wider vias, the gate held and IR improved, but it changes the derivative top's routed
+layout after the release run of 6b32883, and a new release run, with the
+top's sign-off at both rates, its whole deck, its patch checks and its
+hand-off set, did not fit in this release's time. It is not kept: the
+derivative top's rail vias stay two cuts wide and its IR drop 0.278%,
+within the limit of 1.5%. The trials' own antenna margin (the router's
+report) and DRC deck were not run; the sign-off's antenna and routing
+checks passed in each.
+
+The hook of the fourth row, as run::
+
+    pdngen -ripup
+    pdngen -reset
+    set ::env(RAIL_VIA_COLUMNS) $::env(RAIL_VIA_COLUMNS_ROUTE)
+    # the floorplan's settings, which this stage's environment does not carry
+    foreach {name value} {MACRO_PLACE_HALO {2 10} TOP_STRAP_PITCH 78.0
+                          MEMORY_MASTER RM_IHPSG13_1P_256x48_c2_bm_bist} {
+      if {![info exists ::env($name)]} { set ::env($name) $value }
+    }
+    source [file dirname [info script]]/chirripo_pae_pdn.tcl
+    pdngen
+    source [file dirname [info script]]/chirripo_pae_antenna.tcl
 
 Congestion maps of the four global routes, with the routing stage's own
 adjustments, and the routed pictures are committed in doc/images/; the
@@ -522,14 +603,12 @@ Every goal and floor of 3.0 and 4.0 holds for both blocks at both periods.
 What was not run
 ----------------
 
-* The derivative top's trial of wider rail vias outside the spine's busiest
-  band was not run. The rail vias are drawn by the power grid at the
-  floorplan, before placement, so the trial changes the clock-tree database
-  that this release holds to 4.0's record (What stays fixed), and the
-  grid script gives one via width for the whole core grid, so vias wider
-  outside the band need a second grid or an edit of the vias. Its rail vias
-  are 4.0's two-cut vias, and its IR drop, 0.278% against the limit of
-  1.5%, stays as in 4.0's record.
+* Wider rail vias on the derivative top ran as trials only (Global route
+  without overflow, Wider rail vias): the grid drawn again with four-cut
+  vias before global routing met the bar for keeping (gate held, IR
+  0.278% to 0.175%) but is not in the layout of record, since it came
+  after the release run and a new one did not fit; neither the trials'
+  antenna margin by the router's report nor their DRC deck was run.
 * The baseline of the base top has no latch-up verdict (its LU part was
   killed for memory), and the baseline of the derivative top none for the
   well part (NW and others); both were started together with the other two
@@ -694,7 +773,8 @@ its partition's run, counted each partition at its 8.68 ns run (91.61 mW);
 its rows were discarded, and the settings now name the run.
 
 CI (``.ci/run``) on a clean clone of 03d9cdf with an empty HOME: "35 passed,
-0 failed" in 475 s. A first CI run, of 0af1951, failed on the content
+0 failed" in 475 s; on a clean clone of c5a1867, the record of the release
+run of 6b32883: "35 passed, 0 failed" in 521 s. A first CI run, of 0af1951, failed on the content
 check, which listed the base top's new global route stage among the stages
 that the partition's budget constraints rerun where its expected list did
 not; the list was brought up to date in 03d9cdf.

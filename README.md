@@ -262,9 +262,12 @@ Open in release 4.1:
   black boxes; the tops' baseline runs, which checked the partitions
   inside, showed those markers and no other (runs/release_4_1.rst). A
   chip-level check that flattens the block sees them too.
-- The derivative top's wider rail vias outside the spine's busiest band were
-  not tried: the vias are drawn at the floorplan, before the placement and
-  tree that this release holds to 4.0's; its IR drop stays 0.278%.
+- The derivative top's rail vias stay two cuts wide (IR drop 0.278%). A
+  trial that draws the grid again with four-cut vias before global routing,
+  on the placement and tree of record, held the route gate and cut IR drop
+  to 0.175% (setup within 3 ps, hold +25 ps), but came after the release run
+  and is not in the layout of record; widening them at the floorplan
+  re-places the top (runs/release_4_1.rst, Wider rail vias).
 - The derivative partition's hold fell to +0.041 ns (4.0: +0.062 ns) on its
   new route, at the same SRAM data-pin path; flat hold is +0.041 ns against
   the floor of +0.03 ns.

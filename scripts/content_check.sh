@@ -36,11 +36,13 @@ traced_stages() {
     | grep -v "^$content_dir/" | sort -u
 }
 
-# the logs of CI and of make signoff, and the release comparisons that CI
-# runs beside the layout, may be written meanwhile and are no stage outputs
+# the logs of CI and of make signoff, and the release comparisons, unit
+# benches and the derivative's lockstep runs that CI runs beside the layout,
+# may be written meanwhile and are no stage outputs
 output_dates() {
   find build/ \( -path "$content_dir" -o -path "$work" -o -path build/ci -o -path build/release \
-    -o -path 'build/checks/lockstep*' -o -path 'build/checks/rotator*' \) -prune \
+    -o -path 'build/checks/lockstep*' -o -path 'build/checks/rotator*' \
+    -o -path build/unit -o -path build/w48_tests \) -prune \
     -o -type f -printf '%T@ %p\n' | sort -k 2
 }
 

@@ -774,7 +774,14 @@ its rows were discarded, and the settings now name the run.
 
 CI (``.ci/run``) on a clean clone of 03d9cdf with an empty HOME: "35 passed,
 0 failed" in 475 s; on a clean clone of c5a1867, the record of the release
-run of 6b32883: "35 passed, 0 failed" in 521 s. A first CI run, of 0af1951, failed on the content
+run of 6b32883: "35 passed, 0 failed" in 521 s. A run on a clean clone of
+53e49f2 (records only) failed in its content check: the derivative
+partition's lockstep logs with planted faults, which CI's function checks
+write beside the layout checks, were written while the check compared the
+dates of the build's outputs. The check now leaves the unit benches' and
+the derivative's lockstep outputs out, as it did the base's lockstep and
+the rotator's; CI on a clean clone of fd2c98a: "35 passed, 0 failed" in
+413 s. A first CI run, of 0af1951, failed on the content
 check, which listed the base top's new global route stage among the stages
 that the partition's budget constraints rerun where its expected list did
 not; the list was brought up to date in 03d9cdf.

@@ -73,8 +73,9 @@ Both blocks give SIGNOFF PASS at both levels and both rates with the lock
 compared, every goal and floor of 3.0 and 4.0 met. The figures come from the
 clean-clone release runs of 0af1951 and of 6b32883, the release candidate,
 with the same layouts and figures; 6b32883's run added the whole deck at
-all four levels (runs/release_4_1.rst). Later commits change documents and
-run records only.
+all four levels (runs/release_4_1.rst). Later commits change documents, run
+records and the CI content check's list of outputs that CI writes beside
+it.
 
 Earlier releases stay buildable from their commits:
 

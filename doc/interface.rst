@@ -122,7 +122,7 @@ old coefficients.
 After reset every channel's coefficients are *c* = 2^(W-1) - 1 and *s* = 0.
 The cosine can never be 2^(W-1), since that value does not exist in a signed
 W-bit coefficient, so a zero rotation has a gain of 1 - 2^-(W-1) (-0.0011 dB at
-W = 14, -0.0085 dB at W = 12). With *c* = 2^(W-1) - 1 and *s* = 0, inputs of
+W = 14, -0.0042 dB at W = 12). With *c* = 2^(W-1) - 1 and *s* = 0, inputs of
 2,047 and -2,048 leave unchanged at W = 14, and as 2,046 and -2,047 at
 W = 12.
 
@@ -174,8 +174,9 @@ Trigger and apply commands are refused while an update is busy. A refused
 command makes a REFUSED status message and sets STATE bit 1, and changes
 nothing else. An update is
 busy from the edge that takes its command until edge *P* + 6, where *P* is the
-edge that sets its apply register, so a new update is never taken before the
-previous apply has reached the east edge.
+edge that sets its apply register (a STATE read taken at edge *P* + 6 returns
+busy 0), so a new update is never taken before the previous apply has reached
+the east edge.
 
 Registers
 ---------
@@ -243,8 +244,9 @@ The reset NCO step 0x5555 is one third of a turn per sample, the 38.4 MHz tone
 at 115.2 MHz to within 0.0015%. At any other sample clock the host writes
 NCO_STEP = round(65,536 x f_tone / f_clk) after every reset, before the first
 trigger: 0x4CCD at 128 MHz for the 38.4 MHz tone (0.3 of a turn, within
-0.001%). With the reset step at 128 MHz the measured phases of a 38.4 MHz tone
-are off by up to about 1.5 degrees.
+0.001%). With the reset step at 128 MHz the sums of a 38.4 MHz tone are about
+256 times smaller, E falls by about 16, and at the reset FLOOR every channel
+is held.
 
 The refused bit
 ^^^^^^^^^^^^^^^
@@ -277,15 +279,16 @@ Meeting requests
 ^^^^^^^^^^^^^^^^
 
 - A command write to CORR[k] and the loop's update of CORR[k] in the same
-  cycle: the command's value is kept and the loop's result is lost. The loop
-  reads CORR[k] in the cycle in which it updates it, so a write that comes
-  earlier in the update is corrected from, and one that comes later replaces
-  the loop's result until the next update.
+  cycle: the command's value is kept and the loop's result is lost, and that
+  update's coefficients and divider phase are made from the command's value.
+  The loop reads CORR[k] in the cycle in which it updates it, so a write that
+  comes earlier in the update is corrected from, and one that comes later
+  replaces the loop's result until the next update.
 - A write to CONFIG, SETTLE, FLOOR, HYST or NCO_STEP during an update takes
   effect for the work that reads the register after the write. The NCO step is
   read once at the start of each channel pass, the floor, shift, sense and
-  hysteresis when each channel's loop step runs, and the settling count when
-  the LO command is sent.
+  hysteresis when each channel's loop step runs, and the settling count at
+  edge *L*.
 - A trigger or apply command taken in the same cycle as an apply strobe, or
   at any time up to *P* + 6, is refused.
 - A read reply or refusal and an UPDATE_DONE report that are due in the same
@@ -307,14 +310,16 @@ only on a transfer. A message is never dropped except by a reset.
    * - 0x01
      - READ_DATA
      - the register's value just after the edge that took the read command,
-       so a write whose last byte was taken earlier is seen
+       so a write whose last byte was taken earlier is seen; ready to send at
+       edge *H* + 1, where *H* took the command
    * - 0x02
      - UPDATE_DONE
-     - bit k set when channel k was held by the magnitude floor in this update
-       (0 for an apply command); ready to send at edge *P* + 1
+     - bit k set when channel k was held in this update (0 for an apply
+       command); ready to send at edge *P* + 1
    * - 0x03
      - REFUSED
-     - bits 7:0 the refused header byte, bits 15:8 zero
+     - bits 7:0 the refused header byte, bits 15:8 zero; ready to send at
+       edge *H* + 1, where *H* took the command
 
 The status unit has room for one reply or refusal and one UPDATE_DONE report.
 Because the command stream stops while a message is waiting, neither can
@@ -400,10 +405,11 @@ scaled value (16-bit signed components) and e.
 E is the exponent of the correlation C x conj(R): its larger component lies
 near 2^E. For values that are not zero, E lies between 0 and 71, and it is
 compared with FLOOR as an unsigned number. The channel is held when C, R or P is zero, or when E is below FLOOR.
-A held channel keeps its CORR, divider phase and coefficients, MAG[k] gets
-bit 15 set (and E in bits 6:0, or 0 when a value was zero), and its bit is set
-in the UPDATE_DONE report. Because E is taken before normalization, a weak
-channel is held however the CORDIC scales its normalized value.
+A held channel keeps its CORR, n[k] and coefficients, and its divider phase is
+sent with the sense of this update; MAG[k] gets bit 15 set (and E in bits 6:0,
+or 0 when a value was zero), and its bit is set in the UPDATE_DONE report.
+Because E is taken before normalization, a weak channel is held however the
+CORDIC scales its normalized value.
 
 The phase θ of Pn is found by a 16-step vectoring CORDIC on 18-bit signed
 x and y, with a 16-bit angle z:
@@ -478,8 +484,9 @@ Every update and every apply command sends exactly one LO command: ``lo_valid``
 is high for one cycle and ``lo_phase`` holds the divider phase of every
 channel, held channels included. ``lo_phase`` keeps its value until the next LO
 command, and is zero after edge *E* + 1 of a reset. The ``sense`` bit is read
-for each channel when its loop step runs (for an apply command, when its CORR
-is read). The dividers set channel *n* to ``lo_phase[3n+2:3n]`` x 45 degrees.
+for every channel, held ones included, when the loop takes its measurement (for
+an apply command, when its CORR is read). The dividers set channel *n* to
+``lo_phase[3n+2:3n]`` x 45 degrees.
 
 The settling count N is chosen to match the time from the LO command to the
 moment the divider change reaches the samples at the west edge. With the

@@ -112,9 +112,14 @@ Partition timing rules:
   stages are the west request register (*r*), the SRAM control register beside
   the macro (*r* + 1), the macro itself (*r* + 2), the output register at the
   macro's pins (*r* + 3), the channel select register (*r* + 4) and the
-  west-edge output register (*r* + 5).
+  west-edge output register (*r* + 5). The block drops a read whose macro
+  edge *r* + 2 is one of the capture's write edges (*T* + 7 to *T* + 518),
+  and ``meas_data`` after *r* + 5 then repeats that channel's read register,
+  the word of its last read that was not dropped.
 - The partition's reset register samples ``rst_n`` at every edge, and the
-  partition's logic takes its output as a synchronous reset.
+  partition's logic takes its output as a synchronous reset. The block loses
+  every read whose word has not reached ``meas_data``, and ``meas_data`` is
+  zero from the edge after the reset register samples ``rst_n`` low.
 
 Sample path
 -----------
@@ -1251,8 +1256,8 @@ in every cycle.
 **A read that meets a capture** is dropped at every count of the capture
 counter, even and odd, as in the base, where the capture's write takes the
 access at every count. The channel refuses it although an even count leaves
-the macro free, so that ``meas_data`` repeats the word before it exactly as
-the base's does.
+the macro free, so that ``meas_data`` follows the partition timing rule for
+a read that meets a capture exactly as the base's does.
 
 **Reference capture.** The reference SRAM at the top is organized the same
 way: pairs of reference samples, the even one held, 256 writes a capture.

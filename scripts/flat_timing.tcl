@@ -191,9 +191,10 @@ if {$sram_count != 17} {
   miss "clock $mode $corner: $sram_count SRAMs found, 17 expected"
 }
 
-# A spare flop's clock is tied low until a metal change connects it, so its
-# pin carries no clock and is listed apart. Any other pin without a clock
-# stops the check.
+# Spare flops are sinks of the clock tree (the spare-cell settings name
+# smp_clk as their clock), so their pins are measured like any other. A spare
+# flop's pin without a clock would be listed apart; any other pin without a
+# clock stops the check.
 set arrivals [dict create]
 set spare_pins {}
 foreach pin $sinks {

@@ -630,8 +630,9 @@ Spare flops join no scan chain: their ``SCE`` and ``SCD`` are tied low. They
 are set apart by name (``spare_*``) where a count leaves them out: the
 floorplan check counts them off the chains. From release 2.1 the spare flops
 of both levels are clock sinks and count as such in the clock figures, but
-stay out of chain lengths and flop counts. Any unclocked pin stops the
-floorplan, placed-flow and flat timing checks.
+stay out of chain lengths and flop counts. An unclocked pin stops the
+placed-flow and flat timing checks, but a spare flop's clock pin without a
+clock is listed apart there, and the spare check stops on it.
 
 Floorplan
 ---------
@@ -1108,6 +1109,7 @@ tree power for each clock pin that the leaf buffers no longer drive.
      - none beyond the reference demodulator
      - the rotators and the channel demodulator use their results in every
        active cycle
+     - none
 
 The first four levers are taken. With the partition's spare flops on its
 clock tree (0.1 mW), they predict about 17.5 mW per partition and 19.0 mW of

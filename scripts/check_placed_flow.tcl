@@ -39,8 +39,8 @@ with_output_to_variable setup_text {
   check_setup -verbose
 }
 
-# A spare flop's clock is tied low until a metal change connects it, so a
-# warning of unclocked pins that lists spare flops alone is set apart.
+# A warning of unclocked pins that lists spare flops without a clock alone
+# is set apart.
 set setup_warnings {}
 set spare_clocks 0
 set warning ""
@@ -123,7 +123,7 @@ puts ""
 puts "placed flow check of [file tail $::env(DESIGN_ODB)] in mode $::env(MODE_NAME)"
 report "unmatched names in the flow's logs" [llength $log_misses] "[llength $::env(FLOW_LOGS)] logs read"
 report "unmatched names in the SDC" [llength $sdc_misses] "[llength $::env(MODE_SDC)] files read"
-report "check_setup warnings" [llength $setup_warnings] "none; unconstrained endpoints among them; spare flops with a tied clock $spare_clocks"
+report "check_setup warnings" [llength $setup_warnings] "none; unconstrained endpoints among them; spare flops without a clock $spare_clocks"
 report "illegal macros" [llength $macro_faults] "[llength $macros] placed"
 report "supply pins on no net" [llength $loose_pins] "$supply_pins pins"
 report "supply nets cut apart" [llength $broken_grids] "VDD and VSS"

@@ -75,7 +75,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
     lappend sinks $pin
   }
 }
-# spare flops, whose clock is tied low until a metal change, listed apart
+# spare flops without a clock, listed apart
 set arrivals [dict create]
 set spare_pins {}
 foreach pin $sinks {
@@ -108,7 +108,7 @@ proc summary {label names} {
 puts "clock report $level $corner: late arrival of the rising edge of smp_clk, func mode"
 lassign [summary "all sinks" [dict keys $arrivals]] earliest latest
 puts [format "insertion %.3f ns, skew %.3f ns" $latest [expr {$latest - $earliest}]]
-puts "spare flops: [llength $spare_pins] clock pins tied low, left out of the sinks"
+puts "spare flops: [llength $spare_pins] clock pins without a clock, left out of the sinks"
 foreach name $spare_pins {
   puts "  spare clock pin $name"
 }

@@ -205,7 +205,7 @@ foreach pin $sinks {
   }
   dict set arrivals $name [arrival $pin]
 }
-puts "spare flops $mode $corner: [llength $spare_pins] clock pins tied low, left out of insertion and skew"
+puts "spare flops $mode $corner: [llength $spare_pins] clock pins without a clock, left out of insertion and skew"
 foreach name $spare_pins {
   puts "spare clock pin $name"
 }

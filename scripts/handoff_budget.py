@@ -125,7 +125,7 @@ def main():
         "   partition's constraints and the flat timing of the routed block.",
         "",
         "Partition budget",
-        "~~~~~~~~~~~~~~~~",
+        "^^^^^^^^^^^^^^^^",
         "",
         "The partition ``pae_quad`` is signed off alone against the budget below. Its",
         "port delays count from the mean clock arrival at the partition's registers,",

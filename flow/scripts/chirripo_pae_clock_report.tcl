@@ -39,8 +39,8 @@ set shortest [partition_insertion $views min_clock_tree_path $slew]
 set longest [partition_insertion $views max_clock_tree_path $slew]
 puts [format "partition insertion %s: %.3f to %.3f ns at a clock slew of %.3f ns" $corner $shortest $longest $slew]
 
-# the top's own registers and memory, and apart the spare flops, whose
-# clock is tied low
+# the top's own registers and memory, and apart the spare flops without a
+# clock
 set times {}
 set spare_pins 0
 foreach pin [all_registers -clock_pins] {
